@@ -1,0 +1,153 @@
+Specification
+=============
+
+Tacana-SBF is the subband receive separator of an 8T8R 5G radio unit. Each of the eight receive antennas has its own partition, ``sbf_antenna``, which takes the antenna's 12-bit I/Q samples at 61.44 Msps, mixes each of up to four subbands to baseband with its own NCO, filters and decimates it with a symmetric FIR filter of up to 512 taps, aligns the result to the subband's OFDM symbols and removes the cyclic prefix. The top level, ``sbf_top``, holds the crossing from the DFE clock, the configuration decoder, the broadcast to the partitions, the symbol timing generator, the merge into one AXI4-Stream for the FFT cluster, and the power control of the switched row. Ports, registers and the packet format are given in the interface chapter.
+
+The design is built in the ASAP7 kit and closed at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+Data path
+---------
+
+Number formats
+~~~~~~~~~~~~~~
+
+All samples and coefficients are two's complement integers. An input sample has 12-bit I and Q. A mixed sample and an output sample have 16-bit I and Q, stored as one 32-bit word with I in bits 15:0 and Q in bits 31:16. Coefficients have 16 bits.
+
+Sample index
+~~~~~~~~~~~~
+
+Within a partition, the samples of a configuration are numbered n = 0, 1, 2 and so on, from the sample at which the swap took effect (the interface chapter, section Swap). Every subband of the partition uses the same index.
+
+NCO and mixer
+~~~~~~~~~~~~~
+
+Subband s has a 32-bit phase P_s(n) = n times ``NCO_INC`` modulo 2^32, so sample 0 is mixed at phase 0. The top ten bits q = P_s(n)[31:22] select the sine and cosine from a quarter-wave table
+
+   S(i) = round(32767 sin(2 pi i / 1024)), for i from 0 to 256,
+
+rounded half away from zero. With quadrant u = q[9:8] and index i = q[7:0]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - u
+     - sine
+     - cosine
+   * - 0
+     - S(i)
+     - S(256 - i)
+   * - 1
+     - S(256 - i)
+     - -S(i)
+   * - 2
+     - -S(i)
+     - -S(256 - i)
+   * - 3
+     - -S(256 - i)
+     - S(i)
+
+The mixer multiplies the input by the conjugate phasor (c - j s), which moves the subband at + ``NCO_INC`` / 2^32 times 61.44 MHz to zero:
+
+   I = floor((x_I c + x_Q s + 2048) / 4096)
+
+   Q = floor((x_Q c - x_I s + 2048) / 4096)
+
+The magnitude of either sum is below 2^26.6, so I and Q fit in 16 bits without saturation.
+
+Filter
+~~~~~~
+
+Each enabled subband has a symmetric FIR filter of even length N, given by the N/2 coefficients h[0] to h[N/2 - 1] (h[k] = h[N - 1 - k]). For an output at sample n the filter computes, separately for I and Q,
+
+   A(n) = sum over k from 0 to N/2 - 1 of h[k] (x[n - k] + x[n - N + 1 + k])
+
+exactly, which needs at most 41 bits. The output is
+
+   y(n) = sat16(floor((A(n) + 2^(SHIFT - 1)) / 2^SHIFT)) for SHIFT from 1 to 31, and sat16(A(n)) for SHIFT = 0,
+
+where sat16 limits to the range -32768 to 32767. Subband s gives an output at every n with n mod D = D - 1 and n at least N - 1, so a configuration's first output of a subband uses N valid samples.
+
+Symbols
+~~~~~~~
+
+A strobe ``tim_symbol[s]`` marks the partition's sample t0 of its round. The symbol's first output is the first output of subband s at a sample n of at least t0 + N/2, which compensates the filter's group delay of (N - 1)/2 samples. From that output on, ``CP_LEN`` outputs are removed as the cyclic prefix, and the next ``FFT_LEN`` outputs are delivered in pairs, as ``FFT_LEN``/2 beats, the first beat with symbol start and the last with ``out_last``. Outputs outside a symbol are discarded. The host keeps the symbol period at least (``CP_LEN`` + ``FFT_LEN``) times D rounds and at least N/2 rounds, and the interface chapter gives the outcome otherwise.
+
+Coefficient sets
+~~~~~~~~~~~~~~~~
+
+The reference model computes coefficient sets by the frequency-sampling prototype of "A Flexible 5G Receiver Architecture Adapted to VLSI Implementation" (Berg and Doré), section 2, scaled to 16 bits. Any set of 16-bit coefficients is accepted by the hardware.
+
+Array schedule
+--------------
+
+Lane array
+~~~~~~~~~~
+
+The filters of all subbands share one array of ``LANES`` complex lanes (4). Each lane has two pre-adders, two 17 by 16 bit multipliers and two 40-bit accumulators, one of each for I and for Q. One array cycle processes one symmetric pair per lane, so a job that computes one output of a subband with N taps takes N/8 array cycles. The lane pipeline has an operand select, the pre-add, two multiply stages and the accumulate stage, whose 40-bit add and its operand select (product, or product plus accumulator) fit in one cycle. Post-processing sums the four lanes, scales, rounds and saturates.
+
+Memories
+~~~~~~~~
+
+The mixed samples of all subbands are held twice, in two 256 by 128 bit single-port memories (RAM A and RAM B), four samples of one subband per word. Subband s has a ring of N/4 words. Sample n is held in word n/4 of the ring at position n mod 4 (bits 32p + 31 to 32p). The rings are placed one after the other in subband order, each starting at the sum of N/4 of the enabled subbands below it. Two 128 by 64 bit memories hold the active and the shadow coefficient banks, four coefficients per word.
+
+In array cycle c of a job for output n, lane l takes the pair k = 4c + l. RAM A delivers the newer samples x[n - 4c - 3] to x[n - 4c] and RAM B the older samples x[n - N + 1 + 4c] to x[n - N + 4 + 4c], and the coefficient bank delivers word c of the subband. Because N is a multiple of 8, the coefficient word is always aligned, and both sample runs are aligned to the RAM words only when n mod 4 = 3. For the other three phases each run spans two words, and the operand select draws the run from a window of two consecutive words. On the A side the window holds the word read in this cycle and the one read in the cycle before. The newest word of an output is still being filled, so it comes from the packer register, not from RAM A. On the B side the last cycle of a misaligned job needs the word that RAM A reads in that cycle, so it is taken from there. Each job thus reads N/8 words from each RAM in all four phases, and no cycle carries fewer than four pairs.
+
+Packer and writes
+~~~~~~~~~~~~~~~~~
+
+Each enabled subband has a packer, which collects four mixed samples into a word and then holds the full word until it is written to both RAMs in one cycle. A packer holds the word it is filling and up to two full words. Reads of the array take the words that are still in the packer from the packer. A write of word j overwrites word j - N/4 of the same ring, which the B side of the jobs for outputs up to 4j + 2 still reads, so the write waits until those jobs have read that word. A write never waits for a job that is not yet due, so writes and jobs cannot block each other.
+
+Scheduler
+~~~~~~~~~
+
+A job is queued when the sample of an output arrives in the packer. Jobs run in the order they were queued, and at the same sample subband 0 is queued first. In each cycle the scheduler issues, in this order of priority:
+
+1. a write of a full word whose old ring word is no longer needed,
+2. the next array cycle of the job at the head of the queue.
+
+A write cycle takes both RAMs, so the array gets a bubble and the job continues in the next cycle.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The input gives one sample every 16.276 cycles. Each enabled subband costs (N/8)/D array cycles per sample and one write every four samples, so at the admission limit of a sum of N/D of 120 the array needs 15.0 cycles per sample and the writes up to 1.0, which leaves 0.276 cycles (1.7%). The reference model's cycle model runs this schedule on every configuration class at the limit (D from 2 to 16, odd D included, N from 8 to 512, the sum of N at 1,024 with four outputs due on one sample, one to four subbands) and reports the deepest packer, the longest wait of a write and the input FIFO depth that a swap needs.
+
+Admission
+~~~~~~~~~
+
+The admission rule is given in the interface chapter, section Swap. The sum of N/D is checked as the sum of (N/8) times ceil(2^32/D), which must be at most 15 times 2^32 plus 127. The rounding error of this sum is below 128 units, and a configuration above the limit exceeds it by at least 2^32/720720 units (720720 is the least common multiple of 2 to 16), so the check is exact.
+
+Swap and reset
+~~~~~~~~~~~~~~
+
+A swap is carried by a mark on the partition's sample of the swap round, which travels through the 16-entry input FIFO. The mixer stops at the marked sample until every job of the old configuration has left the lane array and post-processing. Only then are the active registers loaded from the shadow ones, the coefficient banks exchanged, the NCO phases and the sample index cleared, and the rings restarted. The outputs that fell due before the swap therefore use the old configuration, and the samples that arrive meanwhile wait in the FIFO. At the array limit the old jobs take at most about 130 cycles (eight samples) to drain.
+
+After ``rst`` the data path is held and discards samples until the first admitted swap.
+
+Top level
+---------
+
+Crossing and slot router
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dfe_iq``, ``dfe_tag`` and ``dfe_valid`` are registered on ``dfe_clk`` and written into an 8-entry FIFO with Gray-coded pointers, whose read side runs on ``clk``. Each pointer is synchronized into the other domain by two flip-flops. At 614.4 million slots per second against 1.0 GHz reads, the FIFO never holds more than two slots. The slot router reads one slot per cycle and passes samples to the broadcast and configuration words to the decoder. Every sample of antenna 0 opens a round.
+
+Decoder
+~~~~~~~
+
+The decoder collects the three words of a packet, computes the CRC over them as they arrive, and on a match issues one write: to the top's registers or, with its antenna mask, to the partitions. The CRC error flag and its effect are given in the interface chapter.
+
+Broadcast and strobes
+~~~~~~~~~~~~~~~~~~~~~
+
+Samples, configuration writes and strobes leave the west block along the spine through the same number of registers to every column. The strobes leave the timing generator's register together with a sample of antenna 0 and reach every partition's port register two cycles later, so every partition acts on them in the same cycle, three cycles after the generator.
+
+Merge
+~~~~~
+
+The spine holds one merge node per column, which takes the beats of its south and north partitions and the stream from the west with a round-robin choice, and the east block drives the AXI4-Stream register slice. Each node has a two-entry skid buffer on its output. At the array limit every antenna delivers at most 61.44 million beats per second, and all eight together less than half the stream's capacity.
+
+Power and reset
+~~~~~~~~~~~~~~~
+
+Power control and the clamps follow the interface chapter, section Power handshake. Each reset is synchronized into the other clock domain. All flip-flops but those of the reset synchronizers use synchronous reset or none, because the ASAP7 scan flip-flop has no asynchronous reset.
