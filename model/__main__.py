@@ -1,0 +1,5 @@
+import sys
+
+from model.sbf_model import main
+
+sys.exit(main(["--selftest"] + sys.argv[1:]))
