@@ -354,8 +354,8 @@ Where requests meet
      - ignored
    * - a symbol strobe while the previous symbol of the subband is still open
      - the new symbol starts at its first output, and the previous one ends there without ``out_last``
-   * - a second strobe of a subband within N/2 samples of the first
-     - the later strobe replaces the earlier one
+   * - a second strobe of a subband before the symbol of the first has started (its first output has not come)
+     - the later strobe replaces the earlier one, which happens in normal operation only in the first N samples of a configuration
    * - a packet that arrives during either reset
      - discarded
    * - ``pwr_off_req`` that falls in ``DRAIN``
