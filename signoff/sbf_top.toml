@@ -1,0 +1,40 @@
+include = "signoff/sbf_top.limits.toml"
+design = "designs/sbf_top.json"
+patience = 4
+
+[files]
+synth = "build/sbf_top/1_synth.v"
+odb = "build/sbf_top/6_final.odb"
+gds = "build/sbf_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sbf_top/func.sdc"]
+
+[[mode]]
+name = "func_off"
+sdc = ["constraints/sbf_top/func_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sbf_top/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "sbf_antenna"
+lef = "build/sbf_antenna/views/sbf_antenna.lef"
+gds = "build/sbf_antenna/6_final.gds"
+lib = { slow = "build/sbf_antenna/views/sbf_antenna_slow.lib", fast = "build/sbf_antenna/views/sbf_antenna_fast.lib", typical = "build/sbf_antenna/views/sbf_antenna_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own scan flip-flops are swapped in and stitched after synthesis, and the RTL ties their scan outputs to 0"
