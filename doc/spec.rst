@@ -151,3 +151,42 @@ Power and reset
 ~~~~~~~~~~~~~~~
 
 Power control and the clamps follow the interface chapter, section Power handshake. Each reset is synchronized into the other clock domain. All flip-flops but those of the reset synchronizers use synchronous reset or none, because the ASAP7 scan flip-flop has no asynchronous reset.
+
+Floorplan and clocking
+----------------------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition's outline is derived from its scan netlist by ``flow/sbf_antenna/floorplan.tcl``. The netlist of the first full synthesis holds 7,421 um2 of standard cells after the swap to scan flip-flops. The 708 macro inputs get an allowance of five ``BUFx2`` hold buffers each (258 um2), and the sum gets 15% for the clock tree and repair, which gives 8,831 um2. With 3,652 um2 of macros and about 76 um2 of taps at the planned 54% utilization, the core needs 23,260 um2. It is made square, rounded up to the 2.16 um period at which rows and M4 tracks coincide (so that macros flush with an edge have their pins on track), and surrounded by a 2.16 um margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core
+     - 153.036 x 153.360 um
+   * - partition
+     - 157.356 x 157.680 um
+   * - placed utilization (cells, taps, macros over the core)
+     - 47.4%
+
+The plan's first estimate of 119 x 119 um assumed 4,000 um2 of cells. The synthesized partition is 1.86 times that, mostly in the eight 17 by 16 bit multipliers of the lanes, the packers and the 16-entry input FIFO.
+
+The sample RAMs stand flush with the south corners with their pins turned inward (``u_sample_ram_b`` at the west edge, mirrored), the coefficient banks stand back to back at the middle of the south edge between the lane pairs, and the alignment buffer sits in the north-east corner by the output pins. Every signal pin is on the north edge on M5, in the order of the data flow from west to east: scan inputs, control and samples, configuration, output, scan outputs. The third of the M6 signal tracks nearest the north edge is blocked to the partition's own routing, counted over the tracks between the M6 supply straps, which run through the band at their normal pitch of 5.4 um.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Every partition port is registered inside the partition, and the top drives and captures the ports from registers of its spine. A port path between the two levels therefore has one register at each end and one cycle of 1.0 ns. It is shared as 500 ps outside and 500 ps inside the partition, for inputs and outputs alike. The outside part holds the spine register's clock-to-output delay (about 60 ps at SS), the buffered spine wire to the pin (at most about 80 um, about 100 ps), and the skew between the top's tree and the partition's tree, so it keeps a margin of about 250 ps. The inside part is the pin's buffer and wire to the port register.
+
+Top outline
+~~~~~~~~~~~
+
+The top places the partitions in two rows of four with 12 um channels between them and a 22 um spine between the rows. Partitions 0 to 3 form the south row, and partitions 4 to 7 the north row, mirrored about the x axis so that both rows face the spine. The west and east blocks are 20 um wide. This gives a die of 707.616 x 339.660 um, larger than the plan's 552 x 260 um because the partition is larger.
+
+Clocks
+~~~~~~
+
+``clk`` at 1.0 ns reaches every register of both levels except the DFE capture and the write side of the crossing FIFO, which run on ``dfe_clk`` at 1.6276 ns. The two clocks are asynchronous. Every path between them is a Gray-coded pointer or a reset through a two-stage synchronizer, or a FIFO word that the synchronized pointer qualifies, and each is bounded by a maximum delay of 1.0 ns without clock latency. In scan shift both clocks run at 10 ns. Clock gates are ASAP7 ``ICGx2`` cells with their test enable on ``scan_en``. Uncertainty is 30 ps for setup and 10 ps for hold, and every timing run applies 5% OCV derates and 10% on the memories, which have typical timing only.

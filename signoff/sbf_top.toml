@@ -38,3 +38,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan flip-flops are swapped in and stitched after synthesis, and the RTL ties their scan outputs to 0"
+
+# the power handshake keeps its 400 ps budget in shift too
+[[timing.port]]
+name = "pwr_*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+modes = ["shift"]
+
+# scan ports, the shift mode of the other functional ports, and every port's driver and load
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
