@@ -24,6 +24,7 @@ runs = [
     "+test=backpressure",
     "+test=admission",
     "+test=swap_under_load",
+    "+test=overflow",
 ]
 macros = ["fakeram_256x128", "fakeregfile_128x64"]
 

@@ -83,7 +83,8 @@
       "+test=packets",
       "+test=backpressure",
       "+test=admission",
-      "+test=swap_under_load"
+      "+test=swap_under_load",
+      "+test=overflow"
     ],
     "timescale": "1ns/1ps"
   },
