@@ -70,7 +70,7 @@ where sat16 limits to the range -32768 to 32767. Subband s gives an output at ev
 Symbols
 ~~~~~~~
 
-A strobe ``tim_symbol[s]`` marks the partition's sample t0 of its round. The symbol's first output is the first output of subband s at a sample n of at least t0 + N/2, which compensates the filter's group delay of (N - 1)/2 samples. From that output on, ``CP_LEN`` outputs are removed as the cyclic prefix, and the next ``FFT_LEN`` outputs are delivered in pairs, as ``FFT_LEN``/2 beats, the first beat with symbol start and the last with ``out_last``. Outputs outside a symbol are discarded. Each subband holds one strobe that waits for its first output, so a strobe replaces an earlier one whose symbol has not started. Because outputs begin only at n = N - 1, this can happen to strobes in the first N samples after a swap. The host keeps the symbol period at least (``CP_LEN`` + ``FFT_LEN``) times D rounds and at least N/2 + D rounds, and the interface chapter gives the outcome otherwise.
+A strobe ``tim_symbol[s]`` marks the partition's sample t0 of its round. The symbol's first output is the first output of subband s at a sample n of at least t0 + N/2, which compensates the filter's group delay of (N - 1)/2 samples. From that output on, ``CP_LEN`` outputs are removed as the cyclic prefix, and the next ``FFT_LEN`` outputs are delivered in pairs, as ``FFT_LEN``/2 beats, the first beat with symbol start and the last with ``out_last``. Outputs outside a symbol are discarded. Each subband holds one strobe that waits for its first output, so a strobe replaces an earlier one whose symbol has not started. The outputs of a sample are taken before the strobe that the sample carries, so a symbol whose first output falls on the sample of the next strobe still starts. Because outputs begin only at n = N - 1, this can happen to strobes in the first N samples after a swap. The host keeps the symbol period at least (``CP_LEN`` + ``FFT_LEN``) times D rounds and at least N/2 + D rounds, and the interface chapter gives the outcome otherwise.
 
 Coefficient sets
 ~~~~~~~~~~~~~~~~

@@ -2,6 +2,8 @@ package sbf_tb_pkg;
 
     // expected beat, as queued by the model
     typedef struct packed {
+        logic [31:0] order;
+        logic [31:0] seen_before;
         logic [63:0] sent_ps;
         logic        stale;
         logic        last;
@@ -104,6 +106,9 @@ package sbf_tb_pkg;
         int         position [4];
         logic [31:0] earlier [4];
         expected_t  queue [4][$];
+        int         pushed [4];
+        int         seen [4];
+        int         seen_at_earlier [4];
         int         sine [257];
         string      problem;
 
@@ -136,6 +141,7 @@ package sbf_tb_pkg;
                 in_symbol[s] = 0;
                 position[s] = 0;
                 earlier[s] = '0;
+                seen_at_earlier[s] = 0;
                 for (int i = 0; i < queue[s].size(); i++) begin
                     queue[s][i].stale = 1'b1;
                 end
@@ -181,6 +187,25 @@ package sbf_tb_pkg;
             end else if (address == 9'h121) begin
                 swap_enable = data[0];
             end
+        endfunction
+
+        // a register write that would leave the shadow copy as it is
+        function bit holds(logic [8:0] address, logic [31:0] data);
+            int s;
+            if (address < 9'h100 || address >= 9'h120) begin
+                return 0;
+            end
+            s = int'(address[4:3]);
+            case (address[2:0])
+                3'd0: return shadow[s].taps == data[9:0];
+                3'd1: return shadow[s].decim == data[4:0];
+                3'd2: return shadow[s].shift == data[4:0];
+                3'd3: return shadow[s].increment == data;
+                3'd4: return shadow[s].base == data[6:0];
+                3'd5: return shadow[s].cp_len == data[11:0];
+                3'd6: return shadow[s].fft_len == data[12:0];
+                default: return 0;
+            endcase
         endfunction
 
         function int coefficient(int s, int k);
@@ -314,7 +339,11 @@ package sbf_tb_pkg;
             position[s]++;
             if (j % 2 == 0) begin
                 earlier[s] = value;
+                seen_at_earlier[s] = seen[s];
             end else begin
+                beat.order = 32'(pushed[s]);
+                beat.seen_before = 32'(seen_at_earlier[s]);
+                pushed[s]++;
                 beat.data = {value, earlier[s]};
                 beat.user = {3'(antenna), 2'(s), 1'(j == 1)};
                 beat.last = (j == fft_len - 1);
@@ -337,17 +366,6 @@ package sbf_tb_pkg;
             if (held) begin
                 return;
             end
-            // a strobe waits for its first output and replaces one whose symbol has not started
-            for (int s = 0; s < 4; s++) begin
-                if (tim_symbol[s] && active_enable[s]) begin
-                    if (strike[s].size() > 0) begin
-                        void'(strike[s].pop_back());
-                        void'(start_at[s].pop_back());
-                    end
-                    strike[s].push_back(index);
-                    start_at[s].push_back(index + int'(active[s].taps) / 2);
-                end
-            end
             for (int s = 0; s < 4; s++) begin
                 if (active_enable[s]) begin
                     taps = int'(active[s].taps);
@@ -357,6 +375,18 @@ package sbf_tb_pkg;
                     if (index >= taps - 1 && index % decim == decim - 1) begin
                         deliver(s, filter(s), sent_ps);
                     end
+                end
+            end
+            // a strobe waits for its first output and replaces one whose symbol has not started.
+            // the outputs of this sample come first, so a symbol that starts here is not replaced.
+            for (int s = 0; s < 4; s++) begin
+                if (tim_symbol[s] && active_enable[s]) begin
+                    if (strike[s].size() > 0) begin
+                        void'(strike[s].pop_back());
+                        void'(start_at[s].pop_back());
+                    end
+                    strike[s].push_back(index);
+                    start_at[s].push_back(index + int'(active[s].taps) / 2);
                 end
             end
             index++;

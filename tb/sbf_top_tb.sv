@@ -91,6 +91,7 @@ module sbf_top_tb;
         logic [3:0]    tag;
         logic [23:0]   word;
         logic          start;
+        logic          optional;
         logic [31:0]   round;
     } request_t;
 
@@ -144,6 +145,9 @@ module sbf_top_tb;
     bit          last_last;
     bit          open_symbol [8][4];
     int          delivered [8][4];
+    bit          drops_allowed;
+    int          discarded [8][4];
+    int          discard_runs [8][4];
 
     // power controller
     bit          last_ack;
@@ -341,6 +345,25 @@ module sbf_top_tb;
         return !(!request.address[11] && round <= last_swap_round + WRITE_GUARD_ROUNDS);
     endfunction
 
+    // a register write whose value every addressed copy already holds, so the reset value or the
+    // retained value is used in its place
+    function automatic bit redundant(request_t request);
+        int s;
+        if (request.address[11]) begin
+            s = int'(request.address[1:0]);
+            return request.address[10:2] == 9'h001 && shadow_first[s] == request.data[16:0];
+        end
+        if (request.address[10:9] != 2'b00) begin
+            return 0;
+        end
+        for (int a = 0; a < 8; a++) begin
+            if (request.mask[a] && !(a >= 4 && upper_off) && !parts[a].holds(request.address[8:0], request.data)) begin
+                return 0;
+            end
+        end
+        return 1;
+    endfunction
+
     // the next request into words, if its time has come
     function automatic void expand_request();
         request_t request;
@@ -353,6 +376,9 @@ module sbf_top_tb;
             return;
         end
         request = requests.pop_front();
+        if (request.kind == PACKET && request.optional && redundant(request)) begin
+            return;
+        end
         if (request.kind == RAW_WORD) begin
             words.push_back({request.valid, request.tag, request.word});
             return;
@@ -457,6 +483,12 @@ module sbf_top_tb;
         queue_packet(mask, address, data, 4'b0101, 1'b0);
     endfunction
 
+    // a write left out when it would change nothing
+    function automatic void write_changed(logic [7:0] mask, logic [11:0] address, logic [31:0] data);
+        queue_packet(mask, address, data, 4'b0101, 1'b0);
+        requests[requests.size() - 1].optional = 1'b1;
+    endfunction
+
     function automatic void hold_until(longint until_round);
         request_t request;
         request = '0;
@@ -468,13 +500,13 @@ module sbf_top_tb;
     function automatic void write_subband(logic [7:0] mask, int s, subband_t config_set);
         logic [11:0] base;
         base = 12'h100 + 12'(8 * s);
-        write(mask, base + 12'd0, 32'(config_set.taps));
-        write(mask, base + 12'd1, 32'(config_set.decim));
-        write(mask, base + 12'd2, 32'(config_set.shift));
-        write(mask, base + 12'd3, config_set.increment);
-        write(mask, base + 12'd4, 32'(config_set.base));
-        write(mask, base + 12'd5, 32'(config_set.cp_len));
-        write(mask, base + 12'd6, 32'(config_set.fft_len));
+        write_changed(mask, base + 12'd0, 32'(config_set.taps));
+        write_changed(mask, base + 12'd1, 32'(config_set.decim));
+        write_changed(mask, base + 12'd2, 32'(config_set.shift));
+        write_changed(mask, base + 12'd3, config_set.increment);
+        write_changed(mask, base + 12'd4, 32'(config_set.base));
+        write_changed(mask, base + 12'd5, 32'(config_set.cp_len));
+        write_changed(mask, base + 12'd6, 32'(config_set.fft_len));
     endfunction
 
     // words holding coefficients first to first + count - 1, wrapping at 512
@@ -488,7 +520,7 @@ module sbf_top_tb;
 
     function automatic void write_timing(int s, int symbol_period, int first);
         write(8'h00, 12'h800 + 12'(s), 32'(symbol_period));
-        write(8'h00, 12'h804 + 12'(s), 32'(first));
+        write_changed(8'h00, 12'h804 + 12'(s), 32'(first));
     endfunction
 
     function automatic void configure(logic [7:0] mask, subband_t config_set [4], logic [3:0] enable);
@@ -611,6 +643,8 @@ module sbf_top_tb;
             fft_tready <= 1'b1;
         end else if (ready_mode == 2) begin
             fft_tready <= ready_forced;
+        end else if (ready_mode == 3) begin
+            fft_tready <= random32() % 5 < 3;
         end else begin
             if (ready_hold > 0) begin
                 ready_hold--;
@@ -630,10 +664,28 @@ module sbf_top_tb;
         return $sformatf("data %h start %0d last %0d", data, user[0], last);
     endfunction
 
+    // every beat of a discarded run must have met a full buffer: when its earlier sample was sent,
+    // the beats kept ahead of it and not yet seen here already filled the 32 beats of its region
+    function automatic bit buffer_was_full(int a, int s, int count);
+        longint backlog;
+        expected_t beat;
+        for (int i = 0; i < count; i++) begin
+            beat = parts[a].queue[s][i];
+            backlog = longint'(beat.order) - longint'(discarded[a][s] + i) - longint'(beat.seen_before);
+            if (backlog < 32) begin
+                $display("antenna %0d subband %0d: beat %0d was discarded with %0d beats ahead of it", a, s,
+                         delivered[a][s] + i, backlog);
+                return 0;
+            end
+        end
+        return 1;
+    endfunction
+
     task automatic take_beat();
         int a;
         int s;
         int found;
+        int search;
         expected_t head;
         a = int'(fft_tuser[5:3]);
         s = int'(fft_tuser[2:1]);
@@ -660,24 +712,32 @@ module sbf_top_tb;
             void'(parts[a].queue[s].pop_front());
         end else begin
             found = -1;
-            for (int i = 1; i < parts[a].queue[s].size() && i < 64; i++) begin
+            search = drops_allowed ? parts[a].queue[s].size() : 64;
+            for (int i = 1; i < parts[a].queue[s].size() && i < search; i++) begin
                 if (same_beat(parts[a].queue[s][i])) begin
                     found = i;
                     break;
                 end
             end
-            fail($sformatf("antenna %0d subband %0d beat %0d: expected %s, seen %s%s", a, s, delivered[a][s],
-                           show(head.data, head.user, head.last), show(fft_tdata, fft_tuser, fft_tlast),
-                           found > 0 ? $sformatf(" (%0d beats missing)", found) : ""));
-            if (found > 0) begin
-                dropped_samples += 2 * found;
+            if (found > 0 && drops_allowed && !head.stale && buffer_was_full(a, s, found)) begin
+                discarded[a][s] += found;
+                discard_runs[a][s]++;
                 repeat (found + 1) void'(parts[a].queue[s].pop_front());
             end else begin
-                dropped_samples += 2;
-                void'(parts[a].queue[s].pop_front());
+                fail($sformatf("antenna %0d subband %0d beat %0d: expected %s, seen %s%s", a, s, delivered[a][s],
+                               show(head.data, head.user, head.last), show(fft_tdata, fft_tuser, fft_tlast),
+                               found > 0 ? $sformatf(" (%0d beats missing)", found) : ""));
+                if (found > 0) begin
+                    dropped_samples += 2 * found;
+                    repeat (found + 1) void'(parts[a].queue[s].pop_front());
+                end else begin
+                    dropped_samples += 2;
+                    void'(parts[a].queue[s].pop_front());
+                end
             end
         end
         delivered[a][s]++;
+        parts[a].seen[s]++;
 
         if (a >= 4 && draining && fft_tuser[0] && longint'(head.sent_ps) >= request_ps) begin
             fail($sformatf("antenna %0d subband %0d: symbol started after the off request was passed", a, s));
@@ -1422,6 +1482,79 @@ module sbf_top_tb;
         finish_test(8'hFF);
     endtask
 
+    task automatic test_overflow();
+        subband_t config_set [4];
+        int runs;
+        int taps [4];
+        int decim [4];
+        int base;
+        fill_coefficients(0, 120, 4096);
+        config_set[0] = subband(64, 2, fit_shift(64, 4096), 32'h0, 0, 7, 58);
+        config_set[1] = subband(56, 2, fit_shift(56, 4096), 32'h0, 8, 4, 26);
+        config_set[2] = subband(64, 2, fit_shift(64, 4096), 32'h0, 15, 11, 50);
+        config_set[3] = subband(56, 2, fit_shift(56, 4096), 32'h0, 23, 6, 42);
+        configure(8'hFF, config_set, 4'hF);
+        random_increments(8'hFF, 4'hF);
+
+        // subband 1 strikes every 30 rounds into a 30-output symbol, after 11 outputs of its body
+        write_timing(0, 132, 0);
+        write_timing(1, 30, 2);
+        write_timing(2, 124, 5);
+        write_timing(3, 98, 9);
+        write(8'hFF, 12'h121, 32'd1);
+        swap_now(8'hFF);
+        wait_rounds(150);
+
+        // hold the stream until every region has overflowed, then drain it with a ragged tready
+        drops_allowed = 1;
+        ready_forced = 0;
+        ready_mode = 2;
+        wait_cycles(5200);
+        ready_mode = 3;
+        wait_cycles(5000);
+        ready_mode = 1;
+        wait_rounds(100);
+        runs = 0;
+        for (int a = 0; a < 8; a++) begin
+            for (int s = 0; s < 4; s++) begin
+                runs += discard_runs[a][s];
+                if (discarded[a][s] == 0) begin
+                    fail($sformatf("antenna %0d subband %0d kept every beat through the stall", a, s));
+                end
+            end
+        end
+        $display("%0d runs of discarded beats", runs);
+        drops_allowed = 0;
+
+        // stop the strobes with a SWAP that no partition takes, so that the symbols can end
+        for (int s = 0; s < 4; s++) begin
+            write(8'h00, 12'h800 + 12'(s), 32'd0);
+        end
+        wait_config_idle();
+        swap_at(round + 6);
+        wait_rounds(8);
+
+        // the set with the longest write wait of the cycle model, outputs without a gap
+        taps = '{232, 504, 32, 240};
+        decim = '{14, 7, 5, 13};
+        base = 0;
+        fill_coefficients(0, 504, 4096);
+        for (int s = 0; s < 4; s++) begin
+            config_set[s] = subband(taps[s], decim[s], fit_shift(taps[s], 4096), 32'h0, base, 0,
+                                    2 * (304 / decim[s] / 2));
+            base += taps[s] / 8;
+        end
+        configure(8'hFF, config_set, 4'hF);
+        random_increments(8'hFF, 4'hF);
+        for (int s = 0; s < 4; s++) begin
+            write_timing(s, 304, s);
+        end
+        write(8'hFF, 12'h121, 32'd1);
+        swap_now(8'hFF);
+        wait_rounds(800);
+        finish_test(8'hFF);
+    endtask
+
     initial begin
         #(WATCHDOG_NS);
         if (!concluded) begin
@@ -1455,8 +1588,11 @@ module sbf_top_tb;
             for (int s = 0; s < 4; s++) begin
                 open_symbol[a][s] = 0;
                 delivered[a][s] = 0;
+                discarded[a][s] = 0;
+                discard_runs[a][s] = 0;
             end
         end
+        drops_allowed = 0;
         for (int i = 0; i < 512; i++) begin
             coef_image[i] = 0;
         end
@@ -1504,7 +1640,7 @@ module sbf_top_tb;
         wait (started);
         case (test_name)
             "workload", "reconfig", "dfe_reset", "clk_reset", "power", "long_filters", "full_taps", "packets",
-            "backpressure", "admission", "swap_under_load": ;
+            "backpressure", "admission", "swap_under_load", "overflow": ;
             default: begin
                 fail({"unknown test ", test_name});
                 conclude();
@@ -1586,6 +1722,13 @@ module sbf_top_tb;
         wait (started);
         if (test_name == "swap_under_load") begin
             test_swap_under_load();
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "overflow") begin
+            test_overflow();
         end
     end
 
