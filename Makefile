@@ -1,0 +1,127 @@
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+OPENROAD = openroad -exit -no_splash -threads $(NUM_CORES)
+YOSYS = yosys
+KLAYOUT = klayout
+STAGE = sh flow/lib/stage.sh
+
+BLOCKS = sbf_antenna sbf_top
+
+# the library files that a script sources, so that a stage reruns only for its own
+sources = $(shell sed -n 's|^source \(flow/lib/[a-z_]*\.tcl\)$$|\1|p' $(1))
+
+sbf_antenna_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/antenna/*.sv))
+sbf_antenna_BLACKBOXES =
+# the flow times the functional mode, and sign-off every mode
+sbf_antenna_CONSTRAINTS = constraints/sbf_antenna/func.sdc
+
+# the partition enters the top as a black box, so its ports come from its RTL
+sbf_top_RTL ?= $(sbf_antenna_RTL) $(sort $(wildcard rtl/top/*.sv))
+sbf_top_BLACKBOXES = sbf_antenna
+sbf_top_CONSTRAINTS = constraints/sbf_top/func.sdc
+
+# views of the partition that the top reads
+VIEWS = build/sbf_antenna/views
+VIEW_CORNERS = slow typical fast
+ABSTRACT_SOURCE ?= build/sbf_antenna/4_place.odb
+VIEW_FILES = $(VIEWS)/sbf_antenna.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sbf_antenna_$(corner).lib)
+
+.PHONY: all help ci-place check-floorplan check-floorplan-fault abstract-sbf_antenna \
+	$(foreach block,$(BLOCKS),synth-$(block) floorplan-$(block) pdn-$(block) place-$(block) \
+	image-$(block) clock-$(block) eco-$(block) clean-$(block))
+
+all: place-sbf_top
+
+help:
+	@echo "stages per block: synth floorplan pdn place image clock eco, e.g. make place-sbf_antenna"
+	@echo "partition views for the top: make abstract-sbf_antenna"
+	@echo "checks: make check-floorplan check-floorplan-fault, or make ci-place for both"
+	@echo "CI: make ci, which runs ci-model ci-rtl ci-place ci-early"
+
+# $(1) block, $(2) stage, $(3) input database, $(4) output database, $(5) extra inputs
+define openroad_stage
+	@$(STAGE) $(2)-$(1) build/$(1)/$(4) build/$(1)/logs/$(basename $(4)).log -- \
+		flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(call sources,flow/$(1)/$(2).tcl) build/$(1)/$(3) $(5) -- \
+		env BLOCK=$(1) IN=build/$(1)/$(3) OUT=build/$(1)/$(4) REPORT_DIR=build/$(1)/reports \
+		$(OPENROAD) flow/$(1)/$(2).tcl
+endef
+
+define block_rules
+synth-$(1):
+	@$(STAGE) synth-$(1) build/$(1)/1_synth.v build/$(1)/logs/1_synth.log -- \
+		flow/synth.tcl $(call sources,flow/synth.tcl) flow/$(1)/setup.tcl $$($(1)_RTL) -- \
+		env BLOCK=$(1) OUT=build/$(1)/1_synth.v NUM_CORES=$(NUM_CORES) \
+		RTL_FILES="$$($(1)_RTL)" BLACKBOXES="$$($(1)_BLACKBOXES)" $(YOSYS) -c flow/synth.tcl
+
+floorplan-$(1): synth-$(1)
+	$(call openroad_stage,$(1),floorplan,1_synth.v,2_floorplan.odb,$$($(1)_CONSTRAINTS) $$($(1)_VIEWS))
+
+pdn-$(1): floorplan-$(1)
+	$(call openroad_stage,$(1),pdn,2_floorplan.odb,3_pdn.odb,$$($(1)_VIEWS))
+
+place-$(1): pdn-$(1)
+	$(call openroad_stage,$(1),place,3_pdn.odb,4_place.odb,$$($(1)_CONSTRAINTS) $$($(1)_VIEWS))
+	@sed -n '/Final congestion report/,/Total wirelength/p' build/$(1)/logs/4_place.log \
+		> build/$(1)/reports/place_congestion.txt
+	@$(MAKE) --no-print-directory image-$(1)
+
+image-$(1):
+	@$(STAGE) image-$(1) build/$(1)/4_place.png build/$(1)/logs/4_place_image.log -- \
+		flow/lib/render.py build/$(1)/4_place.def -- \
+		env DEF=build/$(1)/4_place.def PNG=build/$(1)/4_place.png MACROS="$$($(1)_MACROS)" \
+		EXTRA_LEFS="$$($(1)_IMAGE_LEFS)" $(KLAYOUT) -zz -r flow/lib/render.py
+
+clock-$(1): place-$(1)
+	$(call openroad_stage,$(1),clock,4_place.odb,5_clock.odb,$$($(1)_CONSTRAINTS) $$($(1)_VIEWS))
+
+eco-$(1): clock-$(1)
+	$(call openroad_stage,$(1),eco,5_clock.odb,5_eco.odb,$$($(1)_CONSTRAINTS) $$($(1)_VIEWS))
+
+clean-$(1):
+	rm -rf build/$(1)
+endef
+
+sbf_antenna_MACROS = fakeram_256x128 fakeregfile_128x64
+sbf_top_VIEWS = $(VIEW_FILES)
+sbf_top_IMAGE_LEFS = $(VIEWS)/sbf_antenna.lef
+
+$(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
+
+floorplan-sbf_top: abstract-sbf_antenna
+
+# abstract and timing views of the partition, one corner a session
+abstract-sbf_antenna: place-sbf_antenna
+	@$(STAGE) abstract-sbf_antenna $(VIEWS)/sbf_antenna.lef build/sbf_antenna/logs/views_lef.log -- \
+		flow/sbf_antenna/abstract.tcl flow/sbf_antenna/setup.tcl $(call sources,flow/sbf_antenna/abstract.tcl) \
+		$(ABSTRACT_SOURCE) -- \
+		env BLOCK=sbf_antenna IN=$(ABSTRACT_SOURCE) OUT=$(VIEWS)/sbf_antenna.lef VIEW=lef \
+		$(OPENROAD) flow/sbf_antenna/abstract.tcl
+	@$(foreach corner,$(VIEW_CORNERS),\
+		$(STAGE) view-$(corner)-sbf_antenna $(VIEWS)/sbf_antenna_$(corner).lib build/sbf_antenna/logs/views_$(corner).log -- \
+			flow/sbf_antenna/abstract.tcl flow/sbf_antenna/setup.tcl $(call sources,flow/sbf_antenna/abstract.tcl) \
+			$(ABSTRACT_SOURCE) \
+			constraints/sbf_antenna/func.sdc -- \
+			env BLOCK=sbf_antenna IN=$(ABSTRACT_SOURCE) OUT=$(VIEWS)/sbf_antenna_$(corner).lib VIEW=$(corner) \
+			$(OPENROAD) flow/sbf_antenna/abstract.tcl &&) true
+
+# floorplan and scan targets of the placed partition
+check-floorplan: place-sbf_antenna
+	env IN=build/sbf_antenna/4_place.odb NETLIST=build/sbf_antenna/1_synth.v \
+		$(OPENROAD) flow/check_floorplan.tcl
+
+# the check must reject a partition with one pin moved off the north edge
+check-floorplan-fault: place-sbf_antenna
+	env IN=build/sbf_antenna/4_place.odb OUT=build/sbf_antenna/cases/moved_pin.odb \
+		$(OPENROAD) tests/cases/moved_pin.tcl > build/sbf_antenna/logs/moved_pin.log 2>&1
+	if env IN=build/sbf_antenna/cases/moved_pin.odb NETLIST=build/sbf_antenna/1_synth.v \
+		$(OPENROAD) flow/check_floorplan.tcl > build/sbf_antenna/logs/moved_pin_check.log 2>&1; then \
+		echo "check-floorplan-fault: the moved pin was not caught"; exit 1; \
+	fi
+	grep "FAIL pins" build/sbf_antenna/logs/moved_pin_check.log
+	@echo "check-floorplan-fault: the moved pin was caught"
+
+ci-place: check-floorplan check-floorplan-fault
+
+include ci.mk

@@ -1,0 +1,62 @@
+proc routed_nets {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# parasitics from the sign-off extraction where given, one file a corner, else estimated
+proc load_parasitics {corners} {
+    if {[info exists ::env(SPEF_DIR)]} {
+        foreach corner $corners {
+            read_spef -corner $corner $::env(SPEF_DIR)/$corner.spef
+        }
+    } elseif {[routed_nets]} {
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
+}
+
+# unchanged cells are locked around legalization, so only new and resized cells move.
+proc legalize_changes {before displacement} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement {*}$displacement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+proc cell_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+proc eco_round {setup_margin hold_margin {displacement {}}} {
+    set routed [routed_nets]
+    set before [cell_masters]
+    if {$routed} {
+        global_route -start_incremental
+    }
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    legalize_changes $before $displacement
+    if {$routed} {
+        global_route -end_incremental
+    }
+    check_placement -verbose
+}

@@ -1,0 +1,44 @@
+source flow/lib/kit.tcl
+source flow/lib/checks.tcl
+source flow/sbf_antenna/setup.tcl
+
+read_db $::env(IN)
+set block [ord::get_db_block]
+file mkdir [file dirname $::env(OUT)]
+
+if {$::env(VIEW) eq "lef"} {
+    # the band obstructions only steer the partition's own router. Left out of the abstract,
+    # they show the top the free tracks.
+    foreach obstruction [$block getObstructions] {
+        odb::dbObstruction_destroy $obstruction
+    }
+    write_abstract_lef $::env(OUT)
+    exit
+}
+
+# one corner in the session, or the fast view gets the slow clock-to-output
+read_libraries $::env(VIEW)
+
+# the driving cell of the constraints would count into every arc, so the view is written
+# from a copy of the constraints without it.
+set channel [open constraints/sbf_antenna/func.sdc]
+set text [read $channel]
+close $channel
+set undriven [file rootname $::env(OUT)].sdc
+set channel [open $undriven w]
+foreach line [split $text \n] {
+    if {![string match set_driving_cell* [string trim $line]]} {
+        puts $channel $line
+    }
+}
+close $channel
+read_constraints $undriven
+
+# extracted parasitics once the partition is routed, estimates before
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+} else {
+    set_wire_parasitics
+    estimate_parasitics -placement
+}
+write_timing_model -library_name sbf_antenna_$::env(VIEW) -cell_name sbf_antenna $::env(OUT)

@@ -1,0 +1,27 @@
+source flow/lib/kit.tcl
+source flow/lib/checks.tcl
+source flow/lib/eco.tcl
+source flow/lib/report.tcl
+source flow/sbf_top/setup.tcl
+
+read_db $::env(IN)
+read_libraries {slow fast}
+set ::clock_tree_built 1
+read_flow_constraints constraints/sbf_top/func.sdc
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+restrict_cells 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+load_parasitics {slow fast}
+
+eco_round $setup_margin $hold_margin [list -max_displacement $legal_displacement]
+global_connect
+check_supplies
+check_macros
+
+set report_dir $::env(REPORT_DIR)
+load_parasitics {slow fast}
+report_timing_summary $report_dir/eco_timing.txt "slow and fast, 5% OCV, partitions by their views"
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report_dir/eco_timing.txt
+report_cell_usage $report_dir/eco_cells.txt
+write_db $::env(OUT)

@@ -1,0 +1,43 @@
+source flow/lib/kit.tcl
+source flow/lib/scan.tcl
+source flow/lib/checks.tcl
+source flow/lib/report.tcl
+source flow/sbf_top/setup.tcl
+
+read_db $::env(IN)
+read_libraries slow
+read_flow_constraints constraints/sbf_top/func.sdc
+set_wire_parasitics
+restrict_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set report_dir $::env(REPORT_DIR)
+
+# the top's own cells around the fixed partitions
+global_placement -density $place_density -routability_driven -timing_driven
+
+# chains stitched by location, one set for each clock
+stitch_all_chains $scan_chains $synchronizer_first_stages
+check_constrained
+
+# ports and electrical repair
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+estimate_parasitics -placement
+repair_design
+
+# legal placement
+detailed_placement -max_displacement $legal_displacement
+check_placement -verbose
+check_macros
+
+# supplies of the new cells
+global_connect
+check_supplies
+
+# reports
+estimate_parasitics -placement
+report_timing_summary $report_dir/place_timing.txt "slow (SS 0.63 V 100 C), 5% OCV, partitions by their slow view"
+report_outline $report_dir/place_outline.txt
+report_cell_usage $report_dir/place_cells.txt
+write_db $::env(OUT)
+write_def [file rootname $::env(OUT)].def
+report_congestion $report_dir/place_overflow.rpt
