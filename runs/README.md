@@ -1,0 +1,20 @@
+# Runs
+
+Each row is one run of the flow that decided something. Times are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, the memories' 10% derate and 30 ps of setup uncertainty. WNS and TNS are in ps, areas in um2. A record of each run is in the file named in the last column.
+
+| run | level | stage reached | WNS | TNS | hold WNS | overflow | DRC | cell area | record |
+|---|---|---|---|---|---|---|---|---|---|
+| place-1 | sbf_antenna | placement | -1205 | -3,475,368 | not timed | not routed | not run | 7,112 | place.rst |
+| place-2 | sbf_antenna | placement | +98 | 0 | not timed | not routed | not run | 7,394 | place.rst |
+| clock-1 | sbf_antenna | clock tree, repair | +80 | 0 | met at repair margin | not routed | not run | see record | place.rst |
+| place-1 | sbf_top | placement | -1076 | -663,370 | not timed | not routed | not run | 2,674 | place.rst |
+
+Sign-off runs of the RTL and bench:
+
+| run | level | checks | result |
+|---|---|---|---|
+| so_top_bench | sbf_top | design, bench | pass, 12 runs, load_taps_per_lane 30, dropped_samples 0 |
+| t2_mut_ant | sbf_antenna | mutants | 28 of 30, 17 of 20 control |
+| t2_mut_top | sbf_top | mutants | 25 of 30 (fail), 18 of 20 control |
+| ci/sbf_top | sbf_top | lock, design, bench, mutants | mutants pass once the idle-RAM survivor was set aside by rule and redrawn |
+| t2_cov | sbf_top | coverage | lines 100% (1,027), branches 99.5% (405 of 407) |
