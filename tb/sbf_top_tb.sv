@@ -968,6 +968,17 @@ module sbf_top_tb;
         $display("pwr_off_ack %0d cycles after the request, %0d symbols of 4 to 7 were open", waited, open_at_request);
     endtask
 
+    // power control must stay in OFF, so pwr_off_ack holds on every edge
+    task automatic hold_off(int count, string when);
+        repeat (count) begin
+            @(posedge clk);
+            if (pwr_off_ack !== 1'b1) begin
+                fail({"power control left OFF ", when});
+                break;
+            end
+        end
+    endtask
+
     task automatic power_on();
         pwr_good <= 1'b1;
         wait_cycles(50);
@@ -1167,10 +1178,39 @@ module sbf_top_tb;
         if (open_at_request == 0) begin
             fail("bench: no symbol of 4 to 7 was open at the request");
         end
-        wait_cycles(200);
+
+        // pwr_good is still high, but the request is not withdrawn
+        hold_off(200, "with pwr_off_req high after pwr_off_ack");
         drain_check();
         pwr_good <= 1'b0;
         wait_cycles(400);
+
+        // a pulse of rst_n while VDD_SW is off
+        wait_config_idle();
+        wait_slot(5);
+        rst_n = 1'b0;
+        in_reset = 1;
+        reset_model();
+        for (int a = 0; a < 8; a++) begin
+            for (int s = 0; s < 4; s++) begin
+                open_symbol[a][s] = 0;
+            end
+        end
+        repeat (40) @(posedge dfe_clk);
+        wait_slot(3);
+        rst_n = 1'b1;
+        in_reset = 0;
+        hold_off(300, "after rst_n with VDD_SW off");
+
+        // 0 to 3 again, 4 to 7 stay clamped
+        lower_beats = beats_of(8'h0F);
+        configure(8'h0F, config_set, 4'b0011);
+        random_increments(8'h0F, 4'b0011);
+        write_timing(0, 128, 0);
+        write_timing(1, 128, 9);
+        write(8'h0F, 12'h121, 32'd1);
+        swap_now(8'h0F);
+        wait_rounds(200);
         power_on();
         if (beats_of(8'h0F) == lower_beats) begin
             fail("antennas 0 to 3 delivered nothing while 4 to 7 were off");

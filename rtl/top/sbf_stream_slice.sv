@@ -37,10 +37,11 @@ module sbf_stream_slice #(
         end
     end
 
-    // data registers behind clock gates
+    // data registers behind clock gates. the main register also clocks in reset, so that tuser
+    // and tlast are known before the first beat.
     sbf_clock_gate u_main_gate (
         .clk       (clk),
-        .enable    (main_load & (skid_valid | in_valid)),
+        .enable    (rst | (main_load & (skid_valid | in_valid))),
         .scan_en   (scan_en),
         .gated_clk (main_clk)
     );
@@ -53,7 +54,11 @@ module sbf_stream_slice #(
     );
 
     always_ff @(posedge main_clk) begin
-        out_data <= skid_valid ? skid_data : in_data;
+        if (rst) begin
+            out_data <= '0;
+        end else begin
+            out_data <= skid_valid ? skid_data : in_data;
+        end
     end
 
     always_ff @(posedge skid_clk) begin
