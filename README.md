@@ -4,20 +4,27 @@ Tacana-SBF is the f-OFDM subband receive separator of an 8T8R 5G radio unit. Eac
 
 ![placed partition](runs/images/sbf_antenna_place.png)
 
-**Status: not signed off.** The specification, reference model, RTL of both levels and the top-level testbench are in place, and the partition is placed on its designed floorplan. Clock trees, routing, GDS and the sign-off of layout, timing and decks are open (see Open items).
+**Status: not signed off.** The specification, reference model, RTL of both levels and the top-level testbench are in place, `signoff --only lock,design,bench,mutants` passes at both levels, and both levels are placed on their designed floorplans. Routing, GDS, IR drop, UPF and the sign-off of layout, timing and decks are open. The placement and clock-tree figures below were measured with the RTL and flow of commit d5429a8, and the bench, mutant, coverage and four-state figures on commit 834bf35.
 
 ## Targets
 
+Figures come from the runs named in the last column, recorded in `runs/`. A figure of a placed or clock-tree database is an estimate of the routed one, and the memories have typical timing only.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | placed WNS STATUS_PLACE_WNS | STATUS_PLACE_RUN |
-| workload | 30 taps over decimation per lane, no dropped sample | 30, 0 dropped | `signoff --only bench` on sbf_top |
-| partition cells | about 26,000 (limit 52,000 x 1.5 synthesized) | STATUS_CELLS | STATUS_SYNTH_RUN |
-| MAC lanes | 3 to 4 | 4 | |
-| partition utilization | 54% on the routed partition | STATUS_UTIL (placed, not routed) | STATUS_PLACE_RUN |
-| SLVT share | at most 25% | 0% (LVT only so far) | STATUS_PLACE_RUN |
+| clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition WNS +98 ps placed, +80 ps after the clock tree; top WNS -1,076 ps placed, on test-port paths only | place-2, clock-1 and top place-1 in `runs/README.md` |
+| workload | 30 taps over decimation per lane, no dropped sample | 30, 0 dropped | `signoff --only design,bench` on `sbf_top` (build/so_top_bench3) |
+| schedule | every admitted configuration at the limit | 8,250 configurations, no drop with two-word packers | `python3 -m model.schedule --check` |
+| partition size | about 26,000 cells (sign-off limit 52,000 x 1.5 synthesized) | 52,859 placed cells, 7,394 um2 | place-2 |
+| top size | about 14,000 cells of its own | 14,757 mapped cells | top synthesis |
+| MAC lanes | 3 to 4 | 4 (three lanes would need three-word packers) | `doc/schedule.rst` |
+| partition outline | square to 1.3:1, 54% utilization routed | 157.4 x 157.7 um, 47.4% placed | place-2 |
+| SLVT share | at most 25% | 0% so far (LVT only) | clock-1 |
+| mutants | 85% of 30, 70% of 20 in control logic | partition 28/30 and 17/20, top passes in CI | `runs/README.md` |
+| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | t2_cov |
+| four-state | no unknown top output with switched outputs unknown, none after reset | both pass | `tests/fourstate/run.sh` |
 | IR drop | 3% per rail at 1.25 x full load | not run | |
-| mutants | 85% of 30, 70% of 20 control | see runs/README.md | |
+| routing, DRC, LVS | clean | not run | |
 
 ## Use
 
@@ -45,4 +52,8 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 
 ## Open items
 
-Listed with their figures in `signoff/pending`.
+- Routing, fill and GDS of both levels, and every sign-off check that needs them (timing with parasitics, clocks, electrical, placement, grid, routing, IR drop, power, DRC and LVS).
+- The top's constraints time the scan and test ports against the functional 500 ps budgets, which gives the top's placed WNS of -1,076 ps on test paths.
+- UPF of the two domains, the top's views and the scan shift simulation through every chain.
+- Partition size: the synthesized partition is about twice the plan's estimate, mostly in the lane multipliers, the packers and the input FIFO.
+- Three of the top's mutant survivors and five of the partition's are argued unobservable at the ports (`runs/README.md`), not proved.
