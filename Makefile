@@ -26,9 +26,12 @@ sbf_top_CONSTRAINTS = constraints/sbf_top/func.sdc
 VIEWS = build/sbf_antenna/views
 VIEW_CORNERS = slow typical fast
 ABSTRACT_SOURCE ?= build/sbf_antenna/4_place.odb
+ABSTRACT_SPEF ?=
 VIEW_FILES = $(VIEWS)/sbf_antenna.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sbf_antenna_$(corner).lib)
 
 .PHONY: all help ci-place check-floorplan check-floorplan-fault abstract-sbf_antenna \
+	grt-sbf_antenna route-sbf_antenna final-sbf_antenna gds-sbf_antenna views-sbf_antenna \
+	image-final-sbf_antenna \
 	$(foreach block,$(BLOCKS),synth-$(block) floorplan-$(block) pdn-$(block) place-$(block) \
 	image-$(block) clock-$(block) eco-$(block) clean-$(block))
 
@@ -36,7 +39,8 @@ all: place-sbf_top
 
 help:
 	@echo "stages per block: synth floorplan pdn place image clock eco, e.g. make place-sbf_antenna"
-	@echo "partition views for the top: make abstract-sbf_antenna"
+	@echo "partition views for the top: make abstract-sbf_antenna, or views-sbf_antenna from the routed partition"
+	@echo "partition to GDS: make grt-sbf_antenna route-sbf_antenna final-sbf_antenna gds-sbf_antenna"
 	@echo "checks: make check-floorplan check-floorplan-fault, or make ci-place for both"
 	@echo "CI: make ci, which runs ci-model ci-rtl ci-place ci-early"
 
@@ -101,10 +105,47 @@ abstract-sbf_antenna: place-sbf_antenna
 	@$(foreach corner,$(VIEW_CORNERS),\
 		$(STAGE) view-$(corner)-sbf_antenna $(VIEWS)/sbf_antenna_$(corner).lib build/sbf_antenna/logs/views_$(corner).log -- \
 			flow/sbf_antenna/abstract.tcl flow/sbf_antenna/setup.tcl $(call sources,flow/sbf_antenna/abstract.tcl) \
-			$(ABSTRACT_SOURCE) \
+			$(ABSTRACT_SOURCE) $(ABSTRACT_SPEF) \
 			constraints/sbf_antenna/func.sdc -- \
 			env BLOCK=sbf_antenna IN=$(ABSTRACT_SOURCE) OUT=$(VIEWS)/sbf_antenna_$(corner).lib VIEW=$(corner) \
-			$(OPENROAD) flow/sbf_antenna/abstract.tcl &&) true
+			$(if $(ABSTRACT_SPEF),SPEF=$(ABSTRACT_SPEF)) $(OPENROAD) flow/sbf_antenna/abstract.tcl &&) true
+
+# routing of the partition, from the tree or from an ECO database given as ROUTE_SOURCE
+ROUTE_SOURCE ?= 5_clock.odb
+KIT_GDS = $(FLOW_HOME)/platforms/asap7/gds
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+sbf_antenna_GDS = $(KIT_GDS)/asap7sc7p5t_28_L_220121a.gds $(KIT_GDS)/asap7sc7p5t_28_SL_220121a.gds
+sbf_antenna_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(sbf_antenna_MACROS),$(KIT_LEF)/$(macro).lef)
+
+grt-sbf_antenna: clock-sbf_antenna
+	$(call openroad_stage,sbf_antenna,grt,$(ROUTE_SOURCE),5_1_grt.odb,$(sbf_antenna_CONSTRAINTS))
+
+route-sbf_antenna: grt-sbf_antenna
+	$(call openroad_stage,sbf_antenna,route,5_1_grt.odb,5_2_route.odb)
+
+# fill, the final database with its DEF, netlist and extracted parasitics
+final-sbf_antenna: route-sbf_antenna
+	$(call openroad_stage,sbf_antenna,final,5_2_route.odb,6_final.odb,$(sbf_antenna_CONSTRAINTS))
+
+# the memories have no layout in the kit and stay empty cells
+gds-sbf_antenna: final-sbf_antenna
+	@$(STAGE) gds-sbf_antenna build/sbf_antenna/6_final.gds build/sbf_antenna/logs/6_gds.log -- \
+		flow/lib/stream.py build/sbf_antenna/6_final.odb build/sbf_antenna/6_final.def -- \
+		env DESIGN=sbf_antenna DEF=build/sbf_antenna/6_final.def OUT=build/sbf_antenna/6_final.gds \
+		LEFS="$(sbf_antenna_LEFS)" GDS="$(sbf_antenna_GDS)" ALLOW_EMPTY="fake(ram|regfile)_.*" \
+		$(KLAYOUT) -zz -r flow/lib/stream.py
+
+image-final-sbf_antenna: final-sbf_antenna
+	@$(STAGE) image-final-sbf_antenna build/sbf_antenna/6_final.png build/sbf_antenna/logs/6_final_image.log -- \
+		flow/lib/render.py build/sbf_antenna/6_final.def -- \
+		env DEF=build/sbf_antenna/6_final.def PNG=build/sbf_antenna/6_final.png MACROS="$(sbf_antenna_MACROS)" \
+		$(KLAYOUT) -zz -r flow/lib/render.py
+
+# views of the routed partition, with its extracted parasitics
+views-sbf_antenna: final-sbf_antenna
+	@$(MAKE) --no-print-directory abstract-sbf_antenna ABSTRACT_SOURCE=build/sbf_antenna/6_final.odb \
+		ABSTRACT_SPEF=build/sbf_antenna/6_final.spef
 
 # floorplan and scan targets of the placed partition
 check-floorplan: place-sbf_antenna

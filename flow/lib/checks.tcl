@@ -121,13 +121,20 @@ proc report_outline {file} {
 }
 
 # the flow times one mode. The scan enable and test mode stay free, so that repair sees their
-# fanout and the shift paths get hold buffers. Shift runs at a tenth of the clock, so the enable
-# has ten cycles here, as in the shift mode. Test mode is static and has no timing of its own.
+# fanout and the shift paths get hold buffers. Scan data moves only in shift, at a tenth of the
+# clock, so the scan ports have ten cycles here as in the shift mode, where the functional
+# constraints may cut them. Test mode is static and has no timing of its own.
 proc read_flow_constraints {file} {
     read_constraints $file
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
-    set_multicycle_path 10 -setup -from [get_ports scan_en]
-    set_multicycle_path 9 -hold -from [get_ports scan_en]
+    set scan_inputs [get_ports {scan_en scan_in*}]
+    set scan_outputs [get_ports scan_out*]
+    unset_path_exceptions -from $scan_inputs
+    unset_path_exceptions -to $scan_outputs
+    set_multicycle_path 10 -setup -from $scan_inputs
+    set_multicycle_path 9 -hold -from $scan_inputs
+    set_multicycle_path 10 -setup -to $scan_outputs
+    set_multicycle_path 9 -hold -to $scan_outputs
     set_false_path -from [get_ports test_mode]
 }

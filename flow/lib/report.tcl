@@ -39,5 +39,5 @@ proc report_cell_usage {file {slvt_limit 25.0}} {
 # congestion from a global route that is allowed to overflow; the Makefile copies its table
 # from the log into the reports
 proc report_congestion {file} {
-    global_route -allow_congestion -congestion_report_file $file
+    global_route -allow_congestion -verbose -congestion_report_file $file
 }

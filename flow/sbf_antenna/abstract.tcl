@@ -32,6 +32,11 @@ foreach line [split $text \n] {
     }
 }
 close $channel
+
+# a routed partition has its tree, and its port budgets follow it
+if {[info exists ::env(SPEF)]} {
+    set ::clock_tree_built 1
+}
 read_constraints $undriven
 
 # extracted parasitics once the partition is routed, estimates before

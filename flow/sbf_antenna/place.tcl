@@ -19,6 +19,14 @@ global_placement -density $place_density -routability_driven -timing_driven
 stitch_all_chains $scan_chains $synchronizer_first_stages
 check_constrained
 
+# tie cells
+# synthesis leaves one tie cell for hundreds of inputs across the lanes (2.2 ns of slew after the
+# tree), so each load gets a tie cell of its own beside it.
+foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+    set library [get_name [get_property [lindex [get_lib_cells [lindex [split $tie /] 0]] 0] library]]
+    repair_tie_fanout -separation 0.5 $library/$tie
+}
+
 # ports and electrical repair
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 estimate_parasitics -placement

@@ -57,6 +57,10 @@ foreach row [list $south_partitions $north_partitions] {
     foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
         set west_box [[$block findInst $west] getBBox]
         set east_box [[$block findInst $east] getBBox]
+        set channel [microns [expr {[$east_box xMin] - [$west_box xMax]}]]
+        if {$channel > $widest_channel} {
+            error "floorplan: the channel between $west and $east is $channel um wide"
+        }
         odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]
     }
 }

@@ -16,6 +16,7 @@ set hardened_views [list lef $view_dir/sbf_antenna.lef \
 # floorplan
 set core_margin 1.08
 set channel_width 12.0
+set widest_channel 12.0
 set spine_height 22.0
 set end_block_width 20.0
 set partition_halo 1.08
@@ -28,14 +29,16 @@ set west_pins {dfe_clk dfe_rst_n dfe_valid dfe_tag* dfe_iq* clk rst_n scan_en te
 set east_pins {pwr_off_req pwr_good pwr_off_ack fft_tready fft_tvalid fft_tlast fft_tuser* fft_tdata* scan_out*}
 
 # routing and grid
-set max_routing_layer M7
 set signal_layers M2-M7
 set clock_layers M4-M7
 set strap_pitch 5.4
+set m7_pitch 10.8
+set mesh_pitch 25.0
 
 # placement
-# repair drops long-wire buffers over the partitions, up to half a partition from a free row.
 set place_density 0.6
+
+# repair drops long-wire buffers over the partitions, up to half a partition from a free row
 set legal_displacement {160 160}
 
 # scan: two chains on clk and one on dfe_clk, with no synchronizer's first stage at an end
@@ -46,8 +49,6 @@ set scan_chains {
 }
 set scan_exclude {}
 set synchronizer_first_stages {*_sync*stage1_reg*}
-set m7_pitch 10.8
-set mesh_pitch 25.0
 
 # clock tree and repair
 set clock_buffer BUFx12_ASAP7_75t_L

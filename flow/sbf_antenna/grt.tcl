@@ -1,0 +1,53 @@
+source flow/lib/kit.tcl
+source flow/lib/checks.tcl
+source flow/lib/eco.tcl
+source flow/lib/report.tcl
+source flow/sbf_antenna/setup.tcl
+
+read_db $::env(IN)
+read_libraries {slow fast}
+set ::clock_tree_built 1
+read_flow_constraints constraints/sbf_antenna/func.sdc
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+restrict_cells 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set report_dir $::env(REPORT_DIR)
+
+# global route
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
+
+# repair with global-route parasitics
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+set before [cell_masters]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+legalize_changes $before {}
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
+check_placement -verbose
+
+# antennas
+# the kit has no diode cell, so a violation is repaired by jumpers only
+if {[check_antennas -report_file $report_dir/grt_antennas.txt]} {
+    repair_antennas -iterations 5 -ratio_margin 20 -jumper_only
+    check_antennas -report_file $report_dir/grt_antennas.txt
+}
+
+# supplies of the new cells
+global_connect
+check_supplies
+check_macros
+
+# reports at both corners
+estimate_parasitics -global_routing
+report_timing_summary $report_dir/grt_timing.txt "slow and fast, global-route parasitics"
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report_dir/grt_timing.txt
+report_clock_skew -digits 1 >> $report_dir/grt_timing.txt
+report_outline $report_dir/grt_outline.txt
+report_cell_usage $report_dir/grt_cells.txt
+write_db $::env(OUT)
