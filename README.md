@@ -4,7 +4,7 @@ Tacana-SBF is the f-OFDM subband receive separator of an 8T8R 5G radio unit. Eac
 
 ![placed partition](runs/images/sbf_antenna_place.png)
 
-**Status: not signed off.** The specification, reference model, RTL of both levels and the top-level testbench are in place, `signoff --only lock,design,bench,mutants` passes at both levels, and both levels are placed on their designed floorplans. Routing, GDS, IR drop, UPF and the sign-off of layout, timing and decks are open. The placement and clock-tree figures below were measured with the RTL and flow of commit d5429a8, and the bench, mutant, coverage and four-state figures on commit 834bf35.
+**Status: not signed off.** The specification, reference model, RTL of both levels and the top-level testbench are in place, `signoff --only lock,design,bench,mutants` passes at both levels, and both levels are placed on their designed floorplans. Routing, GDS, IR drop, UPF and the sign-off of layout, timing and decks are open. The flow figures below were measured with the RTL and flow of commit 502fe05 (the top's placement in a clean copy of it), and the bench, mutant, coverage and four-state figures on commit 834bf35.
 
 ## Targets
 
@@ -12,7 +12,7 @@ Figures come from the runs named in the last column, recorded in `runs/`. A figu
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition WNS +98 ps placed, +80 ps after the clock tree; top WNS -1,076 ps placed, on test-port paths only | place-2, clock-1 and top place-1 in `runs/README.md` |
+| clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition WNS +98 ps placed, +80 ps after the clock tree, +37 ps at global route; top WNS +9.7 ps placed | place-2, clock-1, grt-1 and top place-2 in `runs/README.md` |
 | workload | 30 taps over decimation per lane, no dropped sample | 30, 0 dropped | `signoff --only design,bench` on `sbf_top` (build/so_top_bench3) |
 | schedule | every admitted configuration at the limit | 8,250 configurations, no drop with two-word packers | `python3 -m model.schedule --check` |
 | partition size | about 26,000 cells (sign-off limit 52,000 x 1.5 synthesized) | 52,859 placed cells, 7,394 um2 | place-2 |
@@ -53,7 +53,8 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 ## Open items
 
 - Routing, fill and GDS of both levels, and every sign-off check that needs them (timing with parasitics, clocks, electrical, placement, grid, routing, IR drop, power, DRC and LVS).
-- The top's constraints time the scan and test ports against the functional 500 ps budgets, which gives the top's placed WNS of -1,076 ps on test paths.
+- The top's worst placed path (+9.7 ps) is `scan_en` into a `dfe_clk` register under the crossing bound, which needs a budget of its own, and the top's 1 ns reset bound reaches through the synchronizers into the whole reset fanout.
+- The top was placed on views of the placed partition, whose clocks are ideal; its clock tree must be built on the routed views.
 - UPF of the two domains, the top's views and the scan shift simulation through every chain.
 - Partition size: the synthesized partition is about twice the plan's estimate, mostly in the lane multipliers, the packers and the input FIFO.
 - Three of the top's mutant survivors and five of the partition's are argued unobservable at the ports (`runs/README.md`), not proved.
