@@ -85,7 +85,7 @@ Lane array
 
 The filters of all subbands share one array of ``LANES`` complex lanes (4). Each lane has two pre-adders, two 17 by 16 bit multipliers and two 40-bit accumulators, one of each for I and for Q. One array cycle processes one symmetric pair per lane, so a job that computes one output of a subband with N taps takes N/8 array cycles. The lane pipeline has an operand select, the pre-add, two multiply stages and the accumulate stage, whose 40-bit add and its operand select (product, or product plus accumulator) fit in one cycle. Post-processing sums the four lanes, scales, rounds and saturates.
 
-``LANES`` is 4. The first synthesis of the partition gave 54,580 cells (52,859 placed), of which the lane array is about 15,900. Three lanes would save about a quarter of that, still far from the estimate of 26,000 cells, but would need N to be a multiple of 24, a different operand select and packers of three full words (schedule chapter), so the planned four lanes are kept.
+``LANES`` is 4. The first synthesis of the partition gave 54,580 cells (52,859 placed). In a generic synthesis of the filter engine alone the lane array takes 15,924 of its 28,037 cells, so three lanes would save about 4,000 cells, still far from the estimate of 26,000 cells, but would need N to be a multiple of 24, a different operand select and packers of three full words (schedule chapter), so the planned four lanes are kept.
 
 Memories
 ~~~~~~~~
