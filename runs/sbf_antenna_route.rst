@@ -1,0 +1,128 @@
+Routing of the partition
+========================
+
+The partition was taken from its placed database through the clock tree, global and detailed routing, fill and stream-out, in the stages ``clock``, ``grt``, ``route``, ``final`` and ``gds`` of the Makefile. Every stage times the functional mode at the slow corner (SS) for setup and at the fast corner (FF) for hold, with the constraints read again once the tree is built.
+
+Tie cells
+---------
+
+The first clock-tree run (clock-1) met setup with 80 ps and hold with 10 ps, but 579 inputs broke the slew limit of 320 ps. They were all on one net, driven by a single ``TIELOx1`` that held constant inputs of all four lanes low, with a slew of 2.2 ns:
+
+.. code-block:: none
+
+   u_filter.u_lane_array.g_lane[0].u_lane/_2290_/A  320.00 2222.86 -1902.86 (VIOLATED)
+   driver _2035_/L TIELOx1_ASAP7_75t_L
+
+The placement stage now gives each load a tie cell of its own after the chains are stitched (``repair_tie_fanout``, 313 cells), and the tree was built again on that placement (clock-2). The slew, capacitance and fanout violations fell to none.
+
+Clock tree
+----------
+
+The memories' clock pins hang on the register tree. The tree builder puts the 95 clock gates on a tree of their own, which it balances only at the gates' clock pins, so registers behind a gate are clocked earlier than the others. Hold repair then inserted 5,092 buffers, almost all on scan inputs where a chain passes from a gated to an ungated register (hold WNS -40 ps before repair).
+
+At the slow corner the registers' clock pins are reached 300 to 384 ps after the clock port (343 ps on average), and the alignment buffer's read clock at 391 ps. The worst setup path kept 80 ps, and hold at the fast corner was met at the repair margin of 10 ps:
+
+.. code-block:: none
+
+   Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+           0 |       0 |       0 |            0 |    +0.0% | -40.105 | -15467.310 | ...held[11]_reg/SI
+       final |       0 |    5092 |            0 |    +3.3% |  10.001 |   0.000 | u_filter.u_post/total_q[24]_reg/SI
+   Clock clk
+     342.1 source latency u_mixer/apply_request_reg/CLK ^
+    -176.4 target latency u_config/u_active_gate.u_cell/CLK ^
+     195.7 setup skew
+
+The 196 ps of setup skew is between a register and the clock pin of a gate, which the gate's enable check absorbs. Between registers the spread is 84 ps at the slow corner.
+
+Global routing
+--------------
+
+Global routing on M2 to M6 with a 25% adjustment on every layer left no overflow, with the M6 band obstructions in place. Setup fell from 80 ps to 37 ps with global-route parasitics, on the same path from a packer's oldest-slot register through a fanout-80 buffer into the scheduler's coefficient address:
+
+.. code-block:: none
+
+   [INFO GRT-0096] Final congestion report:
+   M2              540918        185390           34.27%             0 /  0 /  0
+   M6              271150         16299            6.01%             0 /  0 /  0
+   Total          2677846        507350           18.95%             0 /  0 /  0
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0032] Inserted 64 hold buffers.
+
+The kit's technology LEF has no antenna rules, so ``check_antennas`` found nothing to repair.
+
+Detailed routing
+----------------
+
+Detailed routing (route-1) started from the global route with no overflow and 37 ps of setup slack. Its first pass took 28 minutes on eight threads and left 16,329 violations, most of them end-of-line keep-outs and shorts on M2 in the lane array:
+
+.. code-block:: none
+
+   [INFO DRT-0199]   Number of violations = 16329.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   EOL                  0      0   1112      0    105      0     41      0      0      0      0
+   Short                0      1   1378     39    234      7     73      6     16      2     13
+   eolKeepOut           0      0   6396      0    382      0    167      0      0      0      0
+   Total wire length = 297765 um.
+
+The second pass was still running after a further 35 minutes, at 12,182 violations. The fill, final database, stream-out, views and sign-off stages were therefore not reached in this run. They were tried on the global-route database instead: fill placed 389,144 filler cells and the stream-out wrote a GDS with the two memory cells left empty, as the kit has no layout for them. Extraction found no wires there, as expected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clock-1
+     - clock-2
+     - grt-1
+     - route-1
+   * - WNS, SS (ps)
+     - +80
+     - +80
+     - +37
+     - not reached
+   * - hold WNS, FF (ps)
+     - +10
+     - +10
+     - +10
+     - not reached
+   * - slew violations
+     - 579
+     - 0
+     - 0
+     -
+   * - cells
+     - 59,100
+     - 59,410
+     - 59,474
+     -
+   * - cell area (um2)
+     - 7,997
+     - 8,011
+     - 8,016
+     -
+   * - utilization
+     - 50.0%
+     - 50.0%
+     - 50.0%
+     -
+   * - SLVT share
+     - 0%
+     - 0%
+     - 0%
+     -
+   * - stage run time (s)
+     - 302
+     - 318
+     - 218
+     - over 3,000
+   * - global-route overflow
+     -
+     -
+     - 0
+     -
+   * - router violations
+     -
+     -
+     -
+     - 16,329 after the first pass
+
+Not run: the final database and its DEF, the GDS, the views of the routed partition, and every sign-off check of layout, timing and decks.
