@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second set of cases was found later by reading the plan. Each row gives the failing case, its severity, the fix now in the specification, and the bench run or flow run that covers it. Bench runs are named by their ``+test`` argument.
+The plan was reviewed against the requirements before design work, and a second set of cases was found later by reading the plan. Each row gives the failing case, its severity, the fix now in the specification, and the bench run or flow run that covers it. Bench runs are named by their ``+test`` argument.
 
 First review
 ------------
