@@ -18,7 +18,7 @@ The placement stage now gives each load a tie cell of its own after the chains a
 Clock tree
 ----------
 
-The memories' clock pins hang on the register tree. The tree builder puts the 95 clock gates on a tree of their own, which it balances only at the gates' clock pins, so registers behind a gate are clocked earlier than the others. Hold repair then inserted 5,092 buffers, almost all on scan inputs where a chain passes from a gated to an ungated register (hold WNS -40 ps before repair).
+The memories' clock pins hang on the register tree. The tree builder puts the 95 clock gates on a tree of their own, which it balances only at the gates' clock pins, so registers behind a gate are clocked earlier than the others. Hold repair then inserted 5,092 buffers. The worst hold endpoints before and after repair were scan inputs (-40 ps before repair), which fits a chain passing from a gated to an ungated register, but the share of buffers on scan paths was not counted.
 
 At the slow corner the registers' clock pins are reached 300 to 384 ps after the clock port (343 ps on average), and the alignment buffer's read clock at 391 ps. The worst setup path kept 80 ps, and hold at the fast corner was met at the repair margin of 10 ps:
 
@@ -64,7 +64,7 @@ Detailed routing (route-1) started from the global route with no overflow and 37
    eolKeepOut           0      0   6396      0    382      0    167      0      0      0      0
    Total wire length = 297765 um.
 
-The second pass was still running after a further 35 minutes, at 12,182 violations. The fill, final database, stream-out, views and sign-off stages were therefore not reached in this run. They were tried on the global-route database instead: fill placed 389,144 filler cells and the stream-out wrote a GDS with the two memory cells left empty, as the kit has no layout for them. Extraction found no wires there, as expected.
+The second pass took 38 minutes and left 2,232 violations, and the third pass was still running when the run's time was up. The fill, final database, stream-out, views and sign-off stages were therefore not reached in this run. They were tried on the global-route database instead: fill placed 389,144 filler cells and the stream-out wrote a GDS with the two memory cells left empty, as the kit has no layout for them. Extraction found no wires there, as expected.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +113,7 @@ The second pass was still running after a further 35 minutes, at 12,182 violatio
      - 302
      - 318
      - 218
-     - over 3,000
+     - over 4,500
    * - global-route overflow
      -
      -
@@ -123,6 +123,6 @@ The second pass was still running after a further 35 minutes, at 12,182 violatio
      -
      -
      -
-     - 16,329 after the first pass
+     - 2,232 after the second pass
 
 Not run: the final database and its DEF, the GDS, the views of the routed partition, and every sign-off check of layout, timing and decks.

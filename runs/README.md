@@ -10,7 +10,7 @@ Each row is one run of the flow that decided something. Times are at the slow co
 | clock-1 | sbf_antenna | clock tree, repair | +80 | 0 | +10 | not routed | not run | 7,997 | place.rst, sbf_antenna_route.rst |
 | clock-2 | sbf_antenna | clock tree, repair, one tie cell a load | +80 | 0 | +10 | not routed | not run | 8,011 | sbf_antenna_route.rst |
 | grt-1 | sbf_antenna | global route, repair | +37 | 0 | +10 | 0 | not run | 8,016 | sbf_antenna_route.rst |
-| route-1 | sbf_antenna | detailed route, second pass unfinished | not timed | not timed | not timed | 0 | 12,182 router markers | 8,016 | sbf_antenna_route.rst |
+| route-1 | sbf_antenna | detailed route, third pass unfinished | not timed | not timed | not timed | 0 | 2,232 router markers | 8,016 | sbf_antenna_route.rst |
 | place-1 | sbf_top | placement | -1076 | -663,370 | not timed | not routed | not run | 2,674 | place.rst |
 | place-2 | sbf_top | placement | +9.7 | 0 | not timed | not routed | not run | 2,205 synthesized | place.rst |
 
