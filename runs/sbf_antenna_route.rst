@@ -126,3 +126,12 @@ The second pass took 38 minutes and left 2,232 violations, and the third pass wa
      - 2,232 after the second pass
 
 Not run: the final database and its DEF, the GDS, the views of the routed partition, and every sign-off check of layout, timing and decks.
+
+The run continues from the global-route database with these commands, in order:
+
+.. code-block:: none
+
+   make NUM_CORES=8 -o grt-sbf_antenna final-sbf_antenna
+   make -o final-sbf_antenna gds-sbf_antenna image-final-sbf_antenna
+   make NUM_CORES=4 -o place-sbf_antenna abstract-sbf_antenna ABSTRACT_SOURCE=build/sbf_antenna/6_final.odb ABSTRACT_SPEF=build/sbf_antenna/6_final.spef
+   signoff run signoff/sbf_antenna.toml --out build/so_ant_full -j 8
