@@ -165,4 +165,7 @@ check-floorplan-fault: place-sbf_antenna
 
 ci-place: check-floorplan check-floorplan-fault
 
+include top.mk
+include measure.mk
+include scan.mk
 include ci.mk

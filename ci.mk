@@ -1,7 +1,7 @@
 # checks that CI runs on every landing
 
 SIGNOFF_JOBS ?= 4
-SIGNOFF_CHECKS = lock,design,bench,mutants
+SIGNOFF_CHECKS = lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-model model-check ci-signoff-sbf_antenna ci-signoff-sbf_top ci-early
 

@@ -178,6 +178,8 @@ The plan's first estimate of 119 x 119 um assumed 4,000 um2 of cells. The synthe
 
 The sample RAMs stand flush with the south corners with their pins turned inward (``u_sample_ram_b`` at the west edge, mirrored), the coefficient banks stand back to back at the middle of the south edge between the lane pairs, and the alignment buffer sits in the north-east corner by the output pins. Every signal pin is on the north edge on M5, in the order of the data flow from west to east: scan inputs, control and samples, configuration, output, scan outputs. The third of the M6 signal tracks nearest the north edge is blocked to the partition's own routing, counted over the tracks between the M6 supply straps, which run through the band at their normal pitch of 5.4 um.
 
+The outline above is the one frozen with the RTL (see RTL freeze). The first full synthesis of the frozen RTL gives the same 54,580 cells as the synthesis it was derived from, so the derivation stands.
+
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
@@ -192,3 +194,8 @@ Clocks
 ~~~~~~
 
 ``clk`` at 1.0 ns reaches every register of both levels except the DFE capture and the write side of the crossing FIFO, which run on ``dfe_clk`` at 1.6276 ns. The two clocks are asynchronous. Every path between them is a Gray-coded pointer or a reset through a two-stage synchronizer, or a FIFO word that the synchronized pointer qualifies, and each is bounded by a maximum delay of 1.0 ns without clock latency. In scan shift both clocks run at 10 ns. Clock gates are ASAP7 ``ICGx2`` cells with their test enable on ``scan_en``. Uncertainty is 30 ps for setup and 10 ps for hold, and every timing run applies 5% OCV derates and 10% on the memories, which have typical timing only.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen. Coverage at both levels is part of every landing check (100% of lines and branches at the partition, 100% of lines and 99.5% of branches at the top, run ``cov_ant`` and ``cov_top``), and the outline and die above are derived from the frozen RTL's scan netlist. After the freeze an RTL change needs a reason from a report, a review or a failing test, and the change and its reason are recorded in the design review table.

@@ -15,7 +15,10 @@ set report_dir $::env(REPORT_DIR)
 # tree
 set detached [detach_macro_clocks]
 # no dummy loads, for which the tree builder finds no layout with two corners loaded (CTS-0118)
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffers -sink_clustering_enable -dont_use_dummy_load
+# levels balanced across the 95 clock gates, whose registers were otherwise clocked early and took
+# hold buffers on paths into ungated registers
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffers -sink_clustering_enable -dont_use_dummy_load \
+    -balance_levels
 attach_macro_clocks $detached
 detailed_placement
 

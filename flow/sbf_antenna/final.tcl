@@ -32,7 +32,10 @@ write_verilog $base.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $base.spef
-read_spef $base.spef
+# read once for each corner, since a single read leaves the fast corner's hold a few ps off
+foreach corner {slow fast} {
+    read_spef -corner $corner $base.spef
+}
 
 # reports at both corners
 report_timing_summary $report_dir/final_timing.txt "slow and fast, extracted"

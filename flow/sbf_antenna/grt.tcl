@@ -15,7 +15,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set report_dir $::env(REPORT_DIR)
 
 # global route
-set_global_routing_layer_adjustment $signal_layers 0.25
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 
 # repair with global-route parasitics

@@ -40,9 +40,15 @@ set scan_exclude {}
 set synchronizer_first_stages {}
 
 # placement
-set place_density 0.62
+# at 0.62 the cells formed a block over 60% of the core and the lane array's M2 left 16,329 router
+# markers after the first detailed-route pass; 0.52 spreads them over the free core (about 50% used
+# after the tree)
+set place_density 0.52
 set signal_layers M2-M6
 set clock_layers M4-M6
+# global-route capacity adjustment per layer: M2 carries the cells' pin access, so the global router
+# leaves more of it to the detailed router there
+set layer_adjustment {M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.25}
 
 # clock tree and repair
 set clock_buffer BUFx12_ASAP7_75t_L

@@ -1,0 +1,1 @@
+# measurements of the targets that sign-off does not measure

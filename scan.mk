@@ -1,0 +1,1 @@
+# scan shift simulation of every chain

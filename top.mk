@@ -1,0 +1,1 @@
+# routing, finishing and views of the top

@@ -21,10 +21,14 @@ Figures come from the runs named in the last column, recorded in `runs/`. A figu
 | partition outline | square to 1.3:1, 54% utilization routed | 157.4 x 157.7 um, 47.4% placed | place-2 |
 | SLVT share | at most 25% | 0% so far (LVT only) | clock-1 |
 | mutants | 85% of 30, 70% of 20 in control logic | partition 28/30 and 17/20, top passes in CI | `runs/README.md` |
-| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | t2_cov |
+| coverage | 90% of lines and branches | partition 100% of lines and branches, top 100% of lines and 99.5% of branches | cov_ant, cov_top |
 | four-state | no unknown top output with switched outputs unknown, none after reset | both pass | `tests/fourstate/run.sh` |
 | IR drop | 3% per rail at 1.25 x full load | not run | |
 | routing, DRC, LVS | clean | not run | |
+
+## RTL freeze
+
+The RTL of both levels is frozen, with the outline derived from its scan netlist in the specification (Floorplan and clocking). From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
 
 ## Use
 
@@ -32,7 +36,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's self-test and schedule check, `signoff run --only lock,design,bench,mutants` on both levels, the flow through global placement of `sbf_antenna`, `signoff run --early` on both levels and the floorplan check. `make help` lists the flow's stages. Results go to `build/`, which is best made a link to a folder with room (it is not committed).
+It runs the reference model's self-test and schedule check, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the flow through global placement of `sbf_antenna`, `signoff run --early` on both levels and the floorplan check. `make help` lists the flow's stages. Results go to `build/`, which is best made a link to a folder with room (it is not committed).
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS counts), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 with numpy, GNU make, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 
