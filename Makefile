@@ -30,7 +30,7 @@ ABSTRACT_SPEF ?=
 VIEW_FILES = $(VIEWS)/sbf_antenna.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sbf_antenna_$(corner).lib)
 
 .PHONY: all help ci-place check-floorplan check-floorplan-fault abstract-sbf_antenna \
-	grt-sbf_antenna route-sbf_antenna final-sbf_antenna gds-sbf_antenna views-sbf_antenna \
+	grt-sbf_antenna route-sbf_antenna extract-sbf_antenna eco-route-sbf_antenna final-sbf_antenna gds-sbf_antenna views-sbf_antenna \
 	image-final-sbf_antenna \
 	$(foreach block,$(BLOCKS),synth-$(block) floorplan-$(block) pdn-$(block) place-$(block) \
 	image-$(block) clock-$(block) eco-$(block) clean-$(block))
@@ -40,15 +40,16 @@ all: place-sbf_top
 help:
 	@echo "stages per block: synth floorplan pdn place image clock eco, e.g. make place-sbf_antenna"
 	@echo "partition views for the top: make abstract-sbf_antenna, or views-sbf_antenna from the routed partition"
-	@echo "partition to GDS: make grt-sbf_antenna route-sbf_antenna final-sbf_antenna gds-sbf_antenna"
+	@echo "partition to GDS: make grt-sbf_antenna route-sbf_antenna extract-sbf_antenna eco-route-sbf_antenna final-sbf_antenna gds-sbf_antenna"
 	@echo "checks: make check-floorplan check-floorplan-fault, or make ci-place for both"
 	@echo "CI: make ci, which runs ci-model ci-rtl ci-place ci-early"
 
-# $(1) block, $(2) stage, $(3) input database, $(4) output database, $(5) extra inputs
+# $(1) block, $(2) stage, $(3) input database, $(4) output database, $(5) extra inputs,
+# $(6) extra environment
 define openroad_stage
 	@$(STAGE) $(2)-$(1) build/$(1)/$(4) build/$(1)/logs/$(basename $(4)).log -- \
 		flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(call sources,flow/$(1)/$(2).tcl) build/$(1)/$(3) $(5) -- \
-		env BLOCK=$(1) IN=build/$(1)/$(3) OUT=build/$(1)/$(4) REPORT_DIR=build/$(1)/reports \
+		env BLOCK=$(1) IN=build/$(1)/$(3) OUT=build/$(1)/$(4) REPORT_DIR=build/$(1)/reports $(6) \
 		$(OPENROAD) flow/$(1)/$(2).tcl
 endef
 
@@ -124,9 +125,17 @@ grt-sbf_antenna: clock-sbf_antenna
 route-sbf_antenna: grt-sbf_antenna
 	$(call openroad_stage,sbf_antenna,route,5_1_grt.odb,5_2_route.odb)
 
+# the last setup and hold repair on extracted parasitics, with the touched nets routed again
+extract-sbf_antenna: route-sbf_antenna
+	$(call openroad_stage,sbf_antenna,extract,5_2_route.odb,5_2_extract.spef)
+
+eco-route-sbf_antenna: extract-sbf_antenna
+	$(call openroad_stage,sbf_antenna,eco_route,5_2_route.odb,5_3_eco.odb,\
+		$(sbf_antenna_CONSTRAINTS) build/sbf_antenna/5_2_extract.spef,SPEF=build/sbf_antenna/5_2_extract.spef)
+
 # fill, the final database with its DEF, netlist and extracted parasitics
-final-sbf_antenna: route-sbf_antenna
-	$(call openroad_stage,sbf_antenna,final,5_2_route.odb,6_final.odb,$(sbf_antenna_CONSTRAINTS))
+final-sbf_antenna: eco-route-sbf_antenna
+	$(call openroad_stage,sbf_antenna,final,5_3_eco.odb,6_final.odb,$(sbf_antenna_CONSTRAINTS))
 
 # the memories have no layout in the kit and stay empty cells
 gds-sbf_antenna: final-sbf_antenna

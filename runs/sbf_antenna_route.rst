@@ -127,11 +127,62 @@ The second pass took 38 minutes and left 2,232 violations, and the third pass wa
 
 Not run: the final database and its DEF, the GDS, the views of the routed partition, and every sign-off check of layout, timing and decks.
 
-The run continues from the global-route database with these commands, in order:
+Second routing run
+------------------
+
+The first run's placement packed the cells into a block of about 62% local density in the middle of the core, and the M2 end-of-line keep-outs of the first detailed-route pass lay there. The second run (place-4 to route-2) changed two settings. Global placement aims at a density of 0.52 instead of 0.62, which spreads the cells over the free core (50.1% used after the tree), and the global router keeps more of M2 and M3 free for pin access (adjustments of 0.5 on M2, 0.35 on M3 and 0.25 above, instead of 0.25 on every layer). The tree was also asked to balance levels across the clock gates, but this version of the tree builder ignores the option (``CTS-0132 -balance_levels is obsolete``), so the tree is the same kind as before.
 
 .. code-block:: none
 
-   make NUM_CORES=8 -o grt-sbf_antenna final-sbf_antenna
-   make -o final-sbf_antenna gds-sbf_antenna image-final-sbf_antenna
-   make NUM_CORES=4 -o place-sbf_antenna abstract-sbf_antenna ABSTRACT_SOURCE=build/sbf_antenna/6_final.odb ABSTRACT_SPEF=build/sbf_antenna/6_final.spef
-   signoff run signoff/sbf_antenna.toml --out build/so_ant_full -j 8
+   [INFO GRT-0096] Final congestion report:
+   M2              358350        166075           46.34%             0 /  0 /  0
+   M3              607359        198860           32.74%             0 /  0 /  0
+   Total          2374006        546532           23.02%             0 /  0 /  0
+   [INFO DRT-0199]   Number of violations = 13759.
+   [INFO DRT-0199]   Number of violations = 1524.
+   [INFO DRT-0199]   Number of violations = 1060.
+   [INFO DRT-0199]   Number of violations = 24.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The first pass left 13,759 markers, 5,241 of them M2 end-of-line keep-outs, fewer than the first run's 16,329 but of the same kind. The later passes converged, and the route ended clean after seven passes in 112 minutes on eight threads, with 316,538 um of wire. Spreading cost setup slack at placement (+61 ps against +98 ps), and the global route kept +21 ps after repair.
+
+Hold repair after the tree inserted 5,206 buffers. Of the 4,203 buffers named as hold buffers, the chains that end on a scan input account for 2,107 loads against 121 on data inputs and 517 on logic pins, so most of the hold repair is on the scan paths, where neighbours by location sit on different branches of the tree. Stitching the chains in the order of the tree's leaves would remove most of them, and is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-1
+     - route-2
+   * - placement density target
+     - 0.62
+     - 0.52
+   * - WNS, SS, placed (ps)
+     - +98
+     - +61
+   * - WNS, SS, after the tree (ps)
+     - +80
+     - +37
+   * - WNS, SS, global route (ps)
+     - +37
+     - +21
+   * - hold buffers after the tree
+     - 5,092
+     - 5,206
+   * - M2 usage at global route
+     - 34.3%
+     - 46.3% (adjusted capacity)
+   * - violations after pass 1
+     - 16,329
+     - 13,759
+   * - violations after pass 2
+     - 2,232
+     - 1,524
+   * - final violations
+     - not reached
+     - 0
+   * - detailed-route time
+     - over 75 min, cut off
+     - 112 min
+

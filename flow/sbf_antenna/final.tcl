@@ -1,5 +1,6 @@
 source flow/lib/kit.tcl
 source flow/lib/checks.tcl
+source flow/lib/extract.tcl
 source flow/lib/report.tcl
 source flow/sbf_antenna/setup.tcl
 
@@ -29,13 +30,7 @@ write_def $base.def
 write_verilog $base.v
 
 # extracted parasitics, one rule set for every corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $base.spef
-# read once for each corner, since a single read leaves the fast corner's hold a few ps off
-foreach corner {slow fast} {
-    read_spef -corner $corner $base.spef
-}
+extract_routed_parasitics $base.spef {slow fast}
 
 # reports at both corners
 report_timing_summary $report_dir/final_timing.txt "slow and fast, extracted"
