@@ -186,3 +186,39 @@ Hold repair after the tree inserted 5,206 buffers. Of the 4,203 buffers named as
      - over 75 min, cut off
      - 112 min
 
+
+Final database and sign-off
+---------------------------
+
+The final stage filled the routed database and extracted it (final-2). Its own report gave +48.7 ps of setup slack at SS and -7.5 ps of hold slack at FF, the same figures as the sign-off run. The views of the routed partition were written one corner a session from the constraints without their driving cell.
+
+``signoff run signoff/sbf_antenna.toml`` (run ``so_ant_full``, 32 minutes on eight jobs) passed 23 checks and failed five. The unread ``test_mode`` input was then listed under ``[[allow]]`` with its reason, and the second run (``so_ant_full2``, with ``--record``) has the remaining four:
+
+.. code-block:: none
+
+   FAIL  slack        34 of 36 items passed
+           fail hold/func/FF: -0.007535 ns (at least 0), u_config/coef_data[7]_reg/QN to u_filter.u_coef_ram0/u_macro/wdata_in[39]; 13 of 15353 endpoints miss, by 0.04023 ns in all
+   FAIL  clocks       8 of 10 items passed
+           fail slew/func/TT: 71.222 ps (at most 60), u_filter.u_window/window_newer[100]_reg/CLK; 25 of 7277 pins over
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 0.71971 % (at most 0.6), 5.04 mV at u_filter.u_coef_ram1/u_macro (82.858, 19.104)
+           fail drop/VSS: 0.68414 % (at most 0.6), 4.79 mV at u_filter.u_coef_ram1/u_macro (82.858, 18.72)
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  power        3 of 3 items passed
+   figures: ... cell_area_um2=8040 wire_length_um=3.1654e+05 power_mw=47.817 period_ns=1 setup_slack_ns=0.048654 hold_slack_ns=-0.007535
+
+The hold misses are the coefficient banks' write data inputs, which global-route estimates left at the repair margin of +10 ps and extraction at -7.5 ps. The clock slew misses lie behind three leaf buffers (``BUFx8``) with 10 to 13 sinks each. The tree builder worked with the slow and fast corners loaded and never saw the 60 ps limit at the typical corner. The drop is highest at the coefficient bank ``u_coef_ram1``, which is fed through its own M4 rails and the 0.12 um M5 straps that cross it.
+
+Post-route ECO
+--------------
+
+A scripted ECO stage between routing and fill (``extract`` and ``eco_route``) reads the routed database with its extracted parasitics, upsizes every clock driver whose sinks exceed 55 ps at the typical corner (found in the extraction session, with only the typical libraries loaded), repairs setup and hold, legalizes the new cells with the others locked, removes the wires of the nets they touch and routes again. The first run (eco-1) upsized the three leaf buffers to ``BUFx16f``, inserted 32 hold buffers for 161 endpoints under the 10 ps margin, and rerouted 270 nets. Its detailed route then took two full passes over the die (795 and 575 markers) and stopped 77 minutes in:
+
+.. code-block:: none
+
+   [ERROR DRT-1231] Pin u_filter.g_packer\[1\].u_packer/g_slot\[1\].g_position\[2\].held\[16\]_reg/SI does not have access point
+
+The pin belongs to a net that the ECO did not touch, beside a new hold buffer that took its access point. The stage now also removes the wires of every net on a cell within 0.3 um of a new or resized cell (24 nets around one cell in a trial on the routed database), so that the router gives those pins access again. That version has not been run, so the final database, GDS and views of this record are those of route-2 without the ECO.

@@ -9,12 +9,34 @@ proc extract_routed_parasitics {spef corners} {
     }
 }
 
-# wires of every net on a new or resized cell are removed, so the router connects the new pins
-proc unroute_changed_nets {before} {
-    set nets {}
-    foreach inst [[ord::get_db_block] getInsts] {
+# wires of every net on a new or resized cell, and on the cells beside it, are removed, so the
+# router connects the new pins. A neighbour's pin can lose its access point to a new cell, which
+# stops the detailed router (DRT-1231) on a net that was not touched.
+proc unroute_changed_nets {before {reach 0.3}} {
+    set block [ord::get_db_block]
+    set margin [dbu $reach]
+    set boxes {}
+    foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+            continue
+        }
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    set nets {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set near 0
+        foreach area $boxes {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
             continue
         }
         foreach iterm [$inst getITerms] {

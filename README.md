@@ -2,9 +2,9 @@
 
 Tacana-SBF is the f-OFDM subband receive separator of an 8T8R 5G radio unit. Each of the eight receive antennas has its own hardened partition, `sbf_antenna`, which mixes up to four subbands of the antenna's 61.44 Msps stream to baseband, filters and decimates each with a symmetric FIR filter of up to 512 taps on a shared array of four pre-add multiply lanes, removes the cyclic prefix and hands 16-bit I/Q beats to the FFT cluster. The top level, `sbf_top`, holds the crossing from the DFE clock, the configuration decoder, the broadcast spine, the symbol timing generator, the output merge into one AXI4-Stream and the power control of the switched row (partitions 4 to 7 on `VDD_SW`). The design is built in the ASAP7 kit at 1.0 GHz at the slow corner.
 
-![placed partition](runs/images/sbf_antenna_place.png)
+![routed partition](runs/images/sbf_antenna_route.png)
 
-**Status: not signed off.** The specification, reference model, RTL of both levels and the top-level testbench are in place, `signoff --only lock,design,bench,mutants` passes at both levels, and both levels are placed on their designed floorplans. Routing, GDS, IR drop, UPF and the sign-off of layout, timing and decks are open. The flow figures below were measured with the RTL and flow of commit 502fe05 (the top's placement in a clean copy of it), and the bench, mutant, coverage and four-state figures on commit 834bf35.
+**Status: not signed off.** The partition is routed clean, filled, streamed to GDS and run through every sign-off check (run `so_ant_full2`): 24 checks pass, among them routing, DRC, LVS, gatesim, equivalence, power and the timing checks other than those below. It misses hold by 7.5 ps at the fast corner on 13 endpoints, the clock-pin slew limit at the typical corner on 25 pins, and its IR-drop share (0.72% against 0.6%). These stand in `signoff/pending` with their figures. The post-route ECO stage that repairs the first two is written, and its first run stopped with a router error (`runs/sbf_antenna_route.rst`). The top is placed and its clock tree is built on views of the placed partition; its routing, GDS and sign-off are open. The RTL is frozen.
 
 ## Targets
 
@@ -12,19 +12,20 @@ Figures come from the runs named in the last column, recorded in `runs/`. A figu
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition WNS +98 ps placed, +80 ps after the clock tree, +37 ps at global route; top WNS +9.7 ps placed | place-2, clock-1, grt-1 and top place-2 in `runs/README.md` |
+| clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition setup slack +48.7 ps at SS, hold -7.5 ps at FF (extracted, every mode); top WNS +9.7 ps placed | so_ant_full2; top place-2 in `runs/README.md` |
 | workload | 30 taps over decimation per lane, no dropped sample | 30, 0 dropped | `signoff --only design,bench` on `sbf_top` (build/so_top_bench3) |
 | schedule | every admitted configuration at the limit | 8,250 configurations, no drop with two-word packers | `python3 -m model.schedule --check` |
-| partition size | about 26,000 cells (sign-off limit 52,000 x 1.5 synthesized) | 52,859 placed cells, 7,394 um2 | place-2 |
+| partition size | about 26,000 cells (sign-off limit 52,000 x 1.5 synthesized) | 54,575 synthesized cells, 59,718 routed, 8,040 um2 | so_ant_full2, route-2 |
 | top size | about 14,000 cells of its own | 14,757 mapped cells | top synthesis |
 | MAC lanes | 3 to 4 | 4 (three lanes would need three-word packers) | `doc/schedule.rst` |
-| partition outline | square to 1.3:1, 54% utilization routed | 157.4 x 157.7 um, 47.4% placed | place-2 |
-| SLVT share | at most 25% | 0% so far (LVT only) | clock-1 |
+| partition outline | square to 1.3:1, 54% utilization routed | 157.4 x 157.7 um, 50.1% routed (cells, taps and macros over the core) | route-2 |
+| SLVT share | at most 25% | partition 0% (LVT only, repair needed none) | route-2, cell report of the flow |
 | mutants | 85% of 30, 70% of 20 in control logic | partition 28/30 and 17/20, top passes in CI | `runs/README.md` |
 | coverage | 90% of lines and branches | partition 100% of lines and branches, top 100% of lines and 99.5% of branches | cov_ant, cov_top |
 | four-state | no unknown top output with switched outputs unknown, none after reset | both pass | `tests/fourstate/run.sh` |
-| IR drop | 3% per rail at 1.25 x full load | not run | |
-| routing, DRC, LVS | clean | not run | |
+| IR drop | 3% per rail at 1.25 x full load (partition share 0.6%, top 1.8% at the workload) | partition 0.72% VDD, 0.68% VSS at the workload's 47.8 mW (0.90% and 0.86% at 1.25 x); top not run | so_ant_full2 |
+| routing, DRC, LVS | clean | partition: 0 router markers, signoff routing, DRC and LVS pass; top open | so_ant_full2 |
+| scan | every chain shifts at both levels, also with the clamp register at 1 | 4 partition chains (1,817 to 1,820 flip-flops) and all 35 top chains pass on the placed netlists | `make scan-sim`, `tests/scan/README.md` |
 
 ## RTL freeze
 

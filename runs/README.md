@@ -11,6 +11,12 @@ Each row is one run of the flow that decided something. Times are at the slow co
 | clock-2 | sbf_antenna | clock tree, repair, one tie cell a load | +80 | 0 | +10 | not routed | not run | 8,011 | sbf_antenna_route.rst |
 | grt-1 | sbf_antenna | global route, repair | +37 | 0 | +10 | 0 | not run | 8,016 | sbf_antenna_route.rst |
 | route-1 | sbf_antenna | detailed route, third pass unfinished | not timed | not timed | not timed | 0 | 2,232 router markers | 8,016 | sbf_antenna_route.rst |
+| place-4 | sbf_antenna | placement at density 0.52 | +61 | 0 | not timed | not routed | not run | 7,417 | sbf_antenna_route.rst |
+| clock-3 | sbf_antenna | clock tree, repair | +37 | 0 | +10 | not routed | not run | 8,040 | sbf_antenna_route.rst |
+| grt-2 | sbf_antenna | global route with per-layer adjustments, repair | +21 | 0 | +10 | 0 | not run | 8,040 | sbf_antenna_route.rst |
+| route-2 | sbf_antenna | detailed route, seven passes | not timed | not timed | not timed | 0 | 0 router markers | 8,040 | sbf_antenna_route.rst |
+| final-2 | sbf_antenna | fill, extraction, GDS, views | +48.7 | 0 | -7.5 | 0 | 0 (signoff drc, routing) | 8,040 | sbf_antenna_route.rst |
+| eco-1 | sbf_antenna | post-route ECO, stopped by DRT-1231 | +48.7 before | 0 | -7.5 before | 0 | 575 router markers when it stopped | not written | sbf_antenna_route.rst |
 | place-1 | sbf_top | placement | -1076 | -663,370 | not timed | not routed | not run | 2,674 | place.rst |
 | place-2 | sbf_top | placement | +9.7 | 0 | not timed | not routed | not run | 2,205 synthesized | place.rst |
 
@@ -23,3 +29,7 @@ Sign-off runs of the RTL and bench:
 | t2_mut_top | sbf_top | mutants | 25 of 30 (fail), 18 of 20 control |
 | ci/sbf_top | sbf_top | lock, design, bench, mutants | mutants pass once the idle-RAM survivor was set aside by rule and redrawn |
 | t2_cov | sbf_top | coverage | lines 100% (1,027), branches 99.5% (405 of 407) |
+| cov_ant | sbf_antenna | coverage | lines 100%, branches 100% |
+| cov_top | sbf_top | coverage | lines 100%, branches 99.5% |
+| so_ant_full | sbf_antenna | every check, on final-2 | fail: 23 passed, failed structure (unread test_mode), slack (hold -7.5 ps at FF), clocks (slew 71 ps at TT), ir (0.72% VDD, 0.68% VSS), record |
+| so_ant_full2 | sbf_antenna | every check, on final-2, with --record | see sbf_antenna_route.rst, Final database and sign-off |
