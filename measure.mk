@@ -1,1 +1,107 @@
 # measurements of the targets that sign-off does not measure
+
+ANT_SIGNOFF ?= build/so_ant_full
+TOP_SIGNOFF ?= build/so_top_full
+ANT_DB ?= build/sbf_antenna/6_final.odb
+TOP_DB ?= build/sbf_top/6_final.odb
+BAND_DB ?= $(ANT_DB)
+MEASURE_DIR = build/measure
+# corners by name, each with the tag of its extracted parasitics in a sign-off folder
+MEASURE_CORNERS = slow:SS typical:TT fast:FF
+MEASURE_THREADS = 3
+MEASURE_STA = sta -no_splash -exit -threads $(MEASURE_THREADS)
+MEASURE_OPENROAD = openroad -exit -no_splash -threads $(MEASURE_THREADS)
+MEASURE_LINES = grep -E '^(PASS|FAIL|INFO) '
+
+.PHONY: measure measure-flat measure-clock measure-vt measure-band \
+	measure-fault measure-flat-fault measure-clock-fault measure-vt-fault measure-band-fault
+
+measure: measure-flat measure-clock measure-vt measure-band
+
+# one session at a time, to stay within the measurements' three threads
+.NOTPARALLEL: measure measure-fault
+
+# $(1) log, $(2) command: the figures go to the terminal, the rest to the log
+define measure_run
+	@mkdir -p $(MEASURE_DIR); \
+	{ $(2); } > $(1) 2>&1; status=$$?; \
+	$(MEASURE_LINES) $(1); \
+	if [ $$status -ne 0 ]; then grep -q '^FAIL ' $(1) || tail -n 5 $(1); echo "failed, log in $(1)"; fi; \
+	exit $$status
+endef
+
+# $(1) log, $(2) command, $(3) line that the failure must print
+define measure_fault
+	@mkdir -p $(MEASURE_DIR)/cases
+	@if { $(2); } > $(1) 2>&1; then \
+		echo "$@: the planted fault was not caught, log in $(1)"; exit 1; \
+	fi
+	@grep -E '$(strip $(3))' $(1) || { echo "$@: failed for another reason, log in $(1)"; exit 1; }
+	@echo "$@: the planted fault failed the measurement"
+endef
+
+# $(1) corner, $(2) its parasitics' tag
+flat_inputs = env CORNER=$(1) TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(2).spef \
+	PARTITION_NETLIST=$(ANT_SIGNOFF)/layout/final.v PARTITION_SPEF=$(ANT_SIGNOFF)/parasitics/$(2).spef
+clock_inputs = env CORNER=$(1) NETLIST=$(ANT_SIGNOFF)/layout/final.v SPEF=$(ANT_SIGNOFF)/parasitics/$(2).spef
+
+# one corner a session, since with several loaded the propagated latencies mix corners
+measure-flat:
+	$(call measure_run,$(MEASURE_DIR)/flat.log,\
+		failed=0; for pair in $(MEASURE_CORNERS); do corner=$${pair%%:*}; \
+			$(call flat_inputs,$$corner,$${pair#*:}) REPORT=$(MEASURE_DIR)/flat_$$corner.txt \
+				$(MEASURE_STA) flow/measure/flat_timing.tcl || failed=1; \
+		done; test $$failed -eq 0)
+
+measure-clock:
+	$(call measure_run,$(MEASURE_DIR)/clock.log,\
+		failed=0; for pair in $(MEASURE_CORNERS); do corner=$${pair%%:*}; \
+			$(call clock_inputs,$$corner,$${pair#*:}) REPORT=$(MEASURE_DIR)/clock_$$corner.txt \
+				$(MEASURE_STA) flow/measure/clock_tree.tcl || failed=1; \
+		done; test $$failed -eq 0)
+
+measure-vt:
+	$(call measure_run,$(MEASURE_DIR)/vt.log,\
+		failed=0; for level in sbf_antenna:$(ANT_DB) sbf_top:$(TOP_DB); do \
+			env DB=$${level#*:} REPORT=$(MEASURE_DIR)/vt_$${level%%:*}.txt \
+				$(MEASURE_OPENROAD) flow/measure/vt_share.tcl || failed=1; \
+		done; test $$failed -eq 0)
+
+measure-band:
+	$(call measure_run,$(MEASURE_DIR)/band.log,\
+		env DB=$(BAND_DB) REPORT=$(MEASURE_DIR)/band_sbf_antenna.txt $(MEASURE_OPENROAD) flow/measure/m6_band.tcl)
+
+# each measurement must reject a planted fault
+measure-fault: measure-flat-fault measure-clock-fault measure-vt-fault measure-band-fault
+
+measure-flat-fault:
+	$(call measure_fault,$(MEASURE_DIR)/cases/slow_port.log,\
+		env IN=$(ANT_SIGNOFF)/layout/final.v OUT=$(MEASURE_DIR)/cases/slow_port.v \
+			$(MEASURE_STA) tests/cases/measure_slow_port.tcl && \
+		$(call flat_inputs,slow,SS) PARTITION_NETLIST=$(MEASURE_DIR)/cases/slow_port.v \
+			REPORT=$(MEASURE_DIR)/cases/slow_port.txt $(MEASURE_STA) flow/measure/flat_timing.tcl,\
+		^FAIL flat slow setup between)
+	@sed -n '/^flat slow setup between: worst/,/^flat slow setup top: worst/p' $(MEASURE_DIR)/cases/slow_port.txt | \
+		grep -q slow_port_buffer || { echo "$@: the planted path is not among the worst between paths"; exit 1; }
+	@echo "$@: the planted path is among the worst between paths"
+
+# the specification sets no limit on the partition's tree, so the fault is a limit of 1 ps
+measure-clock-fault:
+	$(call measure_fault,$(MEASURE_DIR)/cases/clock_skew.log,\
+		$(call clock_inputs,slow,SS) SKEW_LIMIT=1 REPORT=$(MEASURE_DIR)/cases/clock_skew.txt \
+			$(MEASURE_STA) flow/measure/clock_tree.tcl,\
+		^FAIL clock slow skew)
+
+measure-vt-fault:
+	$(call measure_fault,$(MEASURE_DIR)/cases/slvt_swap.log,\
+		env IN=$(ANT_DB) OUT=$(MEASURE_DIR)/cases/slvt_swap.odb $(MEASURE_OPENROAD) tests/cases/measure_slvt_swap.tcl && \
+		env DB=$(MEASURE_DIR)/cases/slvt_swap.odb REPORT=$(MEASURE_DIR)/cases/slvt_swap.txt \
+			$(MEASURE_OPENROAD) flow/measure/vt_share.tcl,\
+		^FAIL vt .* SLVT share)
+
+measure-band-fault:
+	$(call measure_fault,$(MEASURE_DIR)/cases/band_wired.log,\
+		env IN=$(BAND_DB) OUT=$(MEASURE_DIR)/cases/band_wired.odb $(MEASURE_OPENROAD) tests/cases/measure_band_wired.tcl && \
+		env DB=$(MEASURE_DIR)/cases/band_wired.odb REPORT=$(MEASURE_DIR)/cases/band_wired.txt \
+			$(MEASURE_OPENROAD) flow/measure/m6_band.tcl,\
+		^FAIL band .* north third)

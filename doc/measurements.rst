@@ -1,0 +1,215 @@
+Measurements
+============
+
+Tacana-SBF is signed off one level at a time. The partition ``sbf_antenna`` is timed on its own layout, and the top ``sbf_top`` on its layout with the eight partitions ``u_ant0`` to ``u_ant7`` as Liberty views. The top's slack therefore leaves out every path inside a partition, and the clock figures of either level count only that level's own registers. Neither level is checked for its share of SLVT cells or for the free M6 band that the top needs over each partition. The scripts in ``flow/measure`` measure these targets from the layouts of both levels. Each script prints one line per figure, beginning with ``PASS``, ``FAIL`` or ``INFO`` (a figure without a limit), writes a report to ``build/measure`` and exits with an error when a limit is missed, an input is missing or a report cannot be read.
+
+Running
+-------
+
+The figures are made by ``make measure``, or by one of its parts. The flat timing and the clock tree read the output folders of ``signoff run`` (the final netlist ``layout/final.v`` and the extracted parasitics ``parasitics/SS.spef``, ``TT.spef`` and ``FF.spef`` of the slow, typical and fast corners), and the other two read the final databases. Each input is a make variable, so that a trial can point it elsewhere. Every session runs with three threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - tool
+     - inputs
+     - reports
+   * - ``measure-flat``
+     - ``flat_timing.tcl``
+     - ``sta``
+     - ``ANT_SIGNOFF`` (``build/so_ant_full``), ``TOP_SIGNOFF`` (``build/so_top_full``)
+     - ``flat_slow.txt``, ``flat_typical.txt``, ``flat_fast.txt``
+   * - ``measure-clock``
+     - ``clock_tree.tcl``
+     - ``sta``
+     - ``ANT_SIGNOFF``
+     - ``clock_slow.txt``, ``clock_typical.txt``, ``clock_fast.txt``
+   * - ``measure-vt``
+     - ``vt_share.tcl``
+     - ``openroad``
+     - ``ANT_DB`` (``build/sbf_antenna/6_final.odb``), ``TOP_DB`` (``build/sbf_top/6_final.odb``)
+     - ``vt_sbf_antenna.txt``, ``vt_sbf_top.txt``
+   * - ``measure-band``
+     - ``m6_band.tcl``
+     - ``openroad``
+     - ``BAND_DB`` (``ANT_DB``)
+     - ``band_sbf_antenna.txt``
+
+The scripts take their inputs from the environment, so that one can also be run alone, for example
+
+::
+
+    env CORNER=slow NETLIST=build/so_ant_full/layout/final.v SPEF=build/so_ant_full/parasitics/SS.spef \
+        sta -no_splash -exit -threads 3 flow/measure/clock_tree.tcl
+
+Flat timing
+-----------
+
+The session reads the kit's LVT and SLVT libraries and the memories' views of one corner, the partition's netlist and the top's netlist, and links ``sbf_top`` with every partition as a netlist. The top's parasitics are read at the top, and the partition's parasitics once for each instance (``read_spef -path u_antN``). The functional constraints of the top are read with the tree marked as built, so that the port delays count from the register nearest the mean clock arrival, as in sign-off. The memories inside the partitions get the partition's derate of 10%, because the top's constraints do not name them. Clocks are propagated. Only one corner is loaded in a session, since the propagated latencies of several corners would mix.
+
+Every path falls into one of four groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - paths
+     - limit
+   * - inside
+     - from a cell of one partition to a cell of the same partition
+     - 0 ps
+   * - between
+     - through a pin of a partition instance, in either direction
+     - 0 ps
+   * - top
+     - from a top cell to a top cell
+     - 0 ps
+   * - ports
+     - from an input port or to an output port of the top
+     - none
+
+The worst setup and hold slack of each group is reported at every corner, with the five worst paths of each group in the report. The limit of 0 ps holds for every check and corner, from the specification (section Clocks, and section Partition budgets for the paths between the levels). The setup check at the slow corner and the hold check at the fast corner are the binding ones.
+
+The port paths have no limit here. In a flat session the constraints take the port reference from the registers of both levels, whose mean is set mostly by the partitions' registers. The top's port delays are then shifted against those of the top's own sign-off, which times them against the top's registers alone, by the offset that the line ``port reference`` shows.
+
+The clock figures are the late arrival of the rising edge of ``clk`` and ``dfe_clk`` at every register clock pin, including the memories' clock pins that OpenSTA counts as registers. The insertion delay is given as minimum, mean and maximum, and the skew as the spread between the earliest and the latest sink. Both are also given by level in the report. These figures have no limit.
+
+Clock tree of the partition
+---------------------------
+
+The partition's final netlist is timed alone with its extracted parasitics and its functional constraints, once at each corner. The insertion delay and the skew are measured as in the flat timing. The specification states no skew or insertion delay for either level, so no limit is applied. The skew between the top's tree and the partition's tree is part of the 500 ps that the specification (section Partition budgets) gives to the outside of every port path, and it is judged by the slack of the between group in the flat timing. A limit can be given for a trial as ``SKEW_LIMIT`` or ``INSERTION_LIMIT`` in ps.
+
+SLVT share
+----------
+
+The targets of the project (Tacana-SBF, section Targets) allow SLVT cells to be at most 25% of the cells. The share is counted in each level's database by the flow's own cell count, over every standard cell except taps, fill and decap cells. Tie cells and the clock tree count. Hardened partitions and memories are blocks and do not count. Since each level holds to 25%, the whole design does too.
+
+Free M6 band
+------------
+
+The top routes the output merge and the strobe broadcast across the partitions on M6, and needs a third of the M6 tracks over every partition for it. The specification (section Partition outline) keeps the partition's own routing off the third of the M6 signal tracks nearest the north edge, counted over the tracks between the M6 supply straps (Design review, case R6). A signal track is a track of the M6 grid on which a wire of minimum width lies inside the partition and keeps the minimum spacing to every strap. A track is free when no wire or via pad of a signal net of the partition touches it anywhere across the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+   * - free
+     - at least a third of the signal tracks free
+   * - north third
+     - no partition wiring on the northmost third (rounded down) of the signal tracks
+
+In a database without signal wiring the free tracks cannot be counted, so the free figure fails, and the north third is checked against the routing obstructions of the band instead. Wire patches (the router's rectangles) are not seen by the database's wire iterator. They lie along wires that are already counted.
+
+The partition has 2,116 M6 signal tracks, of which the floorplan reserves 705. A third is 705.3, so the requirement is met only if at least one more track stays free outside the band.
+
+Seen-to-fail cases
+------------------
+
+Each measurement is run once on a planted fault, and the make target passes only when the script fails with the expected line. The flat timing must also list the planted path among the five worst paths between the levels, so that a design that fails there already does not pass for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - fault
+     - expected line
+   * - ``measure-flat-fault``
+     - 60 buffers in series behind the partition's ``in_valid`` port (``tests/cases/measure_slow_port.tcl``)
+     - ``FAIL flat slow setup between``
+   * - ``measure-clock-fault``
+     - a skew limit of 1 ps
+     - ``FAIL clock slow skew``
+   * - ``measure-vt-fault``
+     - every third logic cell swapped to its SLVT equivalent (``tests/cases/measure_slvt_swap.tcl``)
+     - ``FAIL vt sbf_antenna SLVT share``
+   * - ``measure-band-fault``
+     - a signal net on every track of the north third, as wire or via pad (``tests/cases/measure_band_wired.tcl``)
+     - ``FAIL band sbf_antenna north third``
+
+Runs
+----
+
+The routed partition was measured from the sign-off folder ``build/so_ant_full`` and from ``build/sbf_antenna/6_final.odb``. No sign-off folder of the routed top exists yet, so the flat timing was run as a trial on the top's clock-tree database (``5_clock.odb``), written out as a netlist with parasitics estimated from placement, against the routed partition. Its figures show how the levels meet, but they are not sign-off figures of the top.
+
+.. list-table:: ``measure-clock`` on ``build/so_ant_full``, in ps
+   :header-rows: 1
+
+   * - corner
+     - sinks
+     - min
+     - mean
+     - max
+     - skew
+   * - slow
+     - 7,282
+     - 253.8
+     - 290.0
+     - 347.3
+     - 93.5
+   * - typical
+     - 7,282
+     - 185.6
+     - 214.0
+     - 252.7
+     - 67.2
+   * - fast
+     - 7,282
+     - 147.3
+     - 171.3
+     - 200.0
+     - 52.7
+
+``measure-vt`` found no SLVT cell in the routed partition (59,718 cells) or in the top's clock-tree database (22,945 cells). ``measure-band`` found 1,711 of the 2,116 M6 signal tracks of the routed partition free (80.9%) and none of the 705 northmost tracks wired.
+
+.. list-table:: trial of ``measure-flat``, worst slack in ps
+   :header-rows: 1
+
+   * - corner
+     - check
+     - inside
+     - between
+     - top
+     - ports
+   * - slow
+     - setup
+     - +48.7
+     - +67.4
+     - +6.8
+     - -278.9
+   * - slow
+     - hold
+     - +17.8
+     - -225.3
+     - +12.6
+     - -118.4
+   * - typical
+     - setup
+     - +291.0
+     - +313.9
+     - +219.7
+     - -52.7
+   * - typical
+     - hold
+     - +8.3
+     - -176.6
+     - +11.3
+     - -88.8
+   * - fast
+     - setup
+     - +411.1
+     - +449.9
+     - +345.3
+     - +49.8
+   * - fast
+     - hold
+     - -7.5
+     - -153.6
+     - +9.5
+     - -75.5
+
+The inside figures agree with the partition's own sign-off within 4 ps, except for setup at the fast corner, where the partition's worst path is a port path. The worst hold path between the levels runs from ``ant_rst[0]_reg`` in the top to ``u_ant0/reset_reg``. In this trial the top's tree delivers ``clk`` to the partitions' pins about as late as to its own registers, so the partitions' registers are clocked 250 to 290 ps after the top's at the slow corner (means of 1,224 to 1,256 ps against 967 ps). The port paths are shifted by the same offset, since the port reference of the flat session is a register near the mean of both levels (1,219 ps).
+
+All four fault targets were run and caught their fault, the clock, SLVT and band faults on the routed partition. The flat fault was run against the trial inputs above, where it failed the between group at -567.7 ps with the planted path (``column_in_valid[2]_reg`` to ``u_ant6/in_valid_q_reg``). No sign-off folder of the routed top was available, so ``make measure`` has not been run as a whole.
