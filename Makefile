@@ -1,4 +1,5 @@
 NUM_CORES ?= 4
+SIGNOFF_JOBS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -178,3 +179,19 @@ include top.mk
 include measure.mk
 include scan.mk
 include ci.mk
+
+# every level from its sources to GDS, then the sign-off of each level and the project's own
+# scripts; every part runs, and the target fails at the end if any part failed
+SIGNOFF_DIR = build/signoff
+.PHONY: signoff
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory gds-sbf_antenna views-sbf_antenna || failed=1; \
+	signoff run signoff/sbf_antenna.toml --out $(SIGNOFF_DIR)/sbf_antenna -j $(SIGNOFF_JOBS) || failed=1; \
+	$(MAKE) --no-print-directory gds-sbf_top || failed=1; \
+	signoff run signoff/sbf_top.toml --out $(SIGNOFF_DIR)/sbf_top -j $(SIGNOFF_JOBS) || failed=1; \
+	$(MAKE) --no-print-directory measure ANT_SIGNOFF=$(SIGNOFF_DIR)/sbf_antenna \
+		TOP_SIGNOFF=$(SIGNOFF_DIR)/sbf_top || failed=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=6_final || failed=1; \
+	tests/fourstate/run.sh || failed=1; \
+	test $$failed -eq 0

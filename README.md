@@ -19,7 +19,10 @@ Figures come from the runs named in the last column, recorded in `runs/`. A figu
 | top size | about 14,000 cells of its own | 14,757 mapped cells | top synthesis |
 | MAC lanes | 3 to 4 | 4 (three lanes would need three-word packers) | `doc/schedule.rst` |
 | partition outline | square to 1.3:1, 54% utilization routed | 157.4 x 157.7 um, 50.1% routed (cells, taps and macros over the core) | route-2 |
-| SLVT share | at most 25% | partition 0% (LVT only, repair needed none) | route-2, cell report of the flow |
+| SLVT share | at most 25% | partition 0 of 59,718 cells, top 0 of 22,945 (clock-tree database) | `make measure-vt` on final-2 and the top's clock stage |
+| M6 band | a third of the M6 tracks over each partition left to the top | 1,711 of 2,116 M6 signal tracks free (80.9%), none of the 705 northmost used | `make measure-band` on final-2 |
+| clock tree | no target in the specification | partition insertion 254 to 347 ps (mean 290 ps), spread 93.5 ps at SS | `make measure-clock` on so_ant_full |
+| flat timing | met across the hierarchy | trial only: hold between top and partitions -225 ps at SS, on the top's clock-tree database with estimated parasitics and the routed partition | `make measure-flat`, `doc/measurements.rst` |
 | mutants | 85% of 30, 70% of 20 in control logic | partition 28/30 and 17/20, top passes in CI | `runs/README.md` |
 | coverage | 90% of lines and branches | partition 100% of lines and branches, top 100% of lines and 99.5% of branches | cov_ant, cov_top |
 | four-state | no unknown top output with switched outputs unknown, none after reset | both pass | `tests/fourstate/run.sh` |
@@ -57,9 +60,12 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 
 ## Open items
 
-- Routing, fill and GDS of both levels, and every sign-off check that needs them (timing with parasitics, clocks, electrical, placement, grid, routing, IR drop, power, DRC and LVS).
-- The top's worst placed path (+9.7 ps) is `scan_en` into a `dfe_clk` register under the crossing bound, which needs a budget of its own, and the top's 1 ns reset bound reaches through the synchronizers into the whole reset fanout.
-- The top was placed on views of the placed partition, whose clocks are ideal; its clock tree must be built on the routed views.
-- UPF of the two domains, the top's views and the scan shift simulation through every chain.
-- Partition size: the synthesized partition is about twice the plan's estimate, mostly in the lane multipliers, the packers and the input FIFO.
+- Partition hold at FF (-7.5 ps, 13 endpoints at the coefficient banks' write data) and clock-pin slew at TT (71 ps on 25 pins): the post-route ECO stage (`extract`, `eco_route`) repairs both, and its first run stopped with DRT-1231. It now also reroutes the nets beside each change, which has not been run.
+- Partition IR drop, 0.72% of VDD and 0.68% of VSS at the coefficient bank `u_coef_ram1` against a share of 0.6%: the grid needs denser M5 straps over the memories, and a rebuild from the grid stage.
+- The M6 band reserves 705 of 2,116 signal tracks, one short of a third because the grid stage rounds down; the routed partition leaves 1,711 free.
+- Hold repair after the partition's tree inserts about 5,200 buffers, most on scan shift paths between neighbours on different branches of the tree. Chains stitched in the order of the tree's leaves would remove most of them.
+- The top: clock tree with grouped sinks built on views of the placed partition, global route done, detailed routing, fill, GDS, UPF check, IR drop and every sign-off check not finished (`runs/sbf_top_route.rst`). A trial of the flat timing found hold between the top and the partitions at -225 ps, which the top's tree must correct once it balances against the routed partition's views.
+- The top's reset bound: once the tree is built, the resets' input delays count from a register's clock pin and put the tree's latency into the 1 ns bound. The flow widens the bound by the clock's mean latency; the constraints should give the resets an input delay without a reference pin.
 - Three of the top's mutant survivors and five of the partition's are argued unobservable at the ports (`runs/README.md`), not proved.
+- Partition size: the synthesized partition is about twice the plan's estimate, mostly in the lane multipliers, the packers and the input FIFO.
+- `make signoff` rebuilds every level to GDS and runs the sign-off, the measurements, the scan shift simulation and the four-state benches. It has not been run from a clean checkout, so its duration is not known.
