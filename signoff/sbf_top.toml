@@ -1,4 +1,4 @@
-include = "signoff/sbf_top.limits.toml"
+include = ["signoff/sbf_top.limits.toml", "signoff/sbf_top.power.toml"]
 design = "designs/sbf_top.json"
 patience = 4
 

@@ -7,12 +7,13 @@ source flow/sbf_top/setup.tcl
 read_db $::env(IN)
 read_libraries {slow fast}
 set ::clock_tree_built 1
-read_flow_constraints constraints/sbf_top/func.sdc
+read_top_constraints
 set_propagated_clock [all_clocks]
 set_wire_parasitics
 restrict_cells 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 load_parasitics {slow fast}
+bound_resets
 
 eco_round $setup_margin $hold_margin [list -max_displacement $legal_displacement]
 global_connect

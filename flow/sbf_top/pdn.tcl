@@ -14,7 +14,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
 
 # rails and straps for the top's own cells
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
@@ -45,6 +45,54 @@ add_pdn_connect -grid north -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid north -layers {M7 M8}
 
 pdngen
+
+# bumps
+# each bump is a pin on its own net's M9 strap under the pad, so that the grid check, the drop
+# analysis and the chip see the net fed there and nowhere else
+source flow/sbf_top/bumps.tcl
+set m9 [[ord::get_db_tech] findLayer M9]
+set north_bottom [lindex [lsort -integer [lmap name $north_partitions {[[$block findInst $name] getBBox] yMin}]] 0]
+foreach net_name {VDD VDD_SW VSS} {
+    set net [$block findNet $net_name]
+    if {[$block findBTerm $net_name] eq "NULL"} {
+        set bterm [odb::dbBTerm_create $net $net_name]
+        $bterm setSigType [$net getSigType]
+        $bterm setIoType INOUT
+        $bterm setSpecial
+    }
+}
+set placed {}
+foreach bump $bumps {
+    lassign $bump net_name x y
+    set net [$block findNet $net_name]
+    set x_low [dbu [expr {$x - $bump_strap_width / 2}]]
+    set x_high [dbu [expr {$x + $bump_strap_width / 2}]]
+    set y_low [dbu [expr {$y - $bump_size / 2}]]
+    set y_high [dbu [expr {$y + $bump_size / 2}]]
+
+    # the pad must lie on a strap of its net, and the switched rail's only over the north row
+    set on_strap 0
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [$wire getTechLayer] eq $m9 && [$wire xMin] <= $x_low && [$wire xMax] >= $x_high
+                && [$wire yMin] <= $y_low && [$wire yMax] >= $y_high} {
+                set on_strap 1
+            }
+        }
+    }
+    if {!$on_strap} {
+        error "bumps: the $net_name bump at ($x, $y) is on no M9 strap of its net"
+    }
+    if {($net_name eq "VDD_SW" && $y_low < $north_bottom) || ($net_name eq "VDD" && $y_high > $north_bottom)} {
+        error "bumps: the $net_name bump at ($x, $y) is on the wrong side of the north row's edge"
+    }
+
+    set pin [odb::dbBPin_create [$block findBTerm $net_name]]
+    odb::dbBox_create $pin $m9 $x_low $y_low $x_high $y_high
+    $pin setPlacementStatus FIRM
+    dict incr placed $net_name
+}
+puts "bumps: [join [lmap {net count} $placed {format "%d on %s" $count $net}] {, }]"
 
 check_supplies
 foreach net {VDD VDD_SW VSS} {

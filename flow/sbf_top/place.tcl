@@ -6,7 +6,7 @@ source flow/sbf_top/setup.tcl
 
 read_db $::env(IN)
 read_libraries slow
-read_flow_constraints constraints/sbf_top/func.sdc
+read_top_constraints
 set_wire_parasitics
 restrict_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -18,6 +18,14 @@ global_placement -density $place_density -routability_driven -timing_driven
 # chains stitched by location, one set for each clock
 stitch_all_chains $scan_chains $synchronizer_first_stages
 check_constrained
+
+# tie cells
+# synthesis leaves one tie cell for constant inputs across the die (2.7 ns of slew on the reset
+# synchronizers' set pins), so each load gets a tie cell of its own beside it
+foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+    set library [get_name [get_property [lindex [get_lib_cells [lindex [split $tie /] 0]] 0] library]]
+    repair_tie_fanout -separation 0.5 $library/$tie
+}
 
 # ports and electrical repair
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L

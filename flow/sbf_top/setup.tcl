@@ -7,11 +7,13 @@ set keep_min_cost 1000
 # the clamps stay single gates, and clamp_enable stays a net for the func_off constraints
 set keep_modules {sbf_clamp sbf_power_control}
 
-# views of the placed or finished partition
+# views of the placed or finished partition, the Liberty views by their run-time copies, which give
+# a placed partition's ideal clock pin the load of its root buffer
 set partition_master sbf_antenna
 set view_dir build/sbf_antenna/views
+set top_view_dir build/sbf_top/views
 set hardened_views [list lef $view_dir/sbf_antenna.lef \
-    slow $view_dir/sbf_antenna_slow.lib typical $view_dir/sbf_antenna_typical.lib fast $view_dir/sbf_antenna_fast.lib]
+    slow $top_view_dir/sbf_antenna_slow.lib typical $top_view_dir/sbf_antenna_typical.lib fast $top_view_dir/sbf_antenna_fast.lib]
 
 # floorplan
 set core_margin 1.08
@@ -29,11 +31,19 @@ set west_pins {dfe_clk dfe_rst_n dfe_valid dfe_tag* dfe_iq* clk rst_n scan_en te
 set east_pins {pwr_off_req pwr_good pwr_off_ack fft_tready fft_tvalid fft_tlast fft_tuser* fft_tdata* scan_out*}
 
 # routing and grid
+# over a partition the top routes on M7 and on the share of its M6 nearest the pin edge (the
+# partition's top_band_share), and reaches its M5 pins from a strip as deep as its core margin
 set signal_layers M2-M7
 set clock_layers M4-M7
+set partition_band_share 3
+set partition_pin_strip 2.16
 set strap_pitch 5.4
 set m7_pitch 10.8
 set mesh_pitch 25.0
+
+# global-route capacity adjustment per layer: M2 carries the pin access of the spine's cells, and
+# M6 and M7 the long wires over the partitions
+set layer_adjustment {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.2 M7 0.2}
 
 # placement
 set place_density 0.6
@@ -53,5 +63,84 @@ set synchronizer_first_stages {*_sync*stage1_reg*}
 # clock tree and repair
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_wire_length 100
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_group_tolerance 10
 set setup_margin 0
 set hold_margin 10
+# the scan chains' shift paths need a hold buffer at most of the top's 4,100 flip-flops, more than
+# the resizer's default of a fifth of the instances
+set hold_buffer_percent 40
+
+# flow reading of the functional constraints
+# the crossing bound from clk to dfe_clk also takes scan_en, which is timed against clk, into the
+# dfe_clk scan flops, and a maximum delay outranks the ten-cycle multicycle of the scan inputs.
+# scan_en changes only between shift and capture, so it gets ten clk cycles by a bound of its own.
+proc read_top_constraints {} {
+    read_flow_constraints constraints/sbf_top/func.sdc
+    set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks dfe_clk]
+}
+
+# the resets' bound of one clk period ignores clock latency, but once the tree is built their input
+# delays count from a register's clock pin, which puts the tree's latency (about 1 ns at SS) into
+# the bound. The flow widens each by its clock's mean latency at the slow corner, once parasitics
+# are known.
+proc bound_resets {} {
+    foreach {port clock} {rst_n clk dfe_rst_n dfe_clk} {
+        set latency [mean_clock_arrival $clock slow]
+        set_max_delay [expr {1000 + $latency}] -ignore_clock_latency -from [get_ports $port] -to [all_clocks]
+        puts [format "constraints: %s bound to %.1f ps, the latency of %s included" $port [expr {1000 + $latency}] $clock]
+    }
+}
+
+# the partition's own insertion delay on clk at a corner, midway between the early and the late
+# clock-tree path of its view, since the port registers lie anywhere between the two
+proc view_insertion {corner} {
+    global hardened_views
+    set channel [open [dict get $hardened_views $corner]]
+    set text [read $channel]
+    close $channel
+    set paths {}
+    foreach min_max {min max} {
+        set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE+]+)"\)} $min_max]
+        if {![regexp $pattern $text -> path]} {
+            error "clocks: [dict get $hardened_views $corner] gives clk no ${min_max}_clock_tree_path"
+        }
+        lappend paths $path
+    }
+    return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2}]
+}
+
+proc pin_arrival {pin min_max} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $min_max]
+    return [sta::time_sta_ui [$path arrival]]
+}
+
+# clock arrival at the top's registers and at the partitions' clock pins, the latter with the
+# insertion delay that the views give, late at the slow corner and early at the fast one
+proc report_partition_clocks {file} {
+    global south_partitions north_partitions
+    sta::worst_slack_cmd max
+    set channel [open $file a]
+    foreach {corner min_max} {slow max fast min} {
+        set insertion [view_insertion $corner]
+        set flops {}
+        foreach pin [all_registers -clock clk -clock_pins] {
+            set inst [$pin instance]
+            if {[get_full_name $inst] ni [concat $south_partitions $north_partitions]
+                && ![string match ICG* [get_property $inst ref_name]]} {
+                lappend flops [pin_arrival $pin $min_max]
+            }
+        }
+        set flops [lsort -real $flops]
+        set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+        puts $channel [format "clk at %s (%s): %d top registers from %.1f to %.1f ps, mean %.1f" \
+            $corner $min_max [llength $flops] [lindex $flops 0] [lindex $flops end] $mean]
+        foreach name [concat $south_partitions $north_partitions] {
+            set arrival [pin_arrival [get_pins $name/clk] $min_max]
+            puts $channel [format "  %s/clk %.1f ps, with the view's %.1f ps inside %.1f ps, %+.1f ps from the registers' mean" \
+                $name $arrival $insertion [expr {$arrival + $insertion}] [expr {$arrival + $insertion - $mean}]]
+        }
+    }
+    close $channel
+}

@@ -18,6 +18,7 @@ Each row is one run of the flow that decided something. Times are at the slow co
 | final-2 | sbf_antenna | fill, extraction, GDS, views | +48.7 | 0 | -7.5 | 0 | 0 (signoff drc, routing) | 8,040 | sbf_antenna_route.rst |
 | eco-1 | sbf_antenna | post-route ECO, stopped by DRT-1231 | +48.7 before | 0 | -7.5 before | 0 | 575 router markers when it stopped | not written | sbf_antenna_route.rst |
 | place-1 | sbf_top | placement | -1076 | -663,370 | not timed | not routed | not run | 2,674 | place.rst |
+| route-1 | sbf_top | clock tree with grouped sinks, global and detailed route, fill, on views of the placed partition | +46.6 | 0 | -18.2 | 0 | 0 router markers | 3,405 | sbf_top_route.rst |
 | place-2 | sbf_top | placement | +9.7 | 0 | not timed | not routed | not run | 2,205 synthesized | place.rst |
 
 Sign-off runs of the RTL and bench:
