@@ -4,7 +4,7 @@ Tacana-SBF is the f-OFDM subband receive separator of an 8T8R 5G radio unit. Eac
 
 ![routed partition](runs/images/sbf_antenna_route.png)
 
-**Status: not signed off.** The partition is routed clean, filled, streamed to GDS and run through every sign-off check (run `so_ant_full2`): 24 checks pass, among them routing, DRC, LVS, gatesim, equivalence, power and the timing checks other than those below. It misses hold by 7.5 ps at the fast corner on 13 endpoints, the clock-pin slew limit at the typical corner on 25 pins, and its IR-drop share (0.72% against 0.6%). These stand in `signoff/pending` with their figures. The post-route ECO stage that repairs the first two is written, and its first run stopped with a router error (`runs/sbf_antenna_route.rst`). The top is placed and its clock tree is built on views of the placed partition; its routing, GDS and sign-off are open. The RTL is frozen.
+**Status: not signed off.** The partition is routed clean, filled, streamed to GDS and run through every sign-off check (run `so_ant_full2`): 24 checks pass, among them routing, DRC, LVS, gatesim, equivalence, power and the timing checks other than those below. It misses hold by 7.5 ps at the fast corner on 13 endpoints, the clock-pin slew limit at the typical corner on 25 pins, and its IR-drop share (0.72% against 0.6%). These stand in `signoff/pending` with their figures. The post-route ECO stage that repairs the first two is written, and its first run stopped with a router error (`runs/sbf_antenna_route.rst`). The top is routed clean and filled on views of the placed partition (setup +46.6 ps at SS, hold -18.2 ps at FF in the flow's own report), with its bumps, M8 and M9 grid and the UPF of both domains written; its GDS, drop analysis, UPF check and sign-off are open, and it must be rebuilt on the routed partition's views. The RTL is frozen.
 
 ## Targets
 
@@ -64,7 +64,7 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 - Partition IR drop, 0.72% of VDD and 0.68% of VSS at the coefficient bank `u_coef_ram1` against a share of 0.6%: the grid needs denser M5 straps over the memories, and a rebuild from the grid stage.
 - The M6 band reserves 705 of 2,116 signal tracks, one short of a third because the grid stage rounds down; the routed partition leaves 1,711 free.
 - Hold repair after the partition's tree inserts about 5,200 buffers, most on scan shift paths between neighbours on different branches of the tree. Chains stitched in the order of the tree's leaves would remove most of them.
-- The top: clock tree with grouped sinks built on views of the placed partition, global route done, detailed routing, fill, GDS, UPF check, IR drop and every sign-off check not finished (`runs/sbf_top_route.rst`). A trial of the flat timing found hold between the top and the partitions at -225 ps, which the top's tree must correct once it balances against the routed partition's views.
+- The top: routed and filled on views of the placed partition, with hold -18.2 ps at FF in the flow's report; GDS, UPF check, IR drop and every sign-off check not run (`runs/sbf_top_route.rst`). A trial of the flat timing found hold between the top and the partitions at -225 ps, which the top's tree must correct once it balances against the routed partition's views.
 - The top's reset bound: once the tree is built, the resets' input delays count from a register's clock pin and put the tree's latency into the 1 ns bound. The flow widens the bound by the clock's mean latency; the constraints should give the resets an input delay without a reference pin.
 - Three of the top's mutant survivors and five of the partition's are argued unobservable at the ports (`runs/README.md`), not proved.
 - Partition size: the synthesized partition is about twice the plan's estimate, mostly in the lane multipliers, the packers and the input FIFO.
