@@ -1,6 +1,6 @@
 # routing, finishing and views of the top
 
-.PHONY: views-sbf_top grt-sbf_top route-sbf_top final-sbf_top gds-sbf_top image-final-sbf_top ir-sbf_top ir-sbf_top-fault \
+.PHONY: views-sbf_top grt-sbf_top route-sbf_top extract-sbf_top eco-route-sbf_top final-sbf_top gds-sbf_top image-final-sbf_top ir-sbf_top ir-sbf_top-fault \
 	bumps-sbf_top check-upf check-upf-fault
 
 # the top's stages read run-time copies of the partition's Liberty views (flow/sbf_top/views.py), and
@@ -29,9 +29,17 @@ grt-sbf_top: clock-sbf_top
 route-sbf_top: grt-sbf_top
 	$(call openroad_stage,sbf_top,route,5_1_grt.odb,5_2_route.odb)
 
+# the last setup, hold and slew repair on extracted parasitics, with the touched nets routed again
+extract-sbf_top: route-sbf_top
+	$(call openroad_stage,sbf_top,extract,5_2_route.odb,5_2_extract.spef,$(sbf_top_CONSTRAINTS) $(sbf_top_VIEWS))
+
+eco-route-sbf_top: extract-sbf_top
+	$(call openroad_stage,sbf_top,eco_route,5_2_route.odb,5_3_eco.odb,\
+		$(sbf_top_CONSTRAINTS) $(sbf_top_VIEWS) build/sbf_top/5_2_extract.spef,SPEF=build/sbf_top/5_2_extract.spef)
+
 # fill, the final database with its DEF, netlist and extracted parasitics
-final-sbf_top: route-sbf_top
-	$(call openroad_stage,sbf_top,final,5_2_route.odb,6_final.odb,$(sbf_top_CONSTRAINTS) $(sbf_top_VIEWS))
+final-sbf_top: eco-route-sbf_top
+	$(call openroad_stage,sbf_top,final,5_3_eco.odb,6_final.odb,$(sbf_top_CONSTRAINTS) $(sbf_top_VIEWS))
 
 # the partition's GDS is merged into the top's. For a trial before the partition is streamed, give
 # TOP_PARTITION_GDS= and add sbf_antenna to TOP_ALLOW_EMPTY, which leaves the partitions empty.
@@ -72,10 +80,12 @@ ir-sbf_top-fault:
 		REPORT_DIR=build/top_dev/cases $(OPENROAD) flow/sbf_top/ir.tcl > build/top_dev/logs/ir_fault.log 2>&1; then \
 		echo "ir-sbf_top-fault: the partition on the wrong rail was not caught"; exit 1; \
 	fi
-	grep FAIL build/top_dev/cases/ir.txt
+	grep -m 2 -E "Unconnected instance u_ant5/VDD|rails do not feed" build/top_dev/logs/ir_fault.log || \
+		{ echo "ir-sbf_top-fault: the run stopped without a finding"; exit 1; }
 	@echo "ir-sbf_top-fault: the partition on the wrong rail was caught"
 
-# power intent of both levels, against the latest layout of each
+# power intent of both levels, held against the placed databases unless UPF_TOP_DB and UPF_ANT_DB
+# name later ones
 UPF_TOP_DB ?= build/sbf_top/4_place.odb
 UPF_ANT_DB ?= build/sbf_antenna/4_place.odb
 UPF_CHECK = $(OPENROAD) upf/check_upf.tcl

@@ -43,7 +43,7 @@ Without a bound of its own, ``scan_en`` was timed into the ``dfe_clk`` scan flip
 
 The flow now gives ``scan_en`` into ``dfe_clk`` ten clk cycles (``read_top_constraints`` in ``flow/sbf_top/setup.tcl``). The functional constraints need no change for this, since they hold ``scan_en`` at 0, and the shift mode at 1.
 
-The reset bound does need a change. Once the tree is built, the input delays of ``rst_n`` and ``dfe_rst_n`` count from a register's clock pin (``at_mean_arrival``), and the 1 ns bound ignores clock latency only at its ends, so the tree's latency of about 970 ps at SS stays in the arrival. At global route the bound missed by 43.5 ps:
+The reset bound does need a change. Once the tree is built, the input delays of ``rst_n`` and ``dfe_rst_n`` count from a register's clock pin (``at_mean_arrival``), and ``-ignore_clock_latency`` drops the latency of the launching and capturing clocks but not that of the reference pin, so the tree's latency of about 970 ps at SS stays in the arrival. At global route the bound missed by 43.5 ps:
 
 .. code-block:: none
 
@@ -72,18 +72,162 @@ The clock stage now groups the sinks of each clock (the registers behind each ga
 
 At FF, 4,082 of the 4,133 registers are clocked within 50 ps, and the partitions' clock pins lie 0.2 to 16.4 ps after the registers' mean (-11.1 to +20.7 ps at SS). The latest ten registers (``slot_word``, in the west block) hang on a leaf that the tree builder drove from 400 um away, 100 ps after the mean at FF. ``report_clock_skew`` gives 267.8 ps at SS, between a register and the clock pin of a gate, which the gates' enable checks absorb. Hold at FF was met at the 10 ps margin with 6,795 hold buffers on 3,366 endpoints, almost all scan shift paths, after the resizer's buffer limit was raised to 40% of the instances.
 
-With views of the routed partition the same grouping brings each partition's clock pin ahead of the registers by the partition's own insertion delay, as its view gives it.
+Routing
+-------
 
-Routing and final database
---------------------------
-
-Global routing left no overflow, and detailed routing (route-1 of the top, four threads) converged from 6,364 markers after the first pass to 852, 620 and then 0. The final stage filled and extracted the top. Its own report, with the partitions by their views of the placed partition, gives +46.6 ps of setup slack at SS and -18.2 ps of hold slack at FF:
+The global route kept to the spine, the end blocks and the channels, with no overflow and no guide over a partition:
 
 .. code-block:: none
 
-   corner: slow and fast, extracted, partitions by their views
-   worst slack max 46.6
-   cells      23892, 3404.8 um2
-   utilization 84.9%
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              816264        128072           15.69%             0 /  0 /  0
+   M4             1149363        163188           14.20%             0 /  0 /  0
+   M7             3960517             0            0.00%             0 /  0 /  0
 
-The GDS, the UPF check, the drop analysis and the sign-off of the top were not run on this database, and the views it was built on are those of the placed partition, not of the routed one. The top must be rebuilt from its floorplan on the routed partition's views, so that its tree places the partitions' clock pins ahead of its registers by their insertion delay.
+Repair with global-route parasitics added 842 hold buffers and left setup at +17.5 ps. The kit's technology LEF has no antenna rules and the library no diode cell, so ``check_antennas`` found nothing, and nothing could have repaired a violation.
+
+Detailed routing (route-1 of the top) needed four passes (6,364, 852, 620 and 0 markers) and 2 hours 20 minutes on four threads. The first pass's markers were mostly end-of-line keep-outs and shorts on M2 and spacing on M3. The top's cells stand only in the spine and the end blocks, whose 20 um bins are up to 66% full once the hold buffers are in (the spine beside columns 0 and 3). The markers cleared without a change of setting, so their places were not mapped. The top's signal wires are 258,241 um long with 219,748 vias, and only 11 um of them run on M7.
+
+Finishing and stream-out
+------------------------
+
+Fill placed 777,721 filler cells. After extraction (``rcx_patterns.rules``, one rule set read for both corners) setup kept 46.6 ps, but hold at FF missed by up to 18.2 ps and 42 pins broke the 320 ps slew limit by up to 37 ps:
+
+.. code-block:: none
+
+   min fast -18.2 scan_in[32] (input port clocked by clk)
+   min fast -12.5 fft_tready (input port clocked by clk)
+   min fast -12.5 u_stream.skid_data[0]_reg
+   g_column[1].u_merge/_2115_/A          320.00  357.31  -37.31 (VIOLATED)
+
+Both come from the difference between the global-route estimate and the extraction. A repair round on the extracted parasitics with an incremental route is needed and was not run. The stream-out merged the routed partition's GDS (``build/sbf_antenna/6_final.gds``) and left only the two memory cells empty (0 errors, 199 MB). Given a partition GDS that does not exist, the rule stops with ``gds-sbf_top: input build/sbf_antenna/no_such.gds is missing``.
+
+Grid and bumps
+--------------
+
+``flow/sbf_top/bumps.py`` places 84 bumps of 16 um at a 50 um pitch, in six rows of fourteen over the partitions. Each bump feeds its own net's M9 strap under the pad, and the nets alternate in a checkerboard: 42 on ``VSS``, 21 on ``VDD`` over the south row and 21 on ``VDD_SW`` over the north row. The generator writes the pins for ``pdn.tcl`` (``flow/sbf_top/bumps.tcl``) and the feed points for sign-off (``signoff/sbf_top.power.toml``, five points along each bump's strap). The grid stage stops if a bump lies off its net's strap or on the wrong side of the north row's edge. ``check_power_grid`` found each of the three nets connected from its bumps.
+
+``make ir-sbf_top`` solved each rail of the routed database from its own bumps, at a rough load of 1.6 W/mm2 over each partition's outline (the views carry no power) and the top's cells at default activity, at the typical corner, with M8 and M9 at the extraction rules' resistance:
+
+.. code-block:: none
+
+   VDD      21 bumps   29812 pins  worst drop 40.61 mV (5.80%) at u_decoder/_1262_  partitions u_ant0,u_ant1,u_ant2,u_ant3  ok
+   VDD_SW   21 bumps       4 pins  worst drop 49.26 mV (7.04%) at u_ant4  partitions u_ant4,u_ant5,u_ant6,u_ant7  ok
+   VSS      42 bumps   29816 pins  worst drop 44.84 mV (6.41%) at u_decoder/crc\[7\]_reg  partitions u_ant0,u_ant1,u_ant2,u_ant3,u_ant4,u_ant5,u_ant6,u_ant7  ok
+
+The north row is fed from the ``VDD_SW`` bumps alone, and no north partition is on ``VDD``. ``make ir-sbf_top-fault`` moves ``u_ant5`` onto ``VDD``, and the analysis then stops at the unconnected pin (PSM-0039), as it must. The drop is far above the specification's 1.8% at the workload, but the load is a guess until the partition's own power run exists: with 159 mW a rail, each power bump carries about 11 mA through M8 and M9 straps 1.6 um wide. Wider M8 and M9 straps or a denser bump array are the remedies if the measured load comes close to the guess.
+
+Power intent
+------------
+
+``upf/sbf_top.upf`` describes the two domains and ``upf/sbf_antenna.upf`` the partition's own. ``make check-upf`` loads each with OpenROAD's ``read_upf`` against the latest database and holds it against the layout. Both final databases passed:
+
+.. code-block:: none
+
+   PASS upf: upf/sbf_top.upf on build/sbf_top/6_final.odb, 2 domains, 1615074 supply pins, 292 isolated outputs
+   PASS upf: upf/sbf_antenna.upf on build/sbf_antenna/6_final.odb, 1 domains, 903126 supply pins, 0 isolated outputs
+
+Each of the 292 outputs of the north row reaches an AND gate of a clamp directly, keyed by ``clamp_enable`` through one inverter, so the clamps give 0 while the enable is high. ``make check-upf-fault`` rejected a partition of the north row left out of ``PD_SW`` and an enable of the wrong sense.
+
+Views of the routed partition
+-----------------------------
+
+The top was then rebuilt from its floorplan on the views of the routed partition, with the same scripts (clock-4 and grt-2). Those views give ``clk`` 12.4 fF and a clock-tree path of 189.7 to 288.7 ps at SS (rise), and ``views.py`` copied them unchanged. The tree builder, which reads that insertion delay, put 138 delay buffers ahead of the registers' tree (64 on the placed views), and the grouping added 249 more. Each group is balanced with the partitions counted at the middle of their views' clock-tree paths (239.2 ps at SS and 147.7 ps at FF):
+
+.. code-block:: none
+
+   clk at slow (max): 4133 top registers from 1102.5 to 1334.3 ps, mean 1132.0
+     u_ant0/clk 890.5 ps, with the view's 239.2 ps inside 1129.7 ps, -2.3 ps from the registers' mean
+     u_ant2/clk 903.3 ps, with the view's 239.2 ps inside 1142.5 ps, +10.4 ps from the registers' mean
+   clk at fast (min): 4133 top registers from 583.2 to 726.0 ps, mean 606.4
+     u_ant1/clk 488.8 ps, with the view's 147.7 ps inside 636.5 ps, +30.1 ps from the registers' mean
+
+The partitions' clock pins are reached 229 to 242 ps before the top's registers at SS, within -2.3 to +10.4 ps of the insertion delay, and 24 to 30 ps late against it at FF, since the top's longer tree gains more at the fast corner than the partition's. Setup was met with 3.0 ps after the tree and 1.7 ps at global route (``u_power/clamp_reg``), and hold at FF with the 10 ps margin after 4,834 and 534 hold buffers. The global route again had no overflow. The detailed route of this build was started but is not recorded here.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - place
+     - clock
+     - grt
+     - route
+     - final
+   * - setup WNS, SS (ps)
+     - +81.1
+     - +6.8
+     - +17.5
+     - not timed
+     - +46.6
+   * - hold WNS, FF (ps)
+     - not timed
+     - +9.5
+     - +8.8
+     - not timed
+     - -18.2
+   * - slew violations
+     - 92 (before tie cells, after the tree)
+     - 4
+     - 0
+     -
+     - 42
+   * - registers' clock arrival, FF (ps)
+     -
+     - 498.6 to 628.6
+     - 520.4 to 660.3
+     -
+     - 493.4 to 633.7
+   * - hold buffers
+     -
+     - 6,795
+     - 842
+     -
+     -
+   * - cells
+     - 15,191
+     - 22,945
+     - 23,892
+     - 23,892
+     - 23,892
+   * - cell area (um2)
+     - 2,648.3
+     - 3,325.4
+     - 3,404.8
+     - 3,404.8
+     - 3,404.8
+   * - SLVT share
+     - 0%
+     - 0%
+     - 0%
+     - 0%
+     - 0%
+   * - global-route overflow
+     -
+     -
+     - 0
+     -
+     -
+   * - router markers
+     -
+     -
+     -
+     - 0 after four passes
+     -
+   * - stage run time (s)
+     - 181
+     - 354
+     - 436
+     - 8,409
+     - 146
+
+Not run or not checked
+----------------------
+
+Not run: a repair round on the extracted parasitics, and every sign-off check of the top (layout, timing, decks and the drop at the workload). The top's figures leave out the paths inside the partitions, which only a flat run shows. Antennas could not be checked, since the kit has no rules, and the drop figures rest on a guessed load.
+
+The clock stage of this run read the constraints again before the groups of the tree were balanced, so its port budgets counted from reference pins chosen on the unbalanced tree, and the reset bound was 1,742.6 ps for ``rst_n``. The committed ``clock.tcl`` balances first. The later stages read the constraints afresh.
+
+The table and the sections before the last one are of the build on the placed partition's views, which is the one taken to GDS.

@@ -1,0 +1,65 @@
+source flow/lib/kit.tcl
+source flow/lib/checks.tcl
+source flow/lib/eco.tcl
+source flow/lib/extract.tcl
+source flow/lib/report.tcl
+source flow/sbf_top/setup.tcl
+
+read_db $::env(IN)
+read_libraries {slow fast}
+set ::clock_tree_built 1
+read_top_constraints
+set_propagated_clock [all_clocks]
+restrict_cells 1
+set_wire_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set report_dir $::env(REPORT_DIR)
+set base [file rootname $::env(OUT)]
+
+# parasitics of the routed layout
+# hold at the ports and slew on the spine's long nets move from global-route estimates to
+# extraction, so the last repair runs on extracted parasitics
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF)
+}
+bound_resets
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# repair and incremental route of the touched nets
+set before [cell_masters]
+global_route -start_incremental
+set channel [open [file rootname $::env(SPEF)].clock_drivers]
+set clock_drivers [string trim [read $channel]]
+close $channel
+set clock_driver_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set upsized 0
+foreach name $clock_drivers {
+    set inst [[ord::get_db_block] findInst $name]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+        $inst swapMaster $clock_driver_master
+        incr upsized
+    }
+}
+puts "eco: $upsized of [llength $clock_drivers] clock drivers upsized"
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+legalize_changes $before [list -max_displacement $legal_displacement]
+set touched [unroute_changed_nets $before]
+puts "eco: [llength $touched] nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# supplies of the new cells
+global_connect
+check_supplies
+check_macros
+write_db $::env(OUT)
+
+# reports at both corners
+extract_routed_parasitics $base.spef {slow fast}
+bound_resets
+report_timing_summary $report_dir/eco_route_timing.txt "slow and fast, extracted after the ECO, partitions by their views"
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report_dir/eco_route_timing.txt
+report_cell_usage $report_dir/eco_route_cells.txt
