@@ -12,10 +12,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails, M5 and M6 straps, block pins on M6
+# M5 straps at half the M6 pitch: the followpin rails are 46 ohm/um on M2, and a row that starts beside a
+# memory's halo otherwise ran up to 5 um to its first strap, which set the partition's worst drop
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$strap_pitch / 2}] -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -66,7 +68,9 @@ foreach y [[$block findTrackGrid $m6] getGridY] {
     }
 }
 set signal_tracks [lsort -integer -decreasing $signal_tracks]
-set band_tracks [lrange $signal_tracks 0 [expr {[llength $signal_tracks] / $top_band_share - 1}]]
+# rounded up, so that the band holds at least its share
+set band_count [expr {([llength $signal_tracks] + $top_band_share - 1) / $top_band_share}]
+set band_tracks [lrange $signal_tracks 0 [expr {$band_count - 1}]]
 
 # one obstruction for each run of tracks between two straps
 set grid_y [lsort -integer [[$block findTrackGrid $m6] getGridY]]
