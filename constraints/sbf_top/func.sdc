@@ -62,9 +62,11 @@ set_false_path -from [get_ports {scan_in[*]}]
 # and neither have the scan outputs, which cross the die from every partition
 set_false_path -to [get_ports {scan_out[*]}]
 
-# resets, each released through a reset synchronizer in both clock domains
-set_input_delay {*}$main 0 [get_ports rst_n]
-set_input_delay {*}$dfe 0 [get_ports dfe_rst_n]
+# resets, each released through a reset synchronizer in both clock domains. They are asynchronous, so
+# their input delays count from the clocks' sources with no reference pin, and the bound below holds
+# the path from the port to the synchronizers alone, whatever the tree's latency.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock dfe_clk 0 [get_ports dfe_rst_n]
 # the synchronizers take the resets asynchronously, and the bound keeps their assertion within
 # one clk period of every synchronizer
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n dfe_rst_n}]

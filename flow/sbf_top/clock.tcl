@@ -192,7 +192,6 @@ set ::clock_tree_built 1
 read_top_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-bound_resets
 
 # timing repair, with SLVT allowed from here on
 restrict_cells 1

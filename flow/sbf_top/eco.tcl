@@ -13,7 +13,6 @@ set_wire_parasitics
 restrict_cells 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 load_parasitics {slow fast}
-bound_resets
 
 eco_round $setup_margin $hold_margin [list -max_displacement $legal_displacement]
 global_connect

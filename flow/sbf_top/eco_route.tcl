@@ -22,7 +22,6 @@ set base [file rootname $::env(OUT)]
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(SPEF)
 }
-bound_resets
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -59,7 +58,6 @@ write_db $::env(OUT)
 
 # reports at both corners
 extract_routed_parasitics $base.spef {slow fast}
-bound_resets
 report_timing_summary $report_dir/eco_route_timing.txt "slow and fast, extracted after the ECO, partitions by their views"
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report_dir/eco_route_timing.txt
 report_cell_usage $report_dir/eco_route_cells.txt

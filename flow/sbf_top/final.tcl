@@ -35,7 +35,6 @@ write_spef $base.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $base.spef
 }
-bound_resets
 
 # reports at both corners
 report_timing_summary $report_dir/final_timing.txt "slow and fast, extracted, partitions by their views"

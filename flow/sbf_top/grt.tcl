@@ -45,7 +45,6 @@ global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 
 # repair with global-route parasitics
 estimate_parasitics -global_routing
-bound_resets
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set before [cell_masters]

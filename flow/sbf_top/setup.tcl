@@ -81,18 +81,6 @@ proc read_top_constraints {} {
     set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks dfe_clk]
 }
 
-# the resets' bound of one clk period ignores clock latency, but once the tree is built their input
-# delays count from a register's clock pin, which puts the tree's latency (about 1 ns at SS) into
-# the bound. The flow widens each by its clock's mean latency at the slow corner, once parasitics
-# are known.
-proc bound_resets {} {
-    foreach {port clock} {rst_n clk dfe_rst_n dfe_clk} {
-        set latency [mean_clock_arrival $clock slow]
-        set_max_delay [expr {1000 + $latency}] -ignore_clock_latency -from [get_ports $port] -to [all_clocks]
-        puts [format "constraints: %s bound to %.1f ps, the latency of %s included" $port [expr {1000 + $latency}] $clock]
-    }
-}
-
 # the partition's own insertion delay on clk at a corner, midway between the early and the late
 # clock-tree path of its view, since the port registers lie anywhere between the two
 proc view_insertion {corner} {
