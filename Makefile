@@ -134,9 +134,11 @@ eco-route-sbf_antenna: extract-sbf_antenna
 	$(call openroad_stage,sbf_antenna,eco_route,5_2_route.odb,5_3_eco.odb,\
 		$(sbf_antenna_CONSTRAINTS) build/sbf_antenna/5_2_extract.spef,SPEF=build/sbf_antenna/5_2_extract.spef)
 
-# fill, the final database with its DEF, netlist and extracted parasitics
+# fill, the final database with its DEF, netlist and extracted parasitics. FINAL_SOURCE=5_2_route.odb
+# (with make -o eco-route-sbf_antenna) finishes the routed database without the ECO.
+FINAL_SOURCE ?= 5_3_eco.odb
 final-sbf_antenna: eco-route-sbf_antenna
-	$(call openroad_stage,sbf_antenna,final,5_3_eco.odb,6_final.odb,$(sbf_antenna_CONSTRAINTS))
+	$(call openroad_stage,sbf_antenna,final,$(FINAL_SOURCE),6_final.odb,$(sbf_antenna_CONSTRAINTS))
 
 # the memories have no layout in the kit and stay empty cells
 gds-sbf_antenna: final-sbf_antenna
@@ -185,13 +187,15 @@ include ci.mk
 SIGNOFF_DIR = build/signoff
 .PHONY: signoff
 signoff:
-	@failed=0; \
+	@failed=0; start=$$(date +%s); \
 	$(MAKE) --no-print-directory gds-sbf_antenna views-sbf_antenna || failed=1; \
 	signoff run signoff/sbf_antenna.toml --out $(SIGNOFF_DIR)/sbf_antenna -j $(SIGNOFF_JOBS) || failed=1; \
-	$(MAKE) --no-print-directory gds-sbf_top || failed=1; \
+	$(MAKE) --no-print-directory gds-sbf_top ABSTRACT_SOURCE=build/sbf_antenna/6_final.odb \
+		ABSTRACT_SPEF=build/sbf_antenna/6_final.spef || failed=1; \
 	signoff run signoff/sbf_top.toml --out $(SIGNOFF_DIR)/sbf_top -j $(SIGNOFF_JOBS) || failed=1; \
 	$(MAKE) --no-print-directory measure ANT_SIGNOFF=$(SIGNOFF_DIR)/sbf_antenna \
 		TOP_SIGNOFF=$(SIGNOFF_DIR)/sbf_top || failed=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=6_final || failed=1; \
 	tests/fourstate/run.sh || failed=1; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s, $$failed part(s) failed" | tee $(SIGNOFF_DIR)/duration.txt; \
 	test $$failed -eq 0
