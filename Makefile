@@ -187,7 +187,7 @@ include ci.mk
 SIGNOFF_DIR = build/signoff
 .PHONY: signoff
 signoff:
-	@failed=0; start=$$(date +%s); \
+	@failed=0; start=$$(date +%s); mkdir -p $(SIGNOFF_DIR); \
 	$(MAKE) --no-print-directory gds-sbf_antenna views-sbf_antenna || failed=1; \
 	signoff run signoff/sbf_antenna.toml --out $(SIGNOFF_DIR)/sbf_antenna -j $(SIGNOFF_JOBS) || failed=1; \
 	$(MAKE) --no-print-directory gds-sbf_top ABSTRACT_SOURCE=build/sbf_antenna/6_final.odb \
