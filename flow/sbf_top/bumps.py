@@ -11,9 +11,9 @@ PARTITION_HEIGHT = 157.68
 
 # M9 mesh of pdn.tcl: VDD, VSS and VDD_SW side by side, one group every mesh pitch
 MESH_OFFSET = 5.0
-MESH_PITCH = 25.0
-STRAP_WIDTH = 1.6
-STRAP_SPACING = 1.6
+MESH_PITCH = 12.5
+STRAP_WIDTH = 2.0
+STRAP_SPACING = 1.0
 MESH_NETS = ("VDD", "VSS", "VDD_SW")
 
 # bumps
@@ -31,8 +31,8 @@ def strap_centre(net, group):
 
 
 def bump_map():
-    """(net, strap x, pad y) for each bump. Pads stand over the middle strap of every other group,
-    so that each pad covers one strap of every net and feeds only its own."""
+    """(net, strap x, pad y) for each bump. Each pad stands over one group of straps, so that it
+    covers one strap of every net and feeds only its own."""
     north_bottom = DIE_HEIGHT - CORE_MARGIN - PARTITION_HEIGHT
     first_row = DIE_HEIGHT / 2 - (ROWS - 1) * BUMP_PITCH / 2
     bumps = []
@@ -41,7 +41,7 @@ def bump_map():
         north = y - BUMP_SIZE / 2 >= north_bottom
         power = "VDD_SW" if north else "VDD"
         for column in range(COLUMNS):
-            group = 2 * column + 1
+            group = round((2 * column + 1) * BUMP_PITCH / 2 / MESH_PITCH)
             net = "VSS" if (row + column) % 2 == 0 else power
             bumps.append((net, strap_centre(net, group), y))
     return bumps

@@ -17,14 +17,13 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
 # load
-# the partitions' views carry no power, so each draws a rough 1.6 W/mm2 over its outline. The
-# top's own cells draw what the timer gives at typical with default activity.
-set power_density 1.6
+# the partitions' views carry no power, so each draws the partition's own power at the workload
+# (sign-off run so_ant_full2). The top's own cells draw what the timer gives at typical with
+# default activity.
+set partition_power 47.8e-3
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-        set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power_density * $area * 1e-6}]
+    if {[[$inst getMaster] isBlock]} {
+        set_pdnsim_inst_power -inst [$inst getName] -power $partition_power
     }
 }
 
@@ -101,7 +100,7 @@ foreach net {VDD VDD_SW VSS} {
 }
 
 set channel [open $::env(OUT) w]
-puts $channel "static drop at $supply V, typical, partitions at $power_density W/mm2, top cells at default activity"
+puts $channel [format "static drop at %s V, typical, partitions at %.1f mW each, top cells at default activity" $supply [expr {1000 * $partition_power}]]
 foreach line $lines {
     puts $channel $line
 }

@@ -28,8 +28,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 # M8 and M9 meshes for all three nets
 # a macro grid with straps of its own on M8 cuts the core's mesh over its instance and leaves the
 # ground there apart, so the switched rail runs in the core's mesh too, fed over the north row only.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset 5.0 -nets {VDD VSS VDD_SW}
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset 5.0 -nets {VDD VSS VDD_SW}
+# the straps are as wide as the deck allows (2 um) at its wide-metal spacing (1 um), since M8 and M9
+# are 0.4 ohm a square and each bump carries about 13 mA of a partition row.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch $m8_pitch -offset 5.0 -nets {VDD VSS VDD_SW}
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch $m9_pitch -offset 5.0 -nets {VDD VSS VDD_SW}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

@@ -38,8 +38,9 @@ set clock_layers M4-M7
 set partition_band_share 3
 set partition_pin_strip 2.16
 set strap_pitch 5.4
-set m7_pitch 10.8
-set mesh_pitch 25.0
+set m7_pitch 5.4
+set m8_pitch 9.0
+set m9_pitch 12.5
 
 # global-route capacity adjustment per layer: M2 carries the pin access of the spine's cells, and
 # M6 and M7 the long wires over the partitions
