@@ -94,9 +94,10 @@ foreach net {VDD VDD_SW VSS} {
         set verdict "FAIL, partitions on the rail: $partitions, expected $expected"
         incr failures
     }
-    lappend lines [format "%-7s %3d bumps  %6d pins  worst drop %5.2f mV (%.2f%%) at %s  partitions %s  %s" \
+    # the static drop scales with the load, so the requirement's 1.25 times full load is read off directly
+    lappend lines [format "%-7s %3d bumps  %6d pins  worst drop %5.2f mV (%.2f%%, %.2f%% at 1.25 times) at %s  partitions %s  %s" \
         $net [llength [lsearch -all -index 0 $bumps $net]] $pins [expr {1000 * $worst}] \
-        [expr {100 * $worst / $supply}] $worst_instance [join $partitions ,] $verdict]
+        [expr {100 * $worst / $supply}] [expr {125 * $worst / $supply}] $worst_instance [join $partitions ,] $verdict]
 }
 
 set channel [open $::env(OUT) w]
