@@ -15,8 +15,9 @@ report_outline $report_dir/final_outline.txt
 report_cell_usage $report_dir/final_cells.txt
 
 # fill
-# plain fillers only, since decap cells next to routed wires can break M1 spacing
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# plain fillers only, since decap cells next to routed wires can break M1 spacing. Repair put a few
+# SLVT cells in the top, whose rows need fillers of their own flavour (DPL-0050).
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 check_supplies
