@@ -32,6 +32,8 @@ name = "sbf_antenna"
 lef = "build/sbf_antenna/views/sbf_antenna.lef"
 gds = "build/sbf_antenna/6_final.gds"
 lib = { slow = "build/sbf_antenna/views/sbf_antenna_slow.lib", fast = "build/sbf_antenna/views/sbf_antenna_fast.lib", typical = "build/sbf_antenna/views/sbf_antenna_typical.lib" }
+# the partition's own sign-off run, as make signoff writes it, gives each copy's power
+report = "build/signoff/sbf_antenna/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -53,3 +55,33 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
+
+# crossings between dfe_clk and clk, and the asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.read_gray[*]_reg", "u_crossing.u_write_gray_sync.async_in[*]_reg", "u_crossing.read_held_reg", "u_crossing.u_write_held_sync.async_in_reg"]
+reason = "the crossing FIFO's Gray pointers and each side's held-in-reset flag, each through a two-stage synchronizer into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.g_entry[*].entry[*]_reg"]
+to = ["slot_tag[*]_reg", "slot_word[*]_reg"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_main_reset_sync.stage1_n_reg", "u_main_reset_sync.stage2_n_reg", "u_main_reset_sync_dfe.stage1_n_reg", "u_main_reset_sync_dfe.stage2_n_reg"]
+reason = "the main reset is asserted asynchronously and released through a reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["dfe_rst_n"]
+to = ["u_dfe_reset_sync.stage1_n_reg", "u_dfe_reset_sync.stage2_n_reg", "u_dfe_reset_sync_clk.stage1_n_reg", "u_dfe_reset_sync_clk.stage2_n_reg"]
+reason = "the DFE reset is asserted asynchronously and released through a reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_ant*.scan_in"]
+reason = "scan data, false-pathed in the functional modes, where scan_en holds every scan mux of the partitions on its functional input"
