@@ -222,3 +222,67 @@ A scripted ECO stage between routing and fill (``extract`` and ``eco_route``) re
    [ERROR DRT-1231] Pin u_filter.g_packer\[1\].u_packer/g_slot\[1\].g_position\[2\].held\[16\]_reg/SI does not have access point
 
 The pin belongs to a net that the ECO did not touch, beside a new hold buffer that took its access point. The stage now also removes the wires of every net on a cell within 0.3 um of a new or resized cell (24 nets around one cell in a trial on the routed database), so that the router gives those pins access again. That version has not been run, so the final database, GDS and views of this record are those of route-2 without the ECO.
+
+Third routing run
+-----------------
+
+The third run (place-5 to final-3) rebuilt the partition from its grid, which now has M5 straps every 2.7 um (``runs/power_grids.rst``) and a band of 706 M6 tracks for the top. Placement, tree and global route were otherwise unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - place-5
+     - clock-4
+     - grt-3
+     - route-3
+     - final-3
+   * - setup WNS, SS (ps)
+     - +80.7
+     - +56.2
+     - +26.2
+     - +53.7 extracted
+     - +53.7
+   * - hold buffers added
+     -
+     - 4,773
+     - 159
+     -
+     -
+   * - cells
+     - 53,230
+     - 59,185
+     - 59,344
+     - 59,344
+     - 59,344
+   * - cell area (um2)
+     - 7,415.9
+     - 8,001.4
+     - 8,013.0
+     - 8,013.0
+     - 8,013.0
+
+The global route again had no overflow (M2 46%, M5 6% of its capacity). The detailed route left 14,665 markers after its first pass and 1,883, 1,160, 14, 1, 1 and 0 after the next six, in 106 minutes on eight threads.
+
+The extraction session found the same kind of clock slew miss as before, behind three leaf buffers (``clkbuf_leaf_259``, ``_482`` and ``_531``). The ECO stage (eco-2) upsized them, added 165 hold buffers for 208 endpoints and removed the wires of 2,747 nets, the touched ones and those of every cell within 0.3 um. Its detailed route took a full pass over the die (5,641 markers) and a second (775), and then reported two pins without access point (whether their cells lay beside a change was not looked up):
+
+.. code-block:: none
+
+   [ERROR DRT-1231] Pin u_filter.g_packer\[0\].u_packer/g_slot\[2\].g_position\[1\].held\[8\]_reg/SI does not have access point
+   [ERROR DRT-1231] Pin u_config/cp_length\[42\]_reg/D does not have access point
+
+The run was stopped there, after 80 minutes, because those pins could not be routed in that run. The final database of this record (final-3) is therefore the routed database without the ECO, filled and extracted by ``make final-sbf_antenna FINAL_SOURCE=5_2_route.odb`` with the ECO stage skipped. The ECO needs a different approach to pin access, for example another round that removes the wires of the nets that the router names and routes again, and is open.
+
+Sign-off of final-3
+-------------------
+
+``signoff run signoff/sbf_antenna.toml`` (run ``so_ant_3``, with ``--record``) read final-3:
+
+.. code-block:: none
+
+   OPEN  slack        34 of 36 items passed
+           fail hold/func/FF: -0.004519 ns (at least 0), u_config/coef_address[6]_reg/QN to u_filter.u_coef_ram1/u_macro/waddr_in[6]; 2 of 15353 endpoints miss, by 0.005473 ns in all
+   OPEN  clocks       8 of 10 items passed
+           fail slew/func/TT: 73.983 ps (at most 60), u_filter.u_lane_array.g_lane[3].u_lane/newer[13]_reg/CLK; 28 of 7277 pins over
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 4 pins over; worst place2503/A 0.3625 ns (at most 0.32), u_filter.u_lane_array.g_lane[3].u_lane/_2679_/A2 0.3554 ns (at most 0.32)

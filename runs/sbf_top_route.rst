@@ -231,3 +231,89 @@ Not run: a repair round on the extracted parasitics, and every sign-off check of
 The clock stage of this run read the constraints again before the groups of the tree were balanced, so its port budgets counted from reference pins chosen on the unbalanced tree, and the reset bound was 1,742.6 ps for ``rst_n``. The committed ``clock.tcl`` balances first. The later stages read the constraints afresh.
 
 The table and the sections before the last one are of the build on the placed partition's views, which is the one taken to GDS.
+
+Second routing run
+------------------
+
+The second run (route-2 of the top) rebuilt the top from synthesis on the views of the routed partition (final-2), with three changes. The grid has M8 and M9 straps of 2 um and M7 straps every 5.4 um (``runs/power_grids.rst``). The resets' input delays count from the clock sources, so the 1 ns bound holds the path from the port to the synchronizers and the flow no longer widens it. The final stage adds SLVT fillers, since repair placed four SLVT cells and the rows beside them took no LVT filler (DPL-0050).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - place
+     - clock
+     - grt
+     - final
+   * - setup WNS, SS (ps)
+     - +78.0
+     - -10.8
+     - +3.4
+     - +7.5 extracted
+   * - hold WNS, FF (ps)
+     - not timed
+     - at the 10 ps margin
+     - at the 10 ps margin
+     - -17.6 extracted
+   * - hold buffers added
+     -
+     - 7,370
+     - 230
+     -
+   * - cells
+     - 15,186
+     - 23,544
+     - 23,831
+     - 23,831
+   * - cell area (um2)
+     - 2,646.3
+     - 3,378.6
+     - 3,405.0
+     - 3,405.0
+
+The global route had no overflow and used 0.01% of M7. The detailed route left 6,825 markers after its first pass and 809, 514, 19 and 0 after the next four, in 116 minutes on eight threads. The post-route ECO stage was not run on the top in this run, so that its sign-off could start: ``final-sbf_top`` read the routed database (``TOP_FINAL_SOURCE=5_2_route.odb``). Extraction moved hold at FF to -17.6 ps and left seven pins up to 21 ps over the 320 ps slew limit, as in the first run.
+
+The drop estimate of the routed top (``make ir-sbf_top IR_DB=build/sbf_top/6_final.odb``), with each partition at its own 47.8 mW and the top's cells at default activity:
+
+.. code-block:: none
+
+   VDD      21 bumps  807473 pins  worst drop 12.97 mV (1.85%, 2.32% at 1.25 times) at u_decoder/_1416_
+   VDD_SW   21 bumps       4 pins  worst drop  9.00 mV (1.29%, 1.61% at 1.25 times) at u_ant4
+   VSS      42 bumps  807477 pins  worst drop 12.05 mV (1.72%, 2.15% at 1.25 times) at FILLER_638_860
+
+On the placed grid the worst VDD drop had been at a partition (1.27%). With the top's own cells placed, it moved to the decoder in the spine, where the cells sit on the same 5.4 um M5 straps that set the partition's drop before its grid was changed. The top's cells at default activity are likely an overestimate, and sign-off's figure below uses the workload.
+
+
+Sign-off
+--------
+
+``signoff run signoff/sbf_top.toml`` (run ``so_top_1``, eight jobs) read route-2 with the partition as a macro (final-2's GDS, abstract and views). Of the checks that finished, 23 passed, among them routing, LVS, gatesim, equivalence, clocks, constraints and exceptions (power and drop too, on the wrong load, as below). Three failed:
+
+.. code-block:: none
+
+   FAIL  slack        45 of 54 items passed
+           fail hold/func/SS: -0.011015 ns (at least 0), fft_tready to fft_tvalid_reg/D; 2 of 9525 endpoints miss, by 0.02035 ns in all
+           fail hold/func/FF: -0.010759 ns (at least 0), u_timing/period[48]_reg/QN to u_decoder/crc[14]_reg/SI; 24 of 9525 endpoints miss, by 0.05227 ns in all
+           fail hold/func_off/SS: -0.013526 ns (at least 0), fft_tready to fft_tvalid_reg/D; 2 of 7251 endpoints miss, by 0.02286 ns in all
+   FAIL  electrical   16 of 19 items passed
+           fail slew/func/SS: 7 pins over; worst place2636/A 0.341 ns (at most 0.32), place2638/A 0.3405 ns (at most 0.32)
+   FAIL  crossings    2 of 4 items passed
+           fail unlisted/func: 274 crossings with no [[crossing]] entry
+
+The hold and slew misses are those of the flow's own report after extraction, for which the ECO stage was not run. The top had no ``[[crossing]]`` entries. They were written from the run's drafts: the crossing FIFO's Gray pointers and held-in-reset flags as synchronizers, its words as qualified by the synchronized write pointer, the two resets through their reset synchronizers, and the scan inputs into the partitions as ``other``, since scan data moves only in shift.
+
+That run counted the partitions with no power (``the power of sbf_antenna is only what Liberty and power.macro_mw state``), so its drop check passed on 6.4 mW. The partition's ``[[macro]]`` now names its own sign-off report, and a second run of power, ir, crossings and levels (``so_top_1_ir``, with final-2's run ``so_ant_full2`` as that report) gave:
+
+.. code-block:: none
+
+   PASS  crossings    9 of 9 items passed
+   PASS  power        4 of 4 items passed
+           note: each sbf_antenna counts with the 47.82 mW of its own run
+   PASS  ir           3 of 3 items passed
+   FAIL  levels       0 of 1 items passed
+           fail sbf_antenna: build/signoff/sbf_antenna/report.json says FAIL
+   figures: power_mw=388.9 ir_drop_pct=1.19
+
+The drop was 1.16% on VDD (198 mW), 1.16% on VDD_SW (191 mW) and 1.19% on VSS (389 mW), against the top's share of 1.8%. The levels check fails until the partition's own run passes.
+
+The DRC check of ``so_top_1`` splits the top into 483 windows and had finished about a third of them after an hour, so it had not ended when this record was written and has no result here. The scan shift simulation of the top's chains on route-2 was not run, since the partition's placement log that lists its chains was overwritten in this build.

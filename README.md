@@ -4,7 +4,7 @@ Tacana-SBF is the f-OFDM subband receive separator of an 8T8R 5G radio unit. Eac
 
 ![routed partition](runs/images/sbf_antenna_route.png)
 
-**Status: not signed off.** The partition is routed clean, filled, streamed to GDS and run through every sign-off check (run `so_ant_full2`): 24 checks pass, among them routing, DRC, LVS, gatesim, equivalence, power and the timing checks other than those below. It misses hold by 7.5 ps at the fast corner on 13 endpoints, the clock-pin slew limit at the typical corner on 25 pins, and its IR-drop share (0.72% against 0.6%). These stand in `signoff/pending` with their figures. The post-route ECO stage that repairs the first two is written, and its first run stopped with a router error (`runs/sbf_antenna_route.rst`). The top is routed clean and filled on views of the placed partition (setup +46.6 ps at SS, hold -18.2 ps at FF in the flow's own report), with its bumps, M8 and M9 grid and the UPF of both domains written; its GDS, drop analysis, UPF check and sign-off are open, and it must be rebuilt on the routed partition's views. The RTL is frozen.
+**Status: not signed off.** Both levels are routed clean, filled, streamed to GDS and run through every sign-off check, except that the top's DRC check had not ended when this session's runs stopped. The partition (final-3, run `so_ant_3`) passes 23 checks, and its IR drop is within its share (0.34% of VDD and 0.33% of VSS against 0.6%, on the grid with M5 straps every 2.7 um; the drop check passed once the two stale pending rows were removed, run `so_ant_3_pending`). It misses hold by 4.5 ps at the fast corner on two endpoints, the clock-pin slew limit at the typical corner on 28 pins, and the data slew limit at the slow corner on four pins; the post-route ECO stage that repairs them stopped with a router error (DRT-1231). The top (route-2, built on the views of the previous routed partition, final-2) passes IR drop with each partition at its own power (1.19% at most against 1.8%, run `so_top_1_ir`), routing, LVS, crossings and the timing checks other than hold at every corner (up to -13.5 ps) and slew on seven pins, for which its ECO stage was not run. Every miss stands in `signoff/pending` with its figure. The RTL is frozen.
 
 ## Targets
 
@@ -12,22 +12,22 @@ Figures come from the runs named in the last column, recorded in `runs/`. A figu
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition setup slack +48.7 ps at SS, hold -7.5 ps at FF (extracted, every mode); top WNS +9.7 ps placed | so_ant_full2; top place-2 in `runs/README.md` |
+| clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition setup slack +53.7 ps at SS, hold -4.5 ps at FF (extracted, every mode); top setup +7.5 ps at SS, hold -13.5 ps (every mode and corner, by the partition's views) | so_ant_3; so_top_1 |
 | workload | 30 taps over decimation per lane, no dropped sample | 30, 0 dropped | `signoff --only design,bench` on `sbf_top` (build/so_top_bench3) |
 | schedule | every admitted configuration at the limit | 8,250 configurations, no drop with two-word packers | `python3 -m model.schedule --check` |
-| partition size | about 26,000 cells (sign-off limit 52,000 x 1.5 synthesized) | 54,575 synthesized cells, 59,718 routed, 8,040 um2 | so_ant_full2, route-2 |
-| top size | about 14,000 cells of its own | 14,757 mapped cells | top synthesis |
+| partition size | about 26,000 cells (sign-off limit 52,000 x 1.5 synthesized) | 54,575 synthesized cells, 59,344 routed, 8,013 um2 | so_ant_3, final-3 |
+| top size | about 14,000 cells of its own | 14,757 mapped cells, 23,831 routed (7,600 hold buffers), 3,405 um2 | top synthesis, route-2 of the top |
 | MAC lanes | 3 to 4 | 4 (three lanes would need three-word packers) | `doc/schedule.rst` |
-| partition outline | square to 1.3:1, 54% utilization routed | 157.4 x 157.7 um, 50.1% routed (cells, taps and macros over the core) | route-2 |
-| SLVT share | at most 25% | partition 0 of 59,718 cells, top 0 of 22,945 (clock-tree database) | `make measure-vt` on final-2 and the top's clock stage |
-| M6 band | a third of the M6 tracks over each partition left to the top | 1,711 of 2,116 M6 signal tracks free (80.9%), none of the 705 northmost used | `make measure-band` on final-2 |
-| clock tree | no target in the specification | partition insertion 254 to 347 ps (mean 290 ps), spread 93.5 ps at SS | `make measure-clock` on so_ant_full |
+| partition outline | square to 1.3:1, 54% utilization routed | 157.4 x 157.7 um, 50.0% routed (cells, taps and macros over the core) | final-3 |
+| SLVT share | at most 25% | partition 0 of 59,344 cells, top 4 of 23,831 | `make measure-vt` on final-3 and the top's route-2 |
+| M6 band | a third of the M6 tracks over each partition left to the top | 706 of 2,116 M6 signal tracks reserved, 1,684 free (79.6%), none of the 705 northmost used | `make measure-band` on final-3 |
+| clock tree | no target in the specification | partition insertion 274 to 349 ps (mean 298 ps), spread 75.2 ps at SS | `make measure-clock` on so_ant_3 |
 | flat timing | met across the hierarchy | trial only: hold between top and partitions -225 ps at SS, on the top's clock-tree database with estimated parasitics and the routed partition | `make measure-flat`, `doc/measurements.rst` |
 | mutants | 85% of 30, 70% of 20 in control logic | partition 28/30 and 17/20, top passes in CI | `runs/README.md` |
 | coverage | 90% of lines and branches | partition 100% of lines and branches, top 100% of lines and 99.5% of branches | cov_ant, cov_top |
 | four-state | no unknown top output with switched outputs unknown, none after reset | both pass | `tests/fourstate/run.sh` |
-| IR drop | 3% per rail at 1.25 x full load (partition share 0.6%, top 1.8% at the workload) | partition 0.72% VDD, 0.68% VSS at the workload's 47.8 mW (0.90% and 0.86% at 1.25 x); top not run | so_ant_full2 |
-| routing, DRC, LVS | clean | partition: 0 router markers, signoff routing, DRC and LVS pass; top open | so_ant_full2 |
+| IR drop | 3% per rail at 1.25 x full load (partition share 0.6%, top 1.8% at the workload) | partition 0.34% VDD, 0.33% VSS at its 47.9 mW; top 1.16% VDD, 1.16% VDD_SW, 1.19% VSS with 388.9 mW (on VSS, 1.49% and 0.41% at 1.25 x, 1.90% together against 3%) | so_ant_3; so_top_1_ir |
+| routing, DRC, LVS | clean | partition: 0 router markers, signoff routing, DRC and LVS pass; top: 0 router markers, routing and LVS pass, DRC TOPDRC | so_ant_3; so_top_1 |
 | scan | every chain shifts at both levels, also with the clamp register at 1 | 4 partition chains (1,817 to 1,820 flip-flops) and all 35 top chains pass on the placed netlists | `make scan-sim`, `tests/scan/README.md` |
 
 ## RTL freeze
@@ -60,12 +60,12 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 
 ## Open items
 
-- Partition hold at FF (-7.5 ps, 13 endpoints at the coefficient banks' write data) and clock-pin slew at TT (71 ps on 25 pins): the post-route ECO stage (`extract`, `eco_route`) repairs both, and its first run stopped with DRT-1231. It now also reroutes the nets beside each change, which has not been run.
-- Partition IR drop, 0.72% of VDD and 0.68% of VSS at the coefficient bank `u_coef_ram1` against a share of 0.6%: the grid needs denser M5 straps over the memories, and a rebuild from the grid stage.
-- The M6 band reserves 705 of 2,116 signal tracks, one short of a third because the grid stage rounds down; the routed partition leaves 1,711 free.
-- Hold repair after the partition's tree inserts about 5,200 buffers, most on scan shift paths between neighbours on different branches of the tree. Chains stitched in the order of the tree's leaves would remove most of them.
-- The top: routed and filled on views of the placed partition, with hold -18.2 ps at FF in the flow's report; GDS, UPF check, IR drop and every sign-off check not run (`runs/sbf_top_route.rst`). A trial of the flat timing found hold between the top and the partitions at -225 ps, which the top's tree must correct once it balances against the routed partition's views.
-- The top's reset bound: once the tree is built, the resets' input delays count from a register's clock pin and put the tree's latency into the 1 ns bound. The flow widens the bound by the clock's mean latency; the constraints should give the resets an input delay without a reference pin.
+- Partition (final-3): hold -4.5 ps at FF on two write-address inputs of `u_coef_ram1`, clock-pin slew 74.0 ps at TT on 28 pins behind three leaf buffers, and four data pins up to 362.5 ps against the 320 ps slew limit at SS (so_ant_3). The post-route ECO stage repairs all three on extracted parasitics, but its second run (eco-2) stopped after two passes with two pins without access point (DRT-1231), so final-3 was finished from the routed database without it. The ECO needs another round that removes the wires of the nets the router names and routes again.
+- Top (route-2): hold misses of up to 13.5 ps in every mode and corner and seven pins up to 21 ps over the slew limit (so_top_1), for which the top's ECO stage was not run. Its DRC check had not finished when the session's runs ended (about a third of 483 windows). The top was built on the views of final-2, so it must be rebuilt on the views of the partition that is signed off, and the levels check stays open until the partition passes.
+- The top's own cells sit on M5 straps every 5.4 um, the pitch that set the partition's drop before its grid was changed. The flow's estimate at default activity puts the worst VDD drop at the decoder (1.85%, `make ir-sbf_top` on route-2), while sign-off at the workload gives 1.16%; the top's grid should get the partition's 2.7 um M5 pitch at its next rebuild.
+- Hold repair after the tree inserts 4,773 buffers in the partition and 7,370 in the top, most on scan shift paths between neighbours on different branches of the tree. Chains stitched in the order of the tree's leaves would remove most of them.
+- The scan shift simulation passed on the placed netlists of both levels and on the routed partition (final-3); the top's chains on route-2 were not simulated, since the partition's placement log that lists its chains was overwritten in that build.
+- The final, extraction and ECO scripts of the two levels repeat each other and should move into the flow library.
 - Three of the top's mutant survivors and five of the partition's are argued unobservable at the ports (`runs/README.md`), not proved.
 - Partition size: the synthesized partition is about twice the plan's estimate, mostly in the lane multipliers, the packers and the input FIFO.
-- `make signoff` rebuilds every level to GDS and runs the sign-off, the measurements, the scan shift simulation and the four-state benches. It has not been run from a clean checkout, so its duration is not known.
+- `make signoff` rebuilds every level to GDS and runs the sign-off, the measurements, the scan shift simulation and the four-state benches, and writes its duration. It has not been run from a clean checkout. The stages alone took about 2 h 50 min for the partition (place-5 to final-3 on eight threads) and about 2 h 30 min for the top (route-2), and the two sign-off runs about 40 minutes and over an hour.

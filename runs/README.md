@@ -17,6 +17,13 @@ Each row is one run of the flow that decided something. Times are at the slow co
 | route-2 | sbf_antenna | detailed route, seven passes | not timed | not timed | not timed | 0 | 0 router markers | 8,040 | sbf_antenna_route.rst |
 | final-2 | sbf_antenna | fill, extraction, GDS, views | +48.7 | 0 | -7.5 | 0 | 0 (signoff drc, routing) | 8,040 | sbf_antenna_route.rst |
 | eco-1 | sbf_antenna | post-route ECO, stopped by DRT-1231 | +48.7 before | 0 | -7.5 before | 0 | 575 router markers when it stopped | not written | sbf_antenna_route.rst |
+| place-5 | sbf_antenna | placement on the grid with M5 every 2.7 um | +80.7 | 0 | not timed | not routed | not run | 7,416 | sbf_antenna_route.rst |
+| clock-4 | sbf_antenna | clock tree, repair | +56.2 | 0 | +10 | not routed | not run | 8,001 | sbf_antenna_route.rst |
+| grt-3 | sbf_antenna | global route, repair | +26.2 | 0 | +10 | 0 | not run | 8,013 | sbf_antenna_route.rst |
+| route-3 | sbf_antenna | detailed route, seven passes, 106 min | not timed | not timed | not timed | 0 | 0 router markers | 8,013 | sbf_antenna_route.rst |
+| eco-2 | sbf_antenna | post-route ECO, stopped by DRT-1231 on two pins | +53.7 before | 0 | -4.5 before | 0 | 775 router markers when it stopped | not written | sbf_antenna_route.rst |
+| final-3 | sbf_antenna | fill, extraction, GDS, views, from route-3 without the ECO | +53.7 | 0 | -4.5 | 0 | 0 (signoff drc, routing) | 8,013 | sbf_antenna_route.rst |
+| route-2 | sbf_top | from synthesis on the views of final-2, new grid and reset constraints; route in four passes, fill without the ECO | +7.5 | 0 | -17.6 | 0 | 0 router markers | 3,405 | sbf_top_route.rst |
 | place-1 | sbf_top | placement | -1076 | -663,370 | not timed | not routed | not run | 2,674 | place.rst |
 | route-1 | sbf_top | clock tree with grouped sinks, global and detailed route, fill, on views of the placed partition | +46.6 | 0 | -18.2 | 0 | 0 router markers | 3,405 | sbf_top_route.rst |
 | place-2 | sbf_top | placement | +9.7 | 0 | not timed | not routed | not run | 2,205 synthesized | place.rst |
@@ -34,3 +41,6 @@ Sign-off runs of the RTL and bench:
 | cov_top | sbf_top | coverage | lines 100%, branches 99.5% |
 | so_ant_full | sbf_antenna | every check, on final-2 | fail: 23 passed, failed structure (unread test_mode), slack (hold -7.5 ps at FF), clocks (slew 71 ps at TT), ir (0.72% VDD, 0.68% VSS), record |
 | so_ant_full2 | sbf_antenna | every check, on final-2, with --record | see sbf_antenna_route.rst, Final database and sign-off |
+| so_ant_3 | sbf_antenna | every check, on final-3, with --record | fail: 23 passed, ir within its share (0.34% VDD, 0.33% VSS) but failed on its two stale pending rows, electrical failed (4 data pins over 320 ps at SS), slack and clocks open |
+| so_top_1 | sbf_top | every check, on route-2 with the partition final-2 | see sbf_top_route.rst, Sign-off |
+| so_top_1_ir | sbf_top | power, ir, crossings and levels, with the crossings listed and the partition's power from so_ant_full2 | power 388.9 mW, drop 1.16% VDD, 1.16% VDD_SW, 1.19% VSS (limit 1.8%); crossings pass; levels fails, since the partition's run failed |
