@@ -99,11 +99,11 @@ The top routes the output merge and the strobe broadcast across the partitions o
    * - free
      - at least a third of the signal tracks free
    * - north third
-     - no partition wiring on the northmost third (rounded down) of the signal tracks
+     - no partition wiring on the northmost third (rounded up) of the signal tracks
 
 In a database without signal wiring the free tracks cannot be counted, so the free figure fails, and the north third is checked against the routing obstructions of the band instead. Wire patches (the router's rectangles) are not seen by the database's wire iterator. They lie along wires that are already counted.
 
-The partition has 2,116 M6 signal tracks, of which the floorplan reserves 705. A third is 705.3, so the requirement is met only if at least one more track stays free outside the band.
+The partition has 2,116 M6 signal tracks. A third is 705.3, so the grid stage reserves 706, rounding up.
 
 Seen-to-fail cases
 ------------------
@@ -132,9 +132,9 @@ Each measurement is run once on a planted fault, and the make target passes only
 Runs
 ----
 
-The routed partition was measured from the sign-off folder ``build/so_ant_full`` and from ``build/sbf_antenna/6_final.odb``. No sign-off folder of the routed top exists yet, so the flat timing was run as a trial on the top's clock-tree database (``5_clock.odb``), written out as a netlist with parasitics estimated from placement, against the routed partition. Its figures show how the levels meet, but they are not sign-off figures of the top.
+The partition was measured from its third routing run: ``measure-clock`` from the sign-off folder ``build/so_ant_3`` (final-3), ``measure-vt`` and ``measure-band`` from final-3's database, and ``measure-vt`` of the top from route-2's database. The flat timing joins the top's sign-off folder ``so_top_1`` (route-2) with the partition's ``so_ant_full2`` (final-2), since route-2 was built on final-2's views.
 
-.. list-table:: ``measure-clock`` on ``build/so_ant_full``, in ps
+.. list-table:: ``measure-clock`` on ``build/so_ant_3``, in ps
    :header-rows: 1
 
    * - corner
@@ -145,26 +145,26 @@ The routed partition was measured from the sign-off folder ``build/so_ant_full``
      - skew
    * - slow
      - 7,282
-     - 253.8
-     - 290.0
-     - 347.3
-     - 93.5
+     - 274.1
+     - 297.7
+     - 349.2
+     - 75.2
    * - typical
      - 7,282
-     - 185.6
-     - 214.0
-     - 252.7
-     - 67.2
+     - 200.7
+     - 220.0
+     - 257.1
+     - 56.3
    * - fast
      - 7,282
-     - 147.3
-     - 171.3
-     - 200.0
-     - 52.7
+     - 159.1
+     - 176.2
+     - 205.6
+     - 46.5
 
-``measure-vt`` found no SLVT cell in the routed partition (59,718 cells) or in the top's clock-tree database (22,945 cells). ``measure-band`` found 1,711 of the 2,116 M6 signal tracks of the routed partition free (80.9%) and none of the 705 northmost tracks wired.
+``measure-vt`` found no SLVT cell in the routed partition (59,344 cells) and 4 in the routed top (23,831 cells). ``measure-band`` found 1,684 of the 2,116 M6 signal tracks of the routed partition free (79.6%) and none of the 706 northmost tracks wired, the third that the grid stage now reserves.
 
-.. list-table:: trial of ``measure-flat``, worst slack in ps
+.. list-table:: ``measure-flat`` on ``so_top_1`` and ``so_ant_full2``, worst slack in ps
    :header-rows: 1
 
    * - corner
@@ -176,40 +176,40 @@ The routed partition was measured from the sign-off folder ``build/so_ant_full``
    * - slow
      - setup
      - +48.7
-     - +67.4
-     - +6.8
-     - -278.9
+     - +241.3
+     - +7.5
+     - +52.9
    * - slow
      - hold
-     - +17.8
-     - -225.3
-     - +12.6
-     - -118.4
+     - +17.7
+     - +15.2
+     - -9.3
+     - -1.2
    * - typical
      - setup
      - +291.0
-     - +313.9
-     - +219.7
-     - -52.7
+     - +420.9
+     - +225.6
+     - +162.3
    * - typical
      - hold
      - +8.3
-     - -176.6
-     - +11.3
-     - -88.8
+     - +6.1
+     - -4.9
+     - +4.5
    * - fast
      - setup
      - +411.1
-     - +449.9
-     - +345.3
-     - +49.8
+     - +525.4
+     - +344.7
+     - +217.2
    * - fast
      - hold
      - -7.5
-     - -153.6
-     - +9.5
-     - -75.5
+     - -3.8
+     - -10.8
+     - +5.6
 
-The inside figures agree with the partition's own sign-off within 4 ps, except for setup at the fast corner, where the partition's worst path is a port path. The worst hold path between the levels runs from ``ant_rst[0]_reg`` in the top to ``u_ant0/reset_reg``. In this trial the top's tree delivers ``clk`` to the partitions' pins about as late as to its own registers, so the partitions' registers are clocked 250 to 290 ps after the top's at the slow corner (means of 1,224 to 1,256 ps against 967 ps). The port paths are shifted by the same offset, since the port reference of the flat session is a register near the mean of both levels (1,219 ps).
+The top's tree now reaches the partitions' registers at nearly the same time as its own (means of 1,089.7 to 1,120.7 ps against 1,087.5 ps at the slow corner, 666.5 to 698.8 ps against 662.2 ps at the fast corner), so the hold paths between the levels, which the trial had at -225 ps, are within 4 ps of zero. The inside figures are final-2's own sign-off figures (hold -7.5 ps at the fast corner), and the top figures are the top's own misses in ``so_top_1``. Between the levels the only miss is at the fast corner, -3.8 ps from ``u_ant2/out_data[50]_reg`` into the south merge buffer. Whether the top's own run, which times the partition by its view, lists that path was not looked up.
 
-All four fault targets were run and caught their fault, the clock, SLVT and band faults on the routed partition. The flat fault was run against the trial inputs above, where it failed the between group at -567.7 ps with the planted path (``column_in_valid[2]_reg`` to ``u_ant6/in_valid_q_reg``). No sign-off folder of the routed top was available, so ``make measure`` has not been run as a whole.
+All four fault targets were run and caught their fault, the clock, SLVT and band faults on final-2 and the flat fault against the trial inputs of an earlier build, where it failed the between group at -567.7 ps with the planted path (``column_in_valid[2]_reg`` to ``u_ant6/in_valid_q_reg``). ``make measure`` has not been run as one target on the folders above.

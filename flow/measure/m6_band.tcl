@@ -126,10 +126,10 @@ foreach net [$block getNets] {
 }
 note "$wired_nets signal nets with wiring, $shapes M6 wire and via shapes"
 
-# the north third is the band that the partition leaves to the top
-set band_count [expr {$total / 3}]
-set band [lrange [lsort -integer -decreasing $signal_tracks] 0 [expr {$band_count - 1}]]
+# the north third, rounded up as the grid stage reserves it, is the band that the partition leaves to the top
 set required [expr {($total + 2) / 3}]
+set band_count $required
+set band [lrange [lsort -integer -decreasing $signal_tracks] 0 [expr {$band_count - 1}]]
 set free [expr {$total - [dict size $used]}]
 set band_used 0
 foreach y $band {

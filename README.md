@@ -20,15 +20,15 @@ Figures come from the runs named in the last column, recorded in `runs/`. A figu
 | MAC lanes | 3 to 4 | 4 (three lanes would need three-word packers) | `doc/schedule.rst` |
 | partition outline | square to 1.3:1, 54% utilization routed | 157.4 x 157.7 um, 50.0% routed (cells, taps and macros over the core) | final-3 |
 | SLVT share | at most 25% | partition 0 of 59,344 cells, top 4 of 23,831 | `make measure-vt` on final-3 and the top's route-2 |
-| M6 band | a third of the M6 tracks over each partition left to the top | 706 of 2,116 M6 signal tracks reserved, 1,684 free (79.6%), none of the 705 northmost used | `make measure-band` on final-3 |
+| M6 band | a third of the M6 tracks over each partition left to the top | 706 of 2,116 M6 signal tracks reserved, 1,684 free (79.6%), none of the 706 northmost used | `make measure-band` on final-3 |
 | clock tree | no target in the specification | partition insertion 274 to 349 ps (mean 298 ps), spread 75.2 ps at SS | `make measure-clock` on so_ant_3 |
-| flat timing | met across the hierarchy | trial only: hold between top and partitions -225 ps at SS, on the top's clock-tree database with estimated parasitics and the routed partition | `make measure-flat`, `doc/measurements.rst` |
+| flat timing | met across the hierarchy | between the levels setup +241.3 ps at SS, hold +15.2 ps at SS and -3.8 ps at FF; inside the partition and the top the same misses as their own runs | `make measure-flat` on so_top_1 and so_ant_full2, `doc/measurements.rst` |
 | mutants | 85% of 30, 70% of 20 in control logic | partition 28/30 and 17/20, top passes in CI | `runs/README.md` |
 | coverage | 90% of lines and branches | partition 100% of lines and branches, top 100% of lines and 99.5% of branches | cov_ant, cov_top |
 | four-state | no unknown top output with switched outputs unknown, none after reset | both pass | `tests/fourstate/run.sh` |
 | IR drop | 3% per rail at 1.25 x full load (partition share 0.6%, top 1.8% at the workload) | partition 0.34% VDD, 0.33% VSS at its 47.9 mW; top 1.16% VDD, 1.16% VDD_SW, 1.19% VSS with 388.9 mW (on VSS, 1.49% and 0.41% at 1.25 x, 1.90% together against 3%) | so_ant_3; so_top_1_ir |
 | routing, DRC, LVS | clean | partition: 0 router markers, signoff routing, DRC and LVS pass; top: 0 router markers, routing and LVS pass, DRC TOPDRC | so_ant_3; so_top_1 |
-| scan | every chain shifts at both levels, also with the clamp register at 1 | 4 partition chains (1,817 to 1,820 flip-flops) and all 35 top chains pass on the placed netlists | `make scan-sim`, `tests/scan/README.md` |
+| scan | every chain shifts at both levels, also with the clamp register at 1 | 4 partition chains (1,817 to 1,820 flip-flops) pass on the routed netlist of final-3; all 35 top chains passed on the placed netlists | `make scan-sim-sbf_antenna SCAN_STAGE=6_final`, `tests/scan/README.md` |
 
 ## RTL freeze
 
@@ -65,6 +65,7 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 - The top's own cells sit on M5 straps every 5.4 um, the pitch that set the partition's drop before its grid was changed. The flow's estimate at default activity puts the worst VDD drop at the decoder (1.85%, `make ir-sbf_top` on route-2), while sign-off at the workload gives 1.16%; the top's grid should get the partition's 2.7 um M5 pitch at its next rebuild.
 - Hold repair after the tree inserts 4,773 buffers in the partition and 7,370 in the top, most on scan shift paths between neighbours on different branches of the tree. Chains stitched in the order of the tree's leaves would remove most of them.
 - The scan shift simulation passed on the placed netlists of both levels and on the routed partition (final-3); the top's chains on route-2 were not simulated, since the partition's placement log that lists its chains was overwritten in that build.
+- Flat timing (`make measure-flat` on so_top_1 and so_ant_full2) misses hold by 3.8 ps between the levels at FF, besides the two levels' own misses.
 - The final, extraction and ECO scripts of the two levels repeat each other and should move into the flow library.
 - Three of the top's mutant survivors and five of the partition's are argued unobservable at the ports (`runs/README.md`), not proved.
 - Partition size: the synthesized partition is about twice the plan's estimate, mostly in the lane multipliers, the packers and the input FIFO.
