@@ -2,6 +2,7 @@ source flow/lib/kit.tcl
 source flow/lib/checks.tcl
 source flow/lib/eco.tcl
 source flow/lib/extract.tcl
+source flow/lib/eco_route.tcl
 source flow/lib/report.tcl
 source flow/sbf_antenna/setup.tcl
 
@@ -28,14 +29,8 @@ report_worst_slack -min -digits 1
 # repair and incremental route of the touched nets
 set before [cell_masters]
 global_route -start_incremental
-set channel [open [file rootname $::env(SPEF)].clock_drivers]
-set clock_drivers [string trim [read $channel]]
-close $channel
-set clock_driver_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-foreach name $clock_drivers {
-    [[ord::get_db_block] findInst $name] swapMaster $clock_driver_master
-}
-puts "eco: [llength $clock_drivers] clock drivers upsized"
+upsize_clock_drivers [file rootname $::env(SPEF)].clock_drivers
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 legalize_changes $before {}

@@ -2,6 +2,7 @@ source flow/lib/kit.tcl
 source flow/lib/checks.tcl
 source flow/lib/eco.tcl
 source flow/lib/extract.tcl
+source flow/lib/eco_route.tcl
 source flow/lib/report.tcl
 source flow/sbf_top/setup.tcl
 
@@ -28,19 +29,7 @@ report_worst_slack -min -digits 1
 # repair and incremental route of the touched nets
 set before [cell_masters]
 global_route -start_incremental
-set channel [open [file rootname $::env(SPEF)].clock_drivers]
-set clock_drivers [string trim [read $channel]]
-close $channel
-set clock_driver_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set upsized 0
-foreach name $clock_drivers {
-    set inst [[ord::get_db_block] findInst $name]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-        $inst swapMaster $clock_driver_master
-        incr upsized
-    }
-}
-puts "eco: $upsized of [llength $clock_drivers] clock drivers upsized"
+upsize_clock_drivers [file rootname $::env(SPEF)].clock_drivers
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
