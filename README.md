@@ -60,13 +60,13 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 
 ## Open items
 
-- Partition (final-3): hold -4.5 ps at FF on two write-address inputs of `u_coef_ram1`, clock-pin slew 74.0 ps at TT on 28 pins behind three leaf buffers, and four data pins up to 362.5 ps against the 320 ps slew limit at SS (so_ant_3). The post-route ECO stage repairs all three on extracted parasitics, but its second run (eco-2) stopped after two passes with two pins without access point (DRT-1231), so final-3 was finished from the routed database without it. The ECO needs another round that removes the wires of the nets the router names and routes again.
+- Partition (final-3): hold -4.5 ps at FF on two write-address inputs of `u_coef_ram1`, clock-pin slew 74.0 ps at TT on 28 pins behind three leaf buffers, and four data pins up to 362.5 ps against the 320 ps slew limit at SS (so_ant_3). The post-route ECO stage repairs all three on extracted parasitics, but its second run (eco-2) stopped after two passes with two pins without access point (DRT-1231), so final-3 was finished from the routed database without it. The ECO needs another round that removes the wires of the nets the router names and routes again. It now also repairs slew (`repair_design`), which it had left out; that version has not been run.
 - Top (route-2): hold misses of up to 13.5 ps in every mode and corner and seven pins up to 21 ps over the slew limit (so_top_1), for which the top's ECO stage was not run. Its DRC check had not finished when the session's runs ended (about a third of 483 windows). The top was built on the views of final-2, so it must be rebuilt on the views of the partition that is signed off, and the levels check stays open until the partition passes.
 - The top's own cells sit on M5 straps every 5.4 um, the pitch that set the partition's drop before its grid was changed. The flow's estimate at default activity puts the worst VDD drop at the decoder (1.85%, `make ir-sbf_top` on route-2), while sign-off at the workload gives 1.16%; the top's grid should get the partition's 2.7 um M5 pitch at its next rebuild.
 - Hold repair after the tree inserts 4,773 buffers in the partition and 7,370 in the top, most on scan shift paths between neighbours on different branches of the tree. Chains stitched in the order of the tree's leaves would remove most of them.
 - The scan shift simulation passed on the placed netlists of both levels and on the routed partition (final-3); the top's chains on route-2 were not simulated, since the partition's placement log that lists its chains was overwritten in that build.
 - Flat timing (`make measure-flat` on so_top_1 and so_ant_full2) misses hold by 3.8 ps between the levels at FF, besides the two levels' own misses.
-- The final, extraction and ECO scripts of the two levels repeat each other and should move into the flow library.
+- The final and ECO scripts of the two levels still repeat their opening, repair and reporting lines, which should move into the flow library like the clock-driver upsizing did.
 - Three of the top's mutant survivors and five of the partition's are argued unobservable at the ports (`runs/README.md`), not proved.
 - Partition size: the synthesized partition is about twice the plan's estimate, mostly in the lane multipliers, the packers and the input FIFO.
 - `make signoff` rebuilds every level to GDS and runs the sign-off, the measurements, the scan shift simulation and the four-state benches, and writes its duration. It has not been run from a clean checkout. The stages alone took about 2 h 50 min for the partition (place-5 to final-3 on eight threads) and about 2 h 30 min for the top (route-2), and the two sign-off runs about 40 minutes and over an hour.
