@@ -316,4 +316,4 @@ That run counted the partitions with no power (``the power of sbf_antenna is onl
 
 The drop was 1.16% on VDD (198 mW), 1.16% on VDD_SW (191 mW) and 1.19% on VSS (389 mW), against the top's share of 1.8%. The levels check fails until the partition's own run passes.
 
-The DRC check of ``so_top_1`` splits the top into 483 windows and had finished about a third of them after an hour, so it had not ended when this record was written and has no result here. The scan shift simulation of the top's chains on route-2 was not run, since the partition's placement log that lists its chains was overwritten in this build.
+The DRC check of ``so_top_1`` splits the top into 483 windows and had finished about a third of them after an hour, and was stopped before it ended, so it has no result. The scan shift simulation of the top's chains on route-2 was not run, since the partition's placement log that lists its chains was overwritten in this build.
