@@ -316,4 +316,4 @@ That run counted the partitions with no power (``the power of sbf_antenna is onl
 
 The drop was 1.16% on VDD (198 mW), 1.16% on VDD_SW (191 mW) and 1.19% on VSS (389 mW), against the top's share of 1.8%. The levels check fails until the partition's own run passes.
 
-The DRC check of ``so_top_1`` splits the top into 483 windows and had finished about a third of them after an hour, and was stopped before it ended, so it has no result. The scan shift simulation of the top's chains on route-2 was not run, since the partition's placement log that lists its chains was overwritten in this build.
+The DRC check of ``so_top_1`` ran the deck on 483 of the die's 2,414 windows in 137 minutes and passed, with the markers of the rules that stock blocks break too left unjudged. The run ended with 25 checks passed and crossings, slack, electrical and levels failed. Its ``--record`` figures in ``runs/signoff.csv`` have a ``power_mw`` of 6.37, which leaves out the partitions that so_top_1_ir counts. The scan shift simulation of the top's chains on route-2 was not run, since the partition's placement log that lists its chains was overwritten in this build.

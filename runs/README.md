@@ -42,5 +42,5 @@ Sign-off runs of the RTL and bench:
 | so_ant_full | sbf_antenna | every check, on final-2 | fail: 23 passed, failed structure (unread test_mode), slack (hold -7.5 ps at FF), clocks (slew 71 ps at TT), ir (0.72% VDD, 0.68% VSS), record |
 | so_ant_full2 | sbf_antenna | every check, on final-2, with --record | see sbf_antenna_route.rst, Final database and sign-off |
 | so_ant_3 | sbf_antenna | every check, on final-3, with --record | fail: 23 passed, ir within its share (0.34% VDD, 0.33% VSS) but failed on its two stale pending rows, electrical failed (4 data pins over 320 ps at SS), slack and clocks open |
-| so_top_1 | sbf_top | every check, on route-2 with the partition final-2 | see sbf_top_route.rst, Sign-off |
+| so_top_1 | sbf_top | every check, on route-2 with the partition final-2, with --record | fail: 25 passed (DRC, routing and LVS among them), failed crossings (none listed yet), slack (hold), electrical (slew on 7 pins) and levels; see sbf_top_route.rst, Sign-off |
 | so_top_1_ir | sbf_top | power, ir, crossings and levels, with the crossings listed and the partition's power from so_ant_full2 | power 388.9 mW, drop 1.16% VDD, 1.16% VDD_SW, 1.19% VSS (limit 1.8%); crossings pass; levels fails, since the partition's run failed |
