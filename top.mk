@@ -29,13 +29,15 @@ grt-sbf_top: clock-sbf_top
 route-sbf_top: grt-sbf_top
 	$(call openroad_stage,sbf_top,route,5_1_grt.odb,5_2_route.odb)
 
-# the last setup, hold and slew repair on extracted parasitics, with the touched nets routed again
+# the last setup, hold and slew repair on extracted parasitics, with the touched nets routed again,
+# on the partition's abstract as it is now
 extract-sbf_top: route-sbf_top
 	$(call openroad_stage,sbf_top,extract,5_2_route.odb,5_2_extract.spef,$(sbf_top_CONSTRAINTS) $(sbf_top_VIEWS))
 
 eco-route-sbf_top: extract-sbf_top
 	$(call openroad_stage,sbf_top,eco_route,5_2_route.odb,5_3_eco.odb,\
-		$(sbf_top_CONSTRAINTS) $(sbf_top_VIEWS) build/sbf_top/5_2_extract.spef,SPEF=build/sbf_top/5_2_extract.spef)
+		$(sbf_top_CONSTRAINTS) $(sbf_top_VIEWS) build/sbf_top/5_2_extract.spef $(VIEWS)/sbf_antenna.lef,\
+		SPEF=build/sbf_top/5_2_extract.spef PARTITION_LEF=$(VIEWS)/sbf_antenna.lef)
 
 # fill, the final database with its DEF, netlist and extracted parasitics. TOP_FINAL_SOURCE=5_2_route.odb
 # (with make -o eco-route-sbf_top) finishes the routed database without the ECO.

@@ -30,3 +30,69 @@ proc upsize_clock_drivers {path} {
     }
     puts "eco: $upsized of [llength $names] clock drivers upsized"
 }
+
+# detailed routing of an ECO. On a routed block the router can stop with DRT-1231 (a pin without
+# access point) on nets that the ECO left routed; the wires of the nets it names are removed too,
+# and the routing runs again, up to the given number of rounds.
+proc route_eco {drc_report rounds} {
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            puts "eco: detailed routing ended in round $round"
+            return
+        }
+        set nets {}
+        foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} \
+            "$output\n$message"] {
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco: no instance for pin $pin"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            dict set nets [$net getName] $net
+        }
+        if {![dict size $nets]} {
+            error "eco: detailed routing failed without DRT-1231: $message"
+        }
+        foreach net [dict values $nets] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "eco: round $round stopped with DRT-1231; wires of [dict size $nets] nets removed: [dict keys $nets]"
+    }
+    error "eco: detailed routing still stopped with DRT-1231 after $rounds rounds"
+}
+
+# a hardened block's abstract as it is now: the routed database holds the one it was built on. The
+# abstract is read under a new library name from a run-time copy, and the block's instances move onto
+# it (swapMaster refuses a master with other pins); the router then works round its obstructions.
+proc take_abstract {lef master_name copy} {
+    set db [ord::get_db]
+    set libs [$db getLibs]
+    file copy -force $lef $copy
+    read_lef -library $copy
+    set master NULL
+    foreach lib [$db getLibs] {
+        if {[lsearch -exact $libs $lib] < 0} {
+            set master [$lib findMaster $master_name]
+        }
+    }
+    if {$master eq "NULL"} {
+        error "eco: $lef has no master $master_name"
+    }
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name && [$inst getMaster] ne $master} {
+            if {![$inst swapMaster $master]} {
+                error "eco: [$inst getName] cannot take the abstract $lef"
+            }
+            incr moved
+        }
+    }
+    puts "eco: $moved instances of $master_name on the abstract $lef"
+}

@@ -37,7 +37,7 @@ legalize_changes $before {}
 set touched [unroute_changed_nets $before]
 puts "eco: [llength $touched] nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+route_eco $report_dir/eco_route_drc.rpt 4
 
 # supplies of the new cells
 global_connect

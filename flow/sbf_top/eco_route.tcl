@@ -7,6 +7,7 @@ source flow/lib/report.tcl
 source flow/sbf_top/setup.tcl
 
 read_db $::env(IN)
+take_abstract $::env(PARTITION_LEF) sbf_antenna [file rootname $::env(OUT)]_sbf_antenna.lef
 read_libraries {slow fast}
 set ::clock_tree_built 1
 read_top_constraints
@@ -37,7 +38,7 @@ legalize_changes $before [list -max_displacement $legal_displacement]
 set touched [unroute_changed_nets $before]
 puts "eco: [llength $touched] nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+route_eco $report_dir/eco_route_drc.rpt 4
 
 # supplies of the new cells
 global_connect
