@@ -2,6 +2,7 @@ source flow/lib/kit.tcl
 source flow/lib/checks.tcl
 source flow/lib/report.tcl
 source flow/sbf_top/setup.tcl
+source flow/sbf_top/isolation.tcl
 
 read_db $::env(IN)
 read_libraries {slow fast}
@@ -195,6 +196,7 @@ estimate_parasitics -placement
 
 # timing repair, with SLVT allowed from here on
 restrict_cells 1
+keep_isolated_outputs $north_partitions
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

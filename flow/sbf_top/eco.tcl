@@ -3,6 +3,7 @@ source flow/lib/checks.tcl
 source flow/lib/eco.tcl
 source flow/lib/report.tcl
 source flow/sbf_top/setup.tcl
+source flow/sbf_top/isolation.tcl
 
 read_db $::env(IN)
 read_libraries {slow fast}
@@ -14,6 +15,7 @@ restrict_cells 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 load_parasitics {slow fast}
 
+keep_isolated_outputs $north_partitions
 eco_round $setup_margin $hold_margin [list -max_displacement $legal_displacement]
 global_connect
 check_supplies

@@ -5,6 +5,7 @@ source flow/lib/extract.tcl
 source flow/lib/eco_route.tcl
 source flow/lib/report.tcl
 source flow/sbf_top/setup.tcl
+source flow/sbf_top/isolation.tcl
 
 # a hardened block's abstract as it is now: the routed database holds the one it was built on. The
 # abstract is read under a new library name from a run-time copy, and the block's instances move onto
@@ -59,6 +60,7 @@ report_worst_slack -min -digits 1
 # repair and incremental route of the touched nets
 set before [cell_masters]
 global_route -start_incremental
+keep_isolated_outputs $north_partitions
 upsize_clock_drivers [file rootname $::env(SPEF)].clock_drivers
 repair_design
 repair_timing -setup -setup_margin $setup_margin

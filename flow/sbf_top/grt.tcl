@@ -3,6 +3,7 @@ source flow/lib/checks.tcl
 source flow/lib/eco.tcl
 source flow/lib/report.tcl
 source flow/sbf_top/setup.tcl
+source flow/sbf_top/isolation.tcl
 
 read_db $::env(IN)
 read_libraries {slow fast}
@@ -49,6 +50,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set before [cell_masters]
 global_route -start_incremental
+keep_isolated_outputs $north_partitions
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

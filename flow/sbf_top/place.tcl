@@ -3,6 +3,7 @@ source flow/lib/scan.tcl
 source flow/lib/checks.tcl
 source flow/lib/report.tcl
 source flow/sbf_top/setup.tcl
+source flow/sbf_top/isolation.tcl
 
 read_db $::env(IN)
 read_libraries slow
@@ -30,6 +31,7 @@ foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 # ports and electrical repair
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 estimate_parasitics -placement
+keep_isolated_outputs $north_partitions
 repair_design
 
 # legal placement
