@@ -62,7 +62,9 @@ set before [cell_masters]
 global_route -start_incremental
 keep_isolated_outputs $north_partitions
 upsize_clock_drivers [file rootname $::env(SPEF)].clock_drivers
-repair_design
+# sign-off found four pins over the 320 ps slew limit at SS (so_ant_3, worst 362.5 ps) where repair on
+# this stage's extraction found one, so slew is repaired with a margin
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 legalize_changes $before [list -max_displacement $legal_displacement]
