@@ -188,14 +188,16 @@ SIGNOFF_DIR = build/signoff
 .PHONY: signoff
 signoff:
 	@failed=0; start=$$(date +%s); mkdir -p $(SIGNOFF_DIR); \
-	$(MAKE) --no-print-directory gds-sbf_antenna views-sbf_antenna || failed=1; \
-	signoff run signoff/sbf_antenna.toml --out $(SIGNOFF_DIR)/sbf_antenna -j $(SIGNOFF_JOBS) || failed=1; \
+	$(MAKE) --no-print-directory gds-sbf_antenna views-sbf_antenna || failed=$$((failed + 1)); \
+	signoff run signoff/sbf_antenna.toml --out $(SIGNOFF_DIR)/sbf_antenna -j $(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory gds-sbf_top ABSTRACT_SOURCE=build/sbf_antenna/6_final.odb \
-		ABSTRACT_SPEF=build/sbf_antenna/6_final.spef || failed=1; \
-	signoff run signoff/sbf_top.toml --out $(SIGNOFF_DIR)/sbf_top -j $(SIGNOFF_JOBS) || failed=1; \
+		ABSTRACT_SPEF=build/sbf_antenna/6_final.spef || failed=$$((failed + 1)); \
+	signoff run signoff/sbf_top.toml --out $(SIGNOFF_DIR)/sbf_top -j $(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory measure ANT_SIGNOFF=$(SIGNOFF_DIR)/sbf_antenna \
-		TOP_SIGNOFF=$(SIGNOFF_DIR)/sbf_top || failed=1; \
-	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=6_final || failed=1; \
-	tests/fourstate/run.sh || failed=1; \
+		TOP_SIGNOFF=$(SIGNOFF_DIR)/sbf_top || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=6_final || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory check-upf UPF_TOP_DB=build/sbf_top/6_final.odb \
+		UPF_ANT_DB=build/sbf_antenna/6_final.odb || failed=$$((failed + 1)); \
+	tests/fourstate/run.sh || failed=$$((failed + 1)); \
 	echo "make signoff: $$(( $$(date +%s) - start )) s, $$failed part(s) failed" | tee $(SIGNOFF_DIR)/duration.txt; \
 	test $$failed -eq 0
