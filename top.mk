@@ -39,11 +39,13 @@ eco-route-sbf_top: extract-sbf_top
 		$(sbf_top_CONSTRAINTS) $(sbf_top_VIEWS) build/sbf_top/5_2_extract.spef $(VIEWS)/sbf_antenna.lef,\
 		SPEF=build/sbf_top/5_2_extract.spef PARTITION_LEF=$(VIEWS)/sbf_antenna.lef)
 
-# fill, the final database with its DEF, netlist and extracted parasitics. TOP_FINAL_SOURCE=5_2_route.odb
+# fill, the final database with its DEF, netlist and extracted parasitics, on the partition's abstract
+# as it is now. TOP_FINAL_SOURCE=5_2_route.odb
 # (with make -o eco-route-sbf_top) finishes the routed database without the ECO.
 TOP_FINAL_SOURCE ?= 5_3_eco.odb
 final-sbf_top: eco-route-sbf_top
-	$(call openroad_stage,sbf_top,final,$(TOP_FINAL_SOURCE),6_final.odb,$(sbf_top_CONSTRAINTS) $(sbf_top_VIEWS))
+	$(call openroad_stage,sbf_top,final,$(TOP_FINAL_SOURCE),6_final.odb,\
+		$(sbf_top_CONSTRAINTS) $(sbf_top_VIEWS) $(VIEWS)/sbf_antenna.lef,PARTITION_LEF=$(VIEWS)/sbf_antenna.lef)
 
 # the partition's GDS is merged into the top's. For a trial before the partition is streamed, give
 # TOP_PARTITION_GDS= and add sbf_antenna to TOP_ALLOW_EMPTY, which leaves the partitions empty.

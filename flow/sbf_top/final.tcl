@@ -2,8 +2,10 @@ source flow/lib/kit.tcl
 source flow/lib/checks.tcl
 source flow/lib/report.tcl
 source flow/sbf_top/setup.tcl
+source flow/sbf_top/abstract.tcl
 
 read_db $::env(IN)
+take_abstract $::env(PARTITION_LEF) sbf_antenna [file rootname $::env(OUT)]_sbf_antenna.lef
 read_libraries {slow fast}
 set ::clock_tree_built 1
 read_top_constraints
