@@ -32,9 +32,12 @@ proc upsize_clock_drivers {path} {
 }
 
 # detailed routing of an ECO. On a routed block the router can stop with DRT-1231 (a pin without
-# access point) on nets that the ECO left routed; the wires of the nets it names are removed too,
-# and the routing runs again, up to the given number of rounds.
-proc route_eco {drc_report rounds} {
+# access point). In eco-2 and eco-3 of the partition the two named flip-flops had free sites beside
+# them after routing, so cells that the ECO placed there are taken to have blocked the pins. Cells
+# that the ECO placed or resized within reach of a named pin's cell then get a site of padding on
+# each side and are legalized again with every other cell locked; the wires of their nets and of
+# the named nets are removed, and the routing runs again, up to the given number of rounds.
+proc route_eco {drc_report rounds before {reach 0.3}} {
     set block [ord::get_db_block]
     for {set round 1} {$round <= $rounds} {incr round} {
         utl::teeStringBegin
@@ -44,9 +47,13 @@ proc route_eco {drc_report rounds} {
             puts "eco: detailed routing ended in round $round"
             return
         }
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} "$output\n$message"]
+        if {![llength $pins]} {
+            error "eco: detailed routing failed without DRT-1231: $message"
+        }
         set nets {}
-        foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} \
-            "$output\n$message"] {
+        set movers {}
+        foreach {- pin} $pins {
             set split [string last / $pin]
             set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
             if {$inst eq "NULL"} {
@@ -54,16 +61,72 @@ proc route_eco {drc_report rounds} {
             }
             set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
             dict set nets [$net getName] $net
+            foreach mover [changed_neighbours $inst $before $reach] {
+                dict set movers [$mover getName] $mover
+            }
         }
-        if {![dict size $nets]} {
-            error "eco: detailed routing failed without DRT-1231: $message"
+        global_route -start_incremental
+        if {[dict size $movers]} {
+            move_apart [dict values $movers]
+            foreach mover [dict values $movers] {
+                foreach iterm [$mover getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial]} {
+                        dict set nets [$net getName] $net
+                    }
+                }
+            }
         }
+        set removed 0
         foreach net [dict values $nets] {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
+                incr removed
             }
         }
-        puts "eco: round $round stopped with DRT-1231; wires of [dict size $nets] nets removed: [dict keys $nets]"
+        global_route -end_incremental
+        puts "eco: round $round stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins;\
+            [dict size $movers] cells moved apart ([dict keys $movers]), wires of $removed nets removed"
+        if {![dict size $movers] && !$removed} {
+            error "eco: DRT-1231 again with no cell to move and no wire to remove"
+        }
     }
     error "eco: detailed routing still stopped with DRT-1231 after $rounds rounds"
+}
+
+# cells in the rows of inst, within reach of it, that are new or resized since before
+proc changed_neighbours {inst before reach} {
+    set box [$inst getBBox]
+    set margin [dbu $reach]
+    set found {}
+    foreach other [[ord::get_db_block] getInsts] {
+        set name [$other getName]
+        if {$other eq $inst || [dict exists $before $name] && [dict get $before $name] eq [[$other getMaster] getName]} {
+            continue
+        }
+        set other_box [$other getBBox]
+        if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]
+            && [$other_box xMax] >= [$box xMin] - $margin && [$other_box xMin] <= [$box xMax] + $margin} {
+            lappend found $other
+        }
+    }
+    return $found
+}
+
+# the given cells take a site of padding on each side and are legalized with the rest locked
+proc move_apart {cells} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $cells $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    foreach cell $cells {
+        dpl::set_padding_inst $cell 1 1
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 }

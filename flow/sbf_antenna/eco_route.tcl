@@ -39,7 +39,7 @@ legalize_changes $before {}
 set touched [unroute_changed_nets $before]
 puts "eco: [llength $touched] nets rerouted"
 global_route -end_incremental
-route_eco $report_dir/eco_route_drc.rpt 4
+route_eco $report_dir/eco_route_drc.rpt 4 $before
 
 # supplies of the new cells
 global_connect
