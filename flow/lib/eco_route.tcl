@@ -130,3 +130,18 @@ proc move_apart {cells} {
         $inst setPlacementStatus PLACED
     }
 }
+
+# Cells that the ECO adds or resizes keep a site free on each side, so that the pin access of the
+# routed cells beside them stays as the router found it: DRT-1231 in eco-2 and eco-3 named
+# flip-flops that had free sites beside them before the ECO.
+proc pad_changed_cells {before} {
+    set padded 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+            dpl::set_padding_inst $inst 1 1
+            incr padded
+        }
+    }
+    puts "eco: $padded new or resized cells keep a site free on each side"
+}
