@@ -1,6 +1,7 @@
 # a hardened block's abstract as it is now: the routed database holds the one it was built on. The
-# abstract is read under a new library name from a run-time copy, and the block's instances move onto
-# it (swapMaster refuses a master with other pins), so that routing and checks see its obstructions.
+# abstract is read under a new library name from a run-time copy, the block's instances move onto it
+# (swapMaster refuses a master with other pins) and the earlier abstract's library is destroyed, so
+# that routing and checks see the new obstructions.
 proc take_abstract {lef master_name copy} {
     set db [ord::get_db]
     set libs [$db getLibs]
@@ -24,5 +25,14 @@ proc take_abstract {lef master_name copy} {
             incr moved
         }
     }
-    puts "eco: $moved instances of $master_name on the abstract $lef"
+    # the libraries of the earlier abstracts go, so that the database holds one master of the name
+    set dropped 0
+    foreach lib [$db getLibs] {
+        set other [$lib findMaster $master_name]
+        if {$other ne "NULL" && $other ne $master} {
+            odb::dbLib_destroy $lib
+            incr dropped
+        }
+    }
+    puts "eco: $moved instances of $master_name on the abstract $lef, $dropped earlier abstracts dropped"
 }
