@@ -10,8 +10,8 @@ STAGE = sh flow/lib/stage.sh
 
 BLOCKS = sbf_antenna sbf_top
 
-# the library files that a script sources, so that a stage reruns only for its own
-sources = $(shell sed -n 's|^source \(flow/lib/[a-z_]*\.tcl\)$$|\1|p' $(1))
+# the files that a script sources (the flow library and the level's own), which its stage hashes too
+sources = $(shell sed -n 's|^source \(flow/[a-z_]*/[a-z_]*\.tcl\)$$|\1|p' $(1))
 
 sbf_antenna_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/antenna/*.sv))
 sbf_antenna_BLACKBOXES =
