@@ -286,3 +286,26 @@ Sign-off of final-3
            fail slew/func/TT: 73.983 ps (at most 60), u_filter.u_lane_array.g_lane[3].u_lane/newer[13]_reg/CLK; 28 of 7277 pins over
    FAIL  electrical   11 of 13 items passed
            fail slew/func/SS: 4 pins over; worst place2503/A 0.3625 ns (at most 0.32), u_filter.u_lane_array.g_lane[3].u_lane/_2679_/A2 0.3554 ns (at most 0.32)
+
+ECO runs eco-3 and eco-4
+------------------------
+
+The third ECO run (eco-3) repaired slew with a 20% margin and, when the router stopped with DRT-1231, removed the wires of the nets it named and routed again (``route_eco`` in ``flow/lib/eco_route.tcl``, up to four rounds):
+
+.. code-block:: none
+
+   eco: 3 of 3 clock drivers upsized
+   [INFO RSZ-0034] Found 6 slew violations.
+   [INFO RSZ-0038] Inserted 7 buffers in 6 nets.
+   [INFO RSZ-0046] Found 208 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 174 hold buffers.
+   eco: 3012 nets rerouted
+   [ERROR DRT-1231] Pin u_filter.g_packer\[0\].u_packer/g_slot\[2\].g_position\[1\].held\[8\]_reg/SI does not have access point
+   [ERROR DRT-1231] Pin u_config/cp_length\[42\]_reg/D does not have access point
+   eco: round 1 stopped with DRT-1231; wires of 2 nets removed: {u_filter.g_packer\[0\].u_packer/_0285_} {u_config/g_shadow\[3\].u_cp_length.value\[6\]}
+   [ERROR DRT-1231] Pin u_config/cp_length\[44\]_reg/D does not have access point
+   eco: round 2 stopped with DRT-1231; wires of 1 nets removed: {u_config/g_shadow\[3\].u_cp_length.value\[8\]}
+
+Each round is a whole detailed route of the ECO (5,052 and 713 markers after the first two passes of round 1, 5,734 and 1,400 in round 2), and each stopped in its third pass, as eco-2 had on the same two pins. The run was stopped in its third round after 2 h 40 min. The pins belong to flip-flops of the configuration shadow and of a packer. In route-3 both had free sites beside them (``held[8]_reg`` to its right, ``cp_length[42]_reg`` to its left), which the ECO's new cells can take, and the router's pin access then finds no pattern for the routed flip-flop. Removing the named nets' wires got round 2 past those two pins, but the same pass then named a third flip-flop of the same shadow register, so each round costs a whole route for a pin or two.
+
+The fourth run (eco-4) keeps a site free on each side of every new or resized cell when it is legalized (``pad_changed_cells``, 185 cells), so that no new cell abuts a routed one. Should DRT-1231 still occur, ``route_eco`` now moves the new or resized cells within 0.3 um of the named pin's cell a site apart (padding, with every other cell locked) before it routes again, and stops when a round has nothing left to change. That handler was tried on route-3 with a buffer placed against ``held[8]_reg`` (moved one site away, 0.1 um of displacement), not in an ECO.

@@ -317,3 +317,90 @@ That run counted the partitions with no power (``the power of sbf_antenna is onl
 The drop was 1.16% on VDD (198 mW), 1.16% on VDD_SW (191 mW) and 1.19% on VSS (389 mW), against the top's share of 1.8%. The levels check fails until the partition's own run passes.
 
 The DRC check of ``so_top_1`` ran the deck on 483 of the die's 2,414 windows in 137 minutes and passed, with the markers of the rules that stock blocks break too left unjudged. The run ended with 25 checks passed and crossings, slack, electrical and levels failed. Its ``--record`` figures in ``runs/signoff.csv`` have a ``power_mw`` of 6.37, which leaves out the partitions that so_top_1_ir counts. The scan shift simulation of the top's chains on route-2 was not run, since the partition's placement log that lists its chains was overwritten in this build.
+
+Post-route ECO
+--------------
+
+The top's ECO stage (eco-1 of the top) ran on route-2, in the build whose partition views were replaced by those of final-3. The stage reads the partition's current abstract before anything else (``flow/sbf_top/abstract.tcl``): it reads the LEF under a new library name, moves the eight partitions onto it (``swapMaster``, which refuses a master with other pins; final-2 and final-3 have the same 170 pins and differ in their M2 to M6 obstructions) and, since the final stage of this run, destroys the earlier abstracts' libraries. It then repairs on the extracted parasitics and routes the touched nets again:
+
+.. code-block:: none
+
+   eco: 8 instances of sbf_antenna on the abstract build/sbf_antenna/views/sbf_antenna.lef
+   isolation: 292 outputs of u_ant4 u_ant5 u_ant6 u_ant7 kept from repair, 6 buffers removed
+   worst slack max 7.5
+   worst slack min -17.6
+   [INFO RSZ-0034] Found 37 slew violations.
+   [INFO RSZ-0038] Inserted 51 buffers in 37 nets.
+   [INFO RSZ-0046] Found 500 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 527 hold buffers.
+   eco: 6014 nets rerouted
+   eco: detailed routing ended in round 1
+
+The second line is a power-intent fault that the project's own check found on route-2 (``make check-upf`` on its final database): four hold buffers stood between the switched partition ``u_ant5`` and its clamps in ``g_column[1].u_clamp``, where they would sit on the always-on rail with a floating input while the partition is off.
+
+.. code-block:: none
+
+   FAIL isolation: u_ant5/out_last reaches g_column\[1\].u_clamp/hold4451 (BUFx2_ASAP7_75t_L) before an isolation cell
+   FAIL isolation: u_ant5/out_subband[0] reaches g_column\[1\].u_clamp/hold4207 (BUFx2_ASAP7_75t_L) before an isolation cell
+   FAIL isolation: u_ant5/out_subband[1] reaches g_column\[1\].u_clamp/hold4404 (BUFx2_ASAP7_75t_L) before an isolation cell
+   FAIL isolation: u_ant5/out_valid reaches g_column\[1\].u_clamp/hold4369 (BUFx2_ASAP7_75t_L) before an isolation cell
+
+Every stage of the top that repairs (placement, tree, global route and both ECO stages) now calls ``keep_isolated_outputs`` first (``flow/sbf_top/isolation.tcl``): a buffer on an output net of ``u_ant4`` to ``u_ant7`` hands its loads to the net and is removed, and the 292 nets are marked do-not-touch, so that hold repair works behind the clamps. A first try with the resizer's ``remove_buffers`` and the buffers' names stripped all 10,146 buffers of the design, since the escaped names matched no instance; the procedure works on the database instead. Of the four buffers, two more stood behind them in chains, hence six. On the ECO's final database the check passes:
+
+.. code-block:: none
+
+   PASS upf: upf/sbf_top.upf on build/sbf_top/6_final.odb, 2 domains, 1613354 supply pins, 292 isolated outputs
+   PASS upf: upf/sbf_antenna.upf on build/sbf_antenna/6_final.odb, 1 domains, 904158 supply pins, 0 isolated outputs
+
+Slew was repaired with a margin of 20% (``repair_design -slew_margin 20``), since sign-off had found more pins over the limit than repair on the stage's own extraction. The detailed route left 5,748 markers after its first pass and 668, 498, 18, 1, 1 and 0 after the next six; the stage took 8,717 s on eight threads, beside the partition's ECO on another eight. The final stage (fill, extraction) gave:
+
+.. code-block:: none
+
+   die        707.616 x 339.660 um
+   core       705.456 x 337.500 um, 238091.4 um2
+   cells      24403, 3447.0 um2
+   utilization 84.9%
+   worst slack max 23.1
+   Startpoint: column_cfg_data[118]_reg
+   Endpoint: u_ant7 (rising edge-triggered flip-flop clocked by clk)
+            -0.4   slack (VIOLATED)
+
+53 of the 24,403 cells are SLVT (0.2%). The scan shift simulation of the top's chains on route-2's routed netlist, with final-3's routed partition netlist in each partition and final-3's placement log for the partition's chains, passed every check (``make scan-sim-sbf_top SCAN_STAGE=6_final``), the clamp register held at 1 among them:
+
+.. code-block:: none
+
+   chain 31  expected  1817 inverted  measured  1817 inverted  PASS
+   chain 32  held at 1  expected 0 from cycle 2065  0 of 512 cycles wrong  PASS
+   chain 33  held at 1  expected 1 from cycle 2064  0 of 513 cycles wrong  PASS
+   chain 34  expected   274 true      measured   274 true      PASS
+   scan: PASS, 0 of 71 checks failed
+
+The ECO adds and removes buffers and no flip-flop, so the chains' order is route-2's; the simulation was not repeated on the ECO's netlist.
+
+Sign-off of the ECO's top (so_top_2)
+------------------------------------
+
+``signoff run signoff/sbf_top.toml --record`` (run ``so_top_2``, eight jobs) read eco-1 with final-3's GDS, abstract and views as the partition's ``[[macro]]``. After 2,475 s it had finished 25 checks, and the machine then ran out of memory: the kernel killed the sign-off process, then 27 GB resident while its DRC check was cutting the die into windows, beside the partition's ECO at 22 GB. The run therefore has no report, and DRC, LVS, levels and the record were not run. The lines it printed:
+
+.. code-block:: none
+
+   OPEN  electrical   16 of 19 items passed, 1367 s
+           fail slew/func/SS: 1 pins over; worst output2884/A 0.3275 ns (at most 0.32)
+   OPEN  slack        51 of 54 items passed, 1373 s
+           fail hold/func/FF: -0.000391 ns (at least 0), column_cfg_data[118]_reg/QN to u_ant7/cfg_data[22]; 1 of 9525 endpoints miss, by 0.000391 ns in all
+   PASS  crossings    9 of 9 items passed, 1386 s
+   FAIL  macros       6 of 7 items passed, 1388 s
+           fail lef/sbf_antenna: 5 differences from the LEF that the layout was made with: the obstructions on M2, the obstructions on M3, the obstructions on M4, the obstructions on M5, the obstructions on M6
+   PASS  power        4 of 4 items passed, 1391 s
+           note: each sbf_antenna counts with the 47.88 mW of its own run
+   PASS  clocks       24 of 24 items passed, 1590 s
+   PASS  ir           3 of 3 items passed, 2265 s
+   FAIL  routing      5 of 6 items passed, 2475 s
+           fail shorts: 8 shorts: VDD to the obstruction of u_ant0 on M6 at 60.013 34.376 um, VDD to the obstruction of u_ant1 on M5 at 217.572 12.777 um, VDD to the obstruction of u_ant2 on M6 at 398.701 34.376 um, VDD to the obstruction of u_ant3 on M6 at 568.045 34.376 um, VSS to the obstruction of u_ant0 on M6 at 60.560 93.260 um and 3 more
+
+The other passes were lock, size, structure, design, placement, equiv, bench, coverage, grid, gatesim, parasitics, corners, constrained, exceptions, sdc, rtl and mutants. The drop was 1.16% on VDD, 1.16% on VDD_SW and 1.19% on VSS (the ``ir`` logs of the run), as in so_top_1_ir.
+
+The ECO took hold from -13.5 ps to -0.4 ps (one endpoint at FF, into ``u_ant7``) and slew from seven pins to one (327.5 ps against 320 ps). Two faults came from the abstract:
+
+- ``macros``: sign-off looks the partition's master up by name, and the database then held three libraries with a master ``sbf_antenna`` (final-2's, and final-3's read twice), so it compared final-2's. ``take_abstract`` now destroys the earlier abstracts' libraries; the final stage was run again with it, and ``signoff run --only macros`` on that database (``so_top_2_macros``) passed.
+- ``routing``: the top's supply shapes over the partitions were made by its grid stage on final-2's abstract, and eight of them now lie in final-3's M5 and M6 obstructions, which changed with the partition's new grid. Moving the instances onto a new abstract cannot mend that; the top has to be built again from its grid on the abstract of the partition that is signed off. Whether the eight are shorts in the merged GDS as well was not judged, since DRC did not run.

@@ -23,7 +23,9 @@ Each row is one run of the flow that decided something. Times are at the slow co
 | route-3 | sbf_antenna | detailed route, seven passes, 106 min | not timed | not timed | not timed | 0 | 0 router markers | 8,013 | sbf_antenna_route.rst |
 | eco-2 | sbf_antenna | post-route ECO, stopped by DRT-1231 on two pins | +53.7 before | 0 | -4.5 before | 0 | 775 router markers when it stopped | not written | sbf_antenna_route.rst |
 | final-3 | sbf_antenna | fill, extraction, GDS, views, from route-3 without the ECO | +53.7 | 0 | -4.5 | 0 | 0 (signoff drc, routing) | 8,013 | sbf_antenna_route.rst |
+| eco-3 | sbf_antenna | post-route ECO with slew margin and reroute of DRT-1231 nets; each of its rounds stopped with DRT-1231 in the third pass, stopped in round 3 | +53.7 before | 0 | -4.5 before | 0 | 713 (round 1), 1,400 (round 2) when they stopped | not written | sbf_antenna_route.rst |
 | route-2 | sbf_top | from synthesis on the views of final-2, new grid and reset constraints; route in four passes, fill without the ECO | +7.5 | 0 | -17.6 | 0 | 0 router markers | 3,405 | sbf_top_route.rst |
+| eco-1 | sbf_top | post-route ECO on route-2 with final-3's abstract and views, outputs of the switched row unbuffered; fill, GDS | +23.1 | 0 | -0.4 | 0 | 0 router markers | 3,447 | sbf_top_route.rst |
 | place-1 | sbf_top | placement | -1076 | -663,370 | not timed | not routed | not run | 2,674 | place.rst |
 | route-1 | sbf_top | clock tree with grouped sinks, global and detailed route, fill, on views of the placed partition | +46.6 | 0 | -18.2 | 0 | 0 router markers | 3,405 | sbf_top_route.rst |
 | place-2 | sbf_top | placement | +9.7 | 0 | not timed | not routed | not run | 2,205 synthesized | place.rst |
@@ -44,3 +46,5 @@ Sign-off runs of the RTL and bench:
 | so_ant_3 | sbf_antenna | every check, on final-3, with --record | fail: 23 passed, ir within its share (0.34% VDD, 0.33% VSS) but failed on its two stale pending rows, electrical failed (4 data pins over 320 ps at SS), slack and clocks open |
 | so_top_1 | sbf_top | every check, on route-2 with the partition final-2, with --record | fail: 25 passed (DRC, routing and LVS among them), failed crossings (none listed yet), slack (hold), electrical (slew on 7 pins) and levels; see sbf_top_route.rst, Sign-off |
 | so_top_1_ir | sbf_top | power, ir, crossings and levels, with the crossings listed and the partition's power from so_ant_full2 | power 388.9 mW, drop 1.16% VDD, 1.16% VDD_SW, 1.19% VSS (limit 1.8%); crossings pass; levels fails, since the partition's run failed |
+| so_top_2 | sbf_top | every check, on eco-1 with final-3 as the partition, with --record | killed by the kernel for memory after 25 checks: 21 passed, slack (hold -0.4 ps at FF on one endpoint) and electrical (one pin, 327.5 ps) open, macros failed (stale abstract libraries, fixed) and routing failed (8 supply shorts with final-3 obstructions); DRC, LVS, levels and record not run; see sbf_top_route.rst |
+| so_top_2_macros | sbf_top | macros, on eco-1's final database with one partition abstract | pass |
