@@ -213,3 +213,63 @@ The partition was measured from its third routing run: ``measure-clock`` from th
 The top's tree now reaches the partitions' registers at nearly the same time as its own (means of 1,089.7 to 1,120.7 ps against 1,087.5 ps at the slow corner, 666.5 to 698.8 ps against 662.2 ps at the fast corner), so the hold paths between the levels, which the trial had at -225 ps, are within 4 ps of zero. The inside figures are final-2's own sign-off figures (hold -7.5 ps at the fast corner), and the top figures are the top's own misses in ``so_top_1``. Between the levels the only miss is at the fast corner, -3.8 ps from ``u_ant2/out_data[50]_reg`` into the south merge buffer. Whether the top's own run, which times the partition by its view, lists that path was not looked up.
 
 All four fault targets were run and caught their fault, the clock, SLVT and band faults on final-2 and the flat fault against the trial inputs of an earlier build, where it failed the between group at -567.7 ps with the planted path (``column_in_valid[2]_reg`` to ``u_ant6/in_valid_q_reg``). ``make measure`` has not been run as one target on the folders above.
+
+After the top's ECO
+~~~~~~~~~~~~~~~~~~~
+
+``make measure-flat TOP_SIGNOFF=build/so_top_2 ANT_SIGNOFF=build/so_ant_3`` joins the top after its ECO (eco-1, whose sign-off run so_top_2 had extracted its parasitics before it was killed) with final-3, whose views that ECO used:
+
+.. list-table:: ``measure-flat`` on ``so_top_2`` and ``so_ant_3``, worst slack in ps
+   :header-rows: 1
+
+   * - corner
+     - check
+     - inside
+     - between
+     - top
+     - ports
+   * - slow
+     - setup
+     - +53.7
+     - +219.5
+     - +23.1
+     - +7.7
+   * - slow
+     - hold
+     - +19.5
+     - +20.9
+     - +22.1
+     - +32.2
+   * - typical
+     - setup
+     - +317.7
+     - +404.3
+     - +228.1
+     - +131.7
+   * - typical
+     - hold
+     - +11.3
+     - +11.4
+     - +15.3
+     - +19.6
+   * - fast
+     - setup
+     - +441.9
+     - +511.3
+     - +347.5
+     - +197.2
+   * - fast
+     - hold
+     - -4.5
+     - -7.1
+     - +2.2
+     - +11.5
+
+The top's own hold misses are gone. The miss between the levels at the fast corner is the path that the top's sign-off, timing the partition by its view, gives -0.4 ps:
+
+.. code-block:: none
+
+   FAIL flat fast hold between: worst -7.1 ps, column_cfg_data[118]_reg/QN to u_ant7/cfg_data_q[22]_reg/D
+   FAIL flat fast hold inside: worst -4.5 ps, u_ant0/u_config/coef_address[6]_reg/QN to u_ant0/u_filter.u_coef_ram1/u_macro/waddr_in[6]
+
+The partition's fast view thus gives that input 6.7 ps more hold slack than the flat netlist does, so a top repaired to the view's zero misses flat. The inside miss is final-3's own (so_ant_3). The clock means are 664.9 ps for the top's registers and 674.5 to 706.0 ps for the partitions' at the fast corner.
