@@ -309,3 +309,15 @@ The third ECO run (eco-3) repaired slew with a 20% margin and, when the router s
 Each round is a whole detailed route of the ECO (5,052 and 713 markers after the first two passes of round 1, 5,734 and 1,400 in round 2), and each stopped in its third pass, as eco-2 had on the same two pins. The run was stopped in its third round after 2 h 40 min. The pins belong to flip-flops of the configuration shadow and of a packer. In route-3 both had free sites beside them (``held[8]_reg`` to its right, ``cp_length[42]_reg`` to its left), which the ECO's new cells can take, and the router's pin access then finds no pattern for the routed flip-flop. Removing the named nets' wires got round 2 past those two pins, but the same pass then named a third flip-flop of the same shadow register, so each round costs a whole route for a pin or two.
 
 The fourth run (eco-4) keeps a site free on each side of every new or resized cell when it is legalized (``pad_changed_cells``, 185 cells), so that no new cell abuts a routed one. Should DRT-1231 still occur, ``route_eco`` now moves the new or resized cells within 0.3 um of the named pin's cell a site apart (padding, with every other cell locked) before it routes again, and stops when a round has nothing left to change. That handler was tried on route-3 with a buffer placed against ``held[8]_reg`` (moved one site away, 0.1 um of displacement), not in an ECO.
+
+eco-4 padded 185 cells, found 208 hold endpoints and rerouted 3,006 nets. Its route left 5,127 and 717 markers after the first two passes, and its third pass stopped on the same two pins as eco-2 and eco-3:
+
+.. code-block:: none
+
+   eco: 185 new or resized cells keep a site free on each side
+   [ERROR DRT-1231] Pin u_filter.g_packer\[0\].u_packer/g_slot\[2\].g_position\[1\].held\[8\]_reg/SI does not have access point
+   [ERROR DRT-1231] Pin u_config/cp_length\[42\]_reg/D does not have access point
+   eco: round 1 stopped with DRT-1231 on 2 pins; 0 cells moved apart (), wires of 2 nets removed
+
+No new or resized cell stood within 0.3 um of either flip-flop, so the new cells are not the cause, and the explanation above does not hold. The padding was taken out of the ECO stage again; the retry's moving of new cells stays, since it does nothing where there are none. The run was stopped there, after 1 h 35 min. What the pins have in common was not found: the route-3 log has no pin-access warning for them, and route-3 routed them. Open ways are a look at the access of these two pins in route-3, a route of the ECO from the guides with every signal wire removed, as the kit's notes report for a smaller block, or margins at global route (hold lost about 14.5 ps from the +10 ps margin to extraction, slew about 13%) so that the partition needs no post-route repair.
+

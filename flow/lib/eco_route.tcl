@@ -32,11 +32,11 @@ proc upsize_clock_drivers {path} {
 }
 
 # detailed routing of an ECO. On a routed block the router can stop with DRT-1231 (a pin without
-# access point). In eco-2 and eco-3 of the partition the two named flip-flops had free sites beside
-# them after routing, so cells that the ECO placed there are taken to have blocked the pins. Cells
-# that the ECO placed or resized within reach of a named pin's cell then get a site of padding on
-# each side and are legalized again with every other cell locked; the wires of their nets and of
-# the named nets are removed, and the routing runs again, up to the given number of rounds.
+# access point), in eco-2 to eco-4 of the partition on pins of routed flip-flops.
+# Cells that the ECO placed or resized within reach of a named pin's cell then get a site of padding
+# on each side and are legalized again with every other cell locked (in eco-4 there was none); the
+# wires of their nets and of the named nets are removed, and the routing runs again, up to the given
+# number of rounds, until a round has nothing left to change.
 proc route_eco {drc_report rounds before {reach 0.3}} {
     set block [ord::get_db_block]
     for {set round 1} {$round <= $rounds} {incr round} {
@@ -131,17 +131,3 @@ proc move_apart {cells} {
     }
 }
 
-# Cells that the ECO adds or resizes keep a site free on each side, so that the pin access of the
-# routed cells beside them stays as the router found it: DRT-1231 in eco-2 and eco-3 named
-# flip-flops that had free sites beside them before the ECO.
-proc pad_changed_cells {before} {
-    set padded 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-            dpl::set_padding_inst $inst 1 1
-            incr padded
-        }
-    }
-    puts "eco: $padded new or resized cells keep a site free on each side"
-}

@@ -35,7 +35,6 @@ upsize_clock_drivers [file rootname $::env(SPEF)].clock_drivers
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-pad_changed_cells $before
 legalize_changes $before {}
 set touched [unroute_changed_nets $before]
 puts "eco: [llength $touched] nets rerouted"

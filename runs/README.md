@@ -24,6 +24,7 @@ Each row is one run of the flow that decided something. Times are at the slow co
 | eco-2 | sbf_antenna | post-route ECO, stopped by DRT-1231 on two pins | +53.7 before | 0 | -4.5 before | 0 | 775 router markers when it stopped | not written | sbf_antenna_route.rst |
 | final-3 | sbf_antenna | fill, extraction, GDS, views, from route-3 without the ECO | +53.7 | 0 | -4.5 | 0 | 0 (signoff drc, routing) | 8,013 | sbf_antenna_route.rst |
 | eco-3 | sbf_antenna | post-route ECO with slew margin and reroute of DRT-1231 nets; each of its rounds stopped with DRT-1231 in the third pass, stopped in round 3 | +53.7 before | 0 | -4.5 before | 0 | 713 (round 1), 1,400 (round 2) when they stopped | not written | sbf_antenna_route.rst |
+| eco-4 | sbf_antenna | post-route ECO with a site free beside each new cell; stopped with DRT-1231 on the same two pins in the third pass of round 1 | +53.7 before | 0 | -4.5 before | 0 | 717 after pass 2 | not written | sbf_antenna_route.rst |
 | route-2 | sbf_top | from synthesis on the views of final-2, new grid and reset constraints; route in four passes, fill without the ECO | +7.5 | 0 | -17.6 | 0 | 0 router markers | 3,405 | sbf_top_route.rst |
 | eco-1 | sbf_top | post-route ECO on route-2 with final-3's abstract and views, outputs of the switched row unbuffered; fill, GDS | +23.1 | 0 | -0.4 | 0 | 0 router markers | 3,447 | sbf_top_route.rst |
 | place-1 | sbf_top | placement | -1076 | -663,370 | not timed | not routed | not run | 2,674 | place.rst |
