@@ -26,6 +26,7 @@ Figures come from the runs named in the last column, recorded in `runs/`. A figu
 | mutants | 85% of 30, 70% of 20 in control logic | partition 28/30 and 17/20, top passes in CI | `runs/README.md` |
 | coverage | 90% of lines and branches | partition 100% of lines and branches, top 100% of lines and 99.5% of branches | cov_ant, cov_top |
 | four-state | no unknown top output with switched outputs unknown, none after reset | both pass | `tests/fourstate/run.sh` |
+| power intent | outputs of the switched row clamped, nothing between them and the clamps | pass on the top after its ECO (292 isolated outputs) and on final-3; route-2 failed with four hold buffers ahead of the clamps, now removed by the flow | `make check-upf` on eco-1 of the top and final-3, `runs/sbf_top_route.rst` |
 | IR drop | 3% per rail at 1.25 x full load (partition share 0.6%, top 1.8% at the workload) | partition 0.34% VDD, 0.33% VSS at its 47.9 mW; top 1.16% VDD, 1.16% VDD_SW, 1.19% VSS with 388.9 mW (on VSS, 1.49% and 0.41% at 1.25 x, 1.90% together against 3%), the same after the top's ECO | so_ant_3; so_top_1_ir, so_top_2 |
 | routing, DRC, LVS | clean | partition: 0 router markers, signoff routing, DRC and LVS pass; top route-2: 0 router markers, routing, DRC (483 of 2,414 windows, as the check samples them) and LVS pass; top after its ECO: 0 router markers, but 8 supply shorts with final-3's M5 and M6 obstructions, DRC and LVS not run | so_ant_3; so_top_1; so_top_2 |
 | scan | every chain shifts at both levels, also with the clamp register at 1 | 4 partition chains (1,817 to 1,820 flip-flops) pass on the routed netlist of final-3; all 35 top chains pass on route-2's routed netlist with final-3's in the partitions, 71 checks | `make scan-sim-sbf_antenna SCAN_STAGE=6_final`, `make scan-sim-sbf_top SCAN_STAGE=6_final`, `tests/scan/README.md` |
