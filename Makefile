@@ -1,4 +1,8 @@
-NUM_CORES ?= 4
+# threads of each level's OpenROAD stages, pinned since the placer's and router's results depend on
+# the count; the two levels' counts fill the machine's 15 cores when both run side by side
+NUM_CORES ?= 8
+sbf_antenna_CORES ?= 8
+sbf_top_CORES ?= 7
 SIGNOFF_JOBS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -51,7 +55,7 @@ define openroad_stage
 	@$(STAGE) $(2)-$(1) build/$(1)/$(4) build/$(1)/logs/$(basename $(4)).log -- \
 		flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(call sources,flow/$(1)/$(2).tcl) build/$(1)/$(3) $(5) -- \
 		env BLOCK=$(1) IN=build/$(1)/$(3) OUT=build/$(1)/$(4) REPORT_DIR=build/$(1)/reports $(6) \
-		$(OPENROAD) flow/$(1)/$(2).tcl
+		openroad -exit -no_splash -threads $($(1)_CORES) flow/$(1)/$(2).tcl
 endef
 
 define block_rules
@@ -134,10 +138,10 @@ eco-route-sbf_antenna: extract-sbf_antenna
 	$(call openroad_stage,sbf_antenna,eco_route,5_2_route.odb,5_3_eco.odb,\
 		$(sbf_antenna_CONSTRAINTS) build/sbf_antenna/5_2_extract.spef,SPEF=build/sbf_antenna/5_2_extract.spef)
 
-# fill, the final database with its DEF, netlist and extracted parasitics. FINAL_SOURCE=5_2_route.odb
-# (with make -o eco-route-sbf_antenna) finishes the routed database without the ECO.
-FINAL_SOURCE ?= 5_3_eco.odb
-final-sbf_antenna: eco-route-sbf_antenna
+# fill, the final database with its DEF, netlist and extracted parasitics, from the routed database.
+# FINAL_SOURCE=5_3_eco.odb finishes the ECO's database instead.
+FINAL_SOURCE ?= 5_2_route.odb
+final-sbf_antenna: $(if $(filter 5_3_eco.odb,$(FINAL_SOURCE)),eco-route-sbf_antenna,route-sbf_antenna)
 	$(call openroad_stage,sbf_antenna,final,$(FINAL_SOURCE),6_final.odb,$(sbf_antenna_CONSTRAINTS))
 
 # the memories have no layout in the kit and stay empty cells

@@ -60,3 +60,38 @@ proc eco_round {setup_margin hold_margin {displacement {}}} {
     }
     check_placement -verbose
 }
+
+# the memories' clock pins as timing pins
+proc macro_clock_timing_pins {} {
+    set pins {}
+    foreach iterm [macro_clock_pins] {
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    return $pins
+}
+
+# drivers of the registers' clock pins whose slew, at the worst loaded corner, exceeds the target
+proc slow_clock_drivers {target} {
+    set drivers {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[get_property $pin slew_max] > $target} {
+            set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+            dict set drivers [get_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    return [dict keys $drivers]
+}
+
+# the named clock buffers become the kit's strongest buffer
+proc upsize_named_clock_drivers {names} {
+    set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+    set upsized 0
+    foreach name $names {
+        set inst [[ord::get_db_block] findInst $name]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst swapMaster $master
+            incr upsized
+        }
+    }
+    puts "clock: $upsized of [llength $names] clock drivers upsized ([join $names {, }])"
+}

@@ -1,5 +1,6 @@
 source flow/lib/kit.tcl
 source flow/lib/checks.tcl
+source flow/lib/clock.tcl
 source flow/lib/eco.tcl
 source flow/lib/report.tcl
 source flow/sbf_antenna/setup.tcl
@@ -21,12 +22,25 @@ foreach {layer adjustment} $layer_adjustment {
 global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 
 # repair with global-route parasitics
+# this is the last repair before routing, and it works from estimates that extraction moved in
+# final-3 (run so_ant_3), so it keeps margins against them:
+# hold uncertainty at the memories' clock pins, the constraints' 10 ps and the 15 ps that the
+# memories' write inputs lost to extraction (+10 ps here, -4.5 ps at sign-off)
+set macro_hold_uncertainty 25
+# slew margin in percent: extraction took four pins to 362.5 ps against the 320 ps limit at SS
+set slew_margin 20
+# clock drivers whose sinks' slew at SS exceeds this are upsized: the three leaf buffers that also
+# clock memories read 101 to 107 ps here and gave 74.0 ps at typical against the 60 ps limit; the
+# next read 65 ps and passed
+set clock_driver_slew_limit 80
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set before [cell_masters]
 global_route -start_incremental
-repair_design
+upsize_named_clock_drivers [slow_clock_drivers $clock_driver_slew_limit]
+set_clock_uncertainty -hold $macro_hold_uncertainty [macro_clock_timing_pins]
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 legalize_changes $before {}

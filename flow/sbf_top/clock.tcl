@@ -191,6 +191,7 @@ detailed_placement -max_displacement $legal_displacement
 # port budgets follow the built tree, so the constraints are read again with the tree marked built.
 set ::clock_tree_built 1
 read_top_constraints
+set_partition_hold_margin
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

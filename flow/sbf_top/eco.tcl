@@ -9,6 +9,7 @@ read_db $::env(IN)
 read_libraries {slow fast}
 set ::clock_tree_built 1
 read_top_constraints
+set_partition_hold_margin
 set_propagated_clock [all_clocks]
 set_wire_parasitics
 restrict_cells 1

@@ -13,6 +13,7 @@ take_abstract $::env(PARTITION_LEF) sbf_antenna [file rootname $::env(OUT)]_sbf_
 read_libraries {slow fast}
 set ::clock_tree_built 1
 read_top_constraints
+set_partition_hold_margin
 set_propagated_clock [all_clocks]
 restrict_cells 1
 set_wire_parasitics

@@ -1,6 +1,7 @@
 source flow/lib/kit.tcl
 source flow/lib/checks.tcl
 source flow/lib/extract.tcl
+source flow/lib/eco.tcl
 source flow/lib/eco_route.tcl
 source flow/sbf_top/setup.tcl
 

@@ -9,6 +9,7 @@ read_db $::env(IN)
 read_libraries {slow fast}
 set ::clock_tree_built 1
 read_top_constraints
+set_partition_hold_margin
 set_propagated_clock [all_clocks]
 set_wire_parasitics
 restrict_cells 1
@@ -51,7 +52,7 @@ report_worst_slack -min -digits 1
 set before [cell_masters]
 global_route -start_incremental
 keep_isolated_outputs $north_partitions
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 legalize_changes $before [list -max_displacement $legal_displacement]

@@ -69,6 +69,13 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_group_tolerance 10
 set setup_margin 0
 set hold_margin 10
+# hold uncertainty at the partitions' clock pins, the constraints' 10 ps and 10 ps more: flat
+# timing gave an input of u_ant7 6.7 ps less hold slack at FF than the partition's fast view (run
+# so_top_2 with so_ant_3)
+set partition_hold_uncertainty 20
+# slew margin in percent at the repairs before routing: extraction took one pin to 327.5 ps against
+# the 320 ps limit at SS (so_top_2)
+set slew_margin 20
 # the scan chains' shift paths need a hold buffer at most of the top's 4,100 flip-flops, more than
 # the resizer's default of a fifth of the instances
 set hold_buffer_percent 40
@@ -80,6 +87,14 @@ set hold_buffer_percent 40
 proc read_top_constraints {} {
     read_flow_constraints constraints/sbf_top/func.sdc
     set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks dfe_clk]
+}
+
+# the flow's hold margin into the partitions, for its repairs once the tree is built
+proc set_partition_hold_margin {} {
+    global south_partitions north_partitions partition_hold_uncertainty
+    foreach name [concat $south_partitions $north_partitions] {
+        set_clock_uncertainty -hold $partition_hold_uncertainty [get_pins $name/clk]
+    }
 }
 
 # the partition's own insertion delay on clk at a corner, midway between the early and the late
