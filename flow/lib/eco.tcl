@@ -82,14 +82,15 @@ proc slow_clock_drivers {target} {
     return [dict keys $drivers]
 }
 
-# the named clock buffers become the kit's strongest buffer
+# the named clock buffers become the kit's strongest buffer, by the timer's own cell replacement,
+# which keeps estimated parasitics consistent (a swap in the database left them inconsistent for
+# repair_design, EST-0104)
 proc upsize_named_clock_drivers {names} {
-    set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
     set upsized 0
     foreach name $names {
         set inst [[ord::get_db_block] findInst $name]
         if {[string match BUF* [[$inst getMaster] getName]]} {
-            $inst swapMaster $master
+            replace_cell [get_cells $name] BUFx16f_ASAP7_75t_L
             incr upsized
         }
     }

@@ -15,13 +15,6 @@ restrict_cells 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set report_dir $::env(REPORT_DIR)
 
-# global route
-foreach {layer adjustment} $layer_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
-
-# repair with global-route parasitics
 # this is the last repair before routing, and it works from estimates that extraction moved in
 # final-3 (run so_ant_3), so it keeps margins against them:
 # hold uncertainty at the memories' clock pins, the constraints' 10 ps and the 15 ps that the
@@ -29,16 +22,30 @@ global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 set macro_hold_uncertainty 25
 # slew margin in percent: extraction took four pins to 362.5 ps against the 320 ps limit at SS
 set slew_margin 20
-# clock drivers whose sinks' slew at SS exceeds this are upsized: the three leaf buffers that also
-# clock memories read 101 to 107 ps here and gave 74.0 ps at typical against the 60 ps limit; the
-# next read 65 ps and passed
+# clock drivers whose sinks' slew at SS exceeds this are upsized before the global route, from
+# placement estimates: the three leaf buffers that also clock memories read 99 to 102 ps there (101
+# to 107 ps from global route) and gave 74.0 ps at typical after extraction, against the 60 ps limit;
+# the next read 62 ps and passed. The estimate is made again once they are legalized, or repair_design
+# stops with EST-0104 (inconsistent parasitics state), also after the global-route estimate.
 set clock_driver_slew_limit 80
+estimate_parasitics -placement
+set before [cell_masters]
+upsize_named_clock_drivers [slow_clock_drivers $clock_driver_slew_limit]
+legalize_changes $before {}
+estimate_parasitics -placement
+
+# global route
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
+
+# repair with global-route parasitics
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set before [cell_masters]
 global_route -start_incremental
-upsize_named_clock_drivers [slow_clock_drivers $clock_driver_slew_limit]
 set_clock_uncertainty -hold $macro_hold_uncertainty [macro_clock_timing_pins]
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
