@@ -321,3 +321,24 @@ eco-4 padded 185 cells, found 208 hold endpoints and rerouted 3,006 nets. Its ro
 
 No new or resized cell stood within 0.3 um of either flip-flop, so the new cells are not the cause, and the explanation above does not hold. The padding was taken out of the ECO stage again; the retry's moving of new cells stays, since it does nothing where there are none. The run was stopped there, after 1 h 35 min. What the pins have in common was not found: the route-3 log has no pin-access warning for them, and route-3 routed them. Open ways are a look at the access of these two pins in route-3, a route of the ECO from the guides with every signal wire removed, as the kit's notes report for a smaller block, or margins at global route (hold lost about 14.5 ps from the +10 ps margin to extraction, slew about 13%) so that the partition needs no post-route repair.
 
+
+Margins at global route (grt-4, route-4, final-4)
+-------------------------------------------------
+
+The post-route ECO did not get past DRT-1231, so the partition was routed again from the tree of place-5 (clock-4) with margins in the last repair before routing, set from what extraction changed in final-3 (``flow/sbf_antenna/grt.tcl``):
+
+- hold uncertainty of 25 ps at the memories' eight clock pins in place of the constraints' 10 ps, since their write inputs went from +10 ps at global route to -4.5 ps at sign-off. A trial on grt-3 showed the pin uncertainty in the path report (``u_coef_ram1`` ``waddr_in[6]``: 21.1 ps with 10 ps, 6.1 ps with 25 ps);
+- a slew margin of 20% in ``repair_design``, since extraction took four pins to 362.5 ps against 320 ps;
+- the clock drivers whose sinks read over 80 ps at SS are upsized to BUFx16f before the global route. From placement estimates these were exactly the three leaf buffers that also clock memories and missed the 60 ps limit at typical in so_ant_3 (99 to 102 ps; the next was 62 ps). Upsized inside the repair's incremental route, ``repair_design`` stopped with EST-0104 (inconsistent parasitics state), also with a new global-route estimate in between; an estimate from placement once they are legalized cleared it.
+
+.. code-block:: none
+
+   clock: 3 of 3 clock drivers upsized (clkbuf_leaf_259_clk_regs, clkbuf_leaf_482_clk_regs, clkbuf_leaf_531_clk_regs)
+   worst slack max 26.2
+   worst slack min 0.3
+   [INFO RSZ-0034] Found 7 slew violations.
+   [INFO RSZ-0038] Inserted 10 buffers in 6 nets.
+   [INFO RSZ-0046] Found 369 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 882 hold buffers.
+
+Global route (grt-4) had no overflow before or after the repair (M2 46.2%, M3 33.4% of their capacity) and 60,077 cells of 8,068.0 um2 (50.3% utilization), two of them SLVT. Detailed route (route-4, eight threads) took 7,943 s, beside the top's route on seven, with 14,490, 1,974, 1,211, 29, 3, 3 and 0 markers after its passes, at a peak of 21.5 GB. Its fill stopped once on DPL-0050, since the repair had used two SLVT cells and the fill listed only LVT fillers; the SLVT fillers were added.

@@ -404,3 +404,21 @@ The ECO took hold from -13.5 ps to -0.4 ps (one endpoint at FF, into ``u_ant7``)
 
 - ``macros``: sign-off looks the partition's master up by name, and the database then held three libraries with a master ``sbf_antenna`` (final-2's, and final-3's read twice), so it compared final-2's. ``take_abstract`` now destroys the earlier abstracts' libraries; the final stage was run again with it, and ``signoff run --only macros`` on that database (``so_top_2_macros``) passed.
 - ``routing``: the top's supply shapes over the partitions were made by its grid stage on final-2's abstract, and eight of them now lie in final-3's M5 and M6 obstructions, which changed with the partition's new grid. Moving the instances onto a new abstract cannot mend that; the top has to be built again from its grid on the abstract of the partition that is signed off. Whether the eight are shorts in the merged GDS as well was not judged, since DRC did not run.
+
+Third build on final-3's abstract (route-3 of the top)
+------------------------------------------------------
+
+The top was built again from synthesis on final-3's abstract and views, so that its grid is made on the partition's grid as it now stands (M5 every 2.7 um), which removes the cause of so_top_2's eight supply shorts. The partition's grid did not change after final-3, so the abstract's supply pins and M5 and M6 straps stay as they are for the partition that follows (final-4). The repairs after the tree and at global route keep two margins (``flow/sbf_top/setup.tcl``): a hold uncertainty of 20 ps at the eight partitions' clock pins in place of 10 ps, since flat timing found an input of ``u_ant7`` 6.7 ps worse at FF than the partition's fast view, and a slew margin of 20%, since extraction took one pin to 327.5 ps against 320 ps. The top's OpenROAD stages run on seven threads, beside the partition's eight.
+
+.. code-block:: none
+
+   clock: [INFO RSZ-0046] Found 3577 endpoints with hold violations.
+   clock: [INFO RSZ-0032] Inserted 7475 hold buffers.
+   grt:   worst slack max -15.4
+   grt:   worst slack min -6.5
+   grt:   [INFO RSZ-0034] Found 100 slew violations.
+   grt:   [INFO RSZ-0038] Inserted 192 buffers in 99 nets.
+   grt:   [INFO RSZ-0046] Found 719 endpoints with hold violations.
+   grt:   [INFO RSZ-0032] Inserted 601 hold buffers.
+
+After the repair at global route the top had setup +8.4 ps at SS, no overflow on any layer (M2 15.5%, M4 14.1%), 24,459 cells of 3,465.0 um2 (84.9% utilization), three of them SLVT. Detailed route took 8,900 s on seven threads beside the partition's route, with 6,706, 853, 535, 11 and 0 markers after its passes, at a peak of 9.7 GB.

@@ -17,7 +17,8 @@ report_cell_usage $report_dir/final_cells.txt
 
 # fill
 # plain fillers only, since decap cells next to routed wires can break M1 spacing
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# with SLVT fillers too, for the repair's SLVT cells (DPL-0050 without them)
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 check_supplies
