@@ -342,3 +342,25 @@ The post-route ECO did not get past DRT-1231, so the partition was routed again 
    [INFO RSZ-0032] Inserted 882 hold buffers.
 
 Global route (grt-4) had no overflow before or after the repair (M2 46.2%, M3 33.4% of their capacity) and 60,077 cells of 8,068.0 um2 (50.3% utilization), two of them SLVT. Detailed route (route-4, eight threads) took 7,943 s, beside the top's route on seven, with 14,490, 1,974, 1,211, 29, 3, 3 and 0 markers after its passes, at a peak of 21.5 GB. Its fill stopped once on DPL-0050, since the repair had used two SLVT cells and the fill listed only LVT fillers; the SLVT fillers were added.
+
+The final stage (``make final-sbf_antenna``, now from the routed database by default) filled and extracted route-4 as final-4 in 208 s; its extracted report gives setup +51.3 ps at SS and hold +4.4 ps at FF. GDS, picture and the views of each corner followed (``make gds-sbf_antenna image-final-sbf_antenna views-sbf_antenna``).
+
+Sign-off of final-4
+-------------------
+
+The first run on final-4 (``so_ant_4``) passed slack, electrical and clocks on every item but failed each of them on its pending rows, which no longer had anything to cover, so the six partition rows were taken out of ``signoff/pending`` and the run was stopped after 20 minutes. The next run (``so_ant_5``, ``signoff run signoff/sbf_antenna.toml --record``, eight jobs, 36 minutes) signed the partition off:
+
+.. code-block:: none
+
+   PASS  slack        36 of 36 items passed, 440 s
+   PASS  clocks       10 of 10 items passed, 1308 s
+   PASS  electrical   13 of 13 items passed, 419 s
+   PASS  routing      6 of 6 items passed, 1647 s
+   PASS  drc          3 of 3 items passed, 1886 s
+   PASS  lvs          7 of 7 items passed, 628 s
+   PASS  ir           2 of 2 items passed, 2157 s
+   SIGNOFF PASS sbf_antenna: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its items: setup +51.3 ps at SS (``oldest_slot[0]_reg`` to ``waiting_jobs[8]_reg`` of the packers), hold +4.4 ps at FF (``u_mixer/mix_iq[11]_reg`` to a packer's scan input), the memories' write inputs no longer the worst; clock-pin slew 49.1 ps at TT against 60 ps; data slew 260.5 ps at SS against 320 ps; port skew 23.8 ps at SS against 50 ps; drop 0.34% of VDD and 0.33% of VSS against 0.6%, at 47.9 mW. The DRC deck ran on 52 of the die's 256 windows, as the check samples them, and LVS traced metal and vias to the cells' pins, since the kit has no LVS deck (the tool's own notes). The partition has 60,077 cells, 8,068.0 um2, 50.3% utilization and two SLVT cells.
+
+The project's own scripts on final-4: the four scan chains shift through the routed netlist (``make scan-sim-sbf_antenna SCAN_STAGE=6_final``, 1,817 to 1,820 flip-flops each), the power intent passes (``make check-upf``), 1,669 of the 2,116 M6 signal tracks are free and none of the 706 northmost carries partition wiring (``make measure-band``), and the tree's insertion at SS is 274.5 to 333.2 ps (mean 297.1 ps), a spread of 58.7 ps, against 75.2 ps in final-3 (``make measure-clock ANT_SIGNOFF=build/so_ant_5``).

@@ -422,3 +422,58 @@ The top was built again from synthesis on final-3's abstract and views, so that 
    grt:   [INFO RSZ-0032] Inserted 601 hold buffers.
 
 After the repair at global route the top had setup +8.4 ps at SS, no overflow on any layer (M2 15.5%, M4 14.1%), 24,459 cells of 3,465.0 um2 (84.9% utilization), three of them SLVT. Detailed route took 8,900 s on seven threads beside the partition's route, with 6,706, 853, 535, 11 and 0 markers after its passes, at a peak of 9.7 GB.
+
+The final stage ran once on final-3's views, and again on final-4's abstract and views once the partition was routed (``make views-sbf_top`` and ``make final-sbf_top gds-sbf_top image-final-sbf_top``, 178 s, GDS in 48 s). Its extracted report gives setup +48.6 ps at SS and hold -24.6 ps at SS, on the FFT stream's input ``fft_tready`` into ``fft_tvalid_reg``. A session of its own that reads the constraints after the extracted parasitics, as sign-off does, so that the input budgets take the register nearest the mean clock arrival as routed, found 11 endpoints under 0 ps, 47 under 5 ps and 288 under 10 ps (of the partitions' inputs 1, 1 and 7):
+
+.. code-block:: none
+
+   == slow
+   fft_tvalid_reg/D (SDFHx1_ASAP7_75t_L) 1152.0 1126.5  -25.5 (VIOLATED)
+   u_stream.skid_valid_reg/D (SDFHx1_ASAP7_75t_L) 1150.9 1131.9  -19.0 (VIOLATED)
+   == fast
+   fft_tvalid_reg/D (SDFHx1_ASAP7_75t_L)  703.7  681.7  -22.0 (VIOLATED)
+   u_stream.skid_valid_reg/D (SDFHx1_ASAP7_75t_L)  703.6  685.4  -18.1 (VIOLATED)
+   g_column[0].u_merge/open[0]_reg/SI (SDFHx1_ASAP7_75t_L)  711.6  703.9   -7.7 (VIOLATED)
+   u_decoder/crc[7]_reg/SI (SDFHx1_ASAP7_75t_L)  637.6  630.6   -6.9 (VIOLATED)
+   u_ant1/rst (sbf_antenna)              660.1  658.8   -1.3 (VIOLATED)
+
+The input's budget starts at the reference register's clock arrival (967 ps at SS) and the capturing flip-flop's arrives 170 ps later, so the hold check there carries the tree's spread at the slow corner; the repair at global route had it above its 10 ps margin on estimated wires. The flow's own stages read the constraints before any parasitics, so their reference register can differ from sign-off's.
+
+Second ECO of the top (eco-2)
+-----------------------------
+
+The ECO stage (``make eco-route-sbf_top``) now reads the constraints after the extracted parasitics and keeps small margins, so that it stays a patch: hold 5 ps, and 10 ps at the partitions' inputs (a hold uncertainty of 15 ps at their clock pins); slew without a margin, since no pin was over the limit. It took the partitions to final-4's abstract and inserted 56 hold buffers:
+
+.. code-block:: none
+
+   eco: 8 instances of sbf_antenna on the abstract build/sbf_antenna/views/sbf_antenna.lef, 1 earlier abstracts dropped
+   worst slack max 48.6
+   worst slack min -25.5
+   [INFO RSZ-0046] Found 56 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 56 hold buffers.
+   eco: 619 nets rerouted
+
+Its detailed route's first pass took 44 minutes over the whole die and left 1,334 markers.
+
+The machine that held the build was replaced while the second pass of this route was running (639 markers at 70% of the pass), and the build folder with it, so eco-2 has no result. No database of route-3, eco-2 or final-4 is left; each is rebuilt by ``make`` from the committed files.
+
+Sign-off of route-3 (so_top_3)
+------------------------------
+
+``signoff run signoff/sbf_top.toml`` with ``--only`` every check but drc, design, bench, mutants and coverage (run ``so_top_3``) read route-3's final database, finished on final-4's abstract, views and GDS, with final-4 as the partition's ``[[macro]]``. The checks that ended:
+
+.. code-block:: none
+
+   PASS  lock, size, structure, equiv, gatesim, parasitics, placement, crossings, corners, power,
+         grid, rtl, macros, constrained, sdc, exceptions, lvs, ir
+   FAIL  electrical  every item passed; failed on its pending row from so_top_2, which was removed
+   OPEN  slack       hold -25.9 ps at SS, -23.1 ps at TT, -21.3 ps at FF (10 of 9,525 endpoints at FF),
+                     fft_tready to fft_tvalid_reg
+   FAIL  clocks      slew 61.4 ps at TT against 60 ps on 2 of 4,411 clock pins (ant_rst[7]_reg/CLK)
+
+Drop was 1.16% of VDD, 1.16% of VDD_SW and 1.19% of VSS against 1.8%. The routing and levels checks had not ended when the machine was replaced, and DRC was not run (it took 137 minutes at eight jobs and about 27 GB in so_top_1). The routing-shorts and levels rows of ``signoff/pending`` therefore stay as they were.
+
+Changes for the next build of the top
+-------------------------------------
+
+The global-route stage read the constraints before any parasitics, so the port budgets counted from the register nearest the mean clock arrival by cell delays alone, not by the wires that sign-off extracts. It now reads them again on the global-route estimate, and keeps a hold uncertainty of 25 ps at the clock pins of the registers that take the budgeted inputs (``fft_tready``, the power handshake and the DFE slots), for the 35.9 ps that extraction moved fft_tready's path against the repair (+10 ps at global route, -25.9 ps in so_top_3). Clock drivers whose sinks' slew exceeds 75 ps at SS by placement estimates are upsized ahead of the global route, as in the partition, for the two leaf buffers that gave 61.4 ps at TT.

@@ -25,8 +25,13 @@ Each row is one run of the flow that decided something. Times are at the slow co
 | final-3 | sbf_antenna | fill, extraction, GDS, views, from route-3 without the ECO | +53.7 | 0 | -4.5 | 0 | 0 (signoff drc, routing) | 8,013 | sbf_antenna_route.rst |
 | eco-3 | sbf_antenna | post-route ECO with slew margin and reroute of DRT-1231 nets; each of its rounds stopped with DRT-1231 in the third pass, stopped in round 3 | +53.7 before | 0 | -4.5 before | 0 | 713 (round 1), 1,400 (round 2) when they stopped | not written | sbf_antenna_route.rst |
 | eco-4 | sbf_antenna | post-route ECO with a site free beside each new cell; stopped with DRT-1231 on the same two pins in the third pass of round 1 | +53.7 before | 0 | -4.5 before | 0 | 717 after pass 2 | not written | sbf_antenna_route.rst |
+| grt-4 | sbf_antenna | global route from clock-4 with margins: 25 ps hold uncertainty at the memories' clock pins, 20% slew margin, three clock drivers upsized | +26.2 | 0 | +10 (with the margins) | 0 | not run | 8,068 | sbf_antenna_route.rst |
+| route-4 | sbf_antenna | detailed route, seven passes, 7,943 s beside the top's route | not timed | not timed | not timed | 0 | 0 router markers | 8,068 | sbf_antenna_route.rst |
+| final-4 | sbf_antenna | fill with SLVT fillers, extraction, GDS, views, from route-4 | +51.3 | 0 | +4.4 | 0 | 0 (signoff drc, routing) | 8,068 | sbf_antenna_route.rst |
 | route-2 | sbf_top | from synthesis on the views of final-2, new grid and reset constraints; route in four passes, fill without the ECO | +7.5 | 0 | -17.6 | 0 | 0 router markers | 3,405 | sbf_top_route.rst |
 | eco-1 | sbf_top | post-route ECO on route-2 with final-3's abstract and views, outputs of the switched row unbuffered; fill, GDS | +23.1 | 0 | -0.4 | 0 | 0 router markers | 3,447 | sbf_top_route.rst |
+| route-3 | sbf_top | from synthesis on final-3's abstract and views, 20 ps hold uncertainty at the partitions' clock pins and 20% slew margin; route in five passes, 8,900 s; fill on final-4's abstract and views | +48.6 | 0 | -25.5 (SS, fft_tready to fft_tvalid_reg) | 0 | 0 router markers | 3,465 | sbf_top_route.rst |
+| eco-2 | sbf_top | post-route ECO on route-3 with final-4's abstract, constraints read after the extracted parasitics: 56 hold buffers, 2 clock drivers upsized, 619 nets rerouted; lost with its machine in the second pass of its route | +48.6 before | 0 | -25.5 before | 0 | 1,334 after pass 1 | not written | sbf_top_route.rst |
 | place-1 | sbf_top | placement | -1076 | -663,370 | not timed | not routed | not run | 2,674 | place.rst |
 | route-1 | sbf_top | clock tree with grouped sinks, global and detailed route, fill, on views of the placed partition | +46.6 | 0 | -18.2 | 0 | 0 router markers | 3,405 | sbf_top_route.rst |
 | place-2 | sbf_top | placement | +9.7 | 0 | not timed | not routed | not run | 2,205 synthesized | place.rst |
@@ -49,3 +54,6 @@ Sign-off runs of the RTL and bench:
 | so_top_1_ir | sbf_top | power, ir, crossings and levels, with the crossings listed and the partition's power from so_ant_full2 | power 388.9 mW, drop 1.16% VDD, 1.16% VDD_SW, 1.19% VSS (limit 1.8%); crossings pass; levels fails, since the partition's run failed |
 | so_top_2 | sbf_top | every check, on eco-1 with final-3 as the partition, with --record | killed by the kernel for memory after 25 checks: 21 passed, slack (hold -0.4 ps at FF on one endpoint) and electrical (one pin, 327.5 ps) open, macros failed (stale abstract libraries, fixed) and routing failed (8 supply shorts with final-3 obstructions); DRC, LVS, levels and record not run; see sbf_top_route.rst |
 | so_top_2_macros | sbf_top | macros, on eco-1's final database with one partition abstract | pass |
+| so_ant_4 | sbf_antenna | every check, on final-4, with --record | stopped after 20 minutes: slack, clocks and electrical passed every item and failed only on their six pending rows, which were removed |
+| so_ant_5 | sbf_antenna | every check, on final-4, with --record | SIGNOFF PASS: 27 passed; setup +51.3 ps, hold +4.4 ps, clock slew 49.1 ps, IR 0.34% and 0.33%; 36 minutes on eight jobs |
+| so_top_3 | sbf_top | every check but drc, design, bench, mutants and coverage, on route-3 finished on final-4 | 18 passed (LVS, IR 1.19% at most, crossings, power among them); slack open (hold -25.9 ps at SS on up to 10 endpoints), clocks failed (61.4 ps on 2 pins at TT), electrical failed only on a stale pending row; routing and levels did not end before the machine was replaced |
