@@ -1,8 +1,11 @@
 # threads of each level's OpenROAD stages, pinned since the placer's and router's results depend on
-# the count; the two levels' counts fill the machine's 15 cores when both run side by side
+# the count; the two levels' counts fill the machine's 15 cores when both run side by side. A
+# stage's own count, LEVEL_STAGE_CORES, comes before its level's.
 NUM_CORES ?= 8
 sbf_antenna_CORES ?= 8
 sbf_top_CORES ?= 7
+# the top's detailed route runs alone, after the partition's: 8,900 s on seven threads in route-3
+sbf_top_route_CORES ?= 14
 SIGNOFF_JOBS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -55,7 +58,7 @@ define openroad_stage
 	@$(STAGE) $(2)-$(1) build/$(1)/$(4) build/$(1)/logs/$(basename $(4)).log -- \
 		flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(call sources,flow/$(1)/$(2).tcl) build/$(1)/$(3) $(5) -- \
 		env BLOCK=$(1) IN=build/$(1)/$(3) OUT=build/$(1)/$(4) REPORT_DIR=build/$(1)/reports $(6) \
-		openroad -exit -no_splash -threads $($(1)_CORES) flow/$(1)/$(2).tcl
+		openroad -exit -no_splash -threads $(or $($(1)_$(2)_CORES),$($(1)_CORES)) flow/$(1)/$(2).tcl
 endef
 
 define block_rules

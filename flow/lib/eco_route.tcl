@@ -116,3 +116,22 @@ proc move_apart {cells} {
     }
 }
 
+
+# the end of an ECO stage: the changed nets routed again, supplies of the new cells, the database,
+# and reports at both corners on the ECO's own extraction
+proc close_eco {before out report_dir corner_note} {
+    set touched [unroute_changed_nets $before]
+    puts "eco: [llength $touched] nets rerouted"
+    global_route -end_incremental
+    route_eco $report_dir/eco_route_drc.rpt 4 $before
+
+    global_connect
+    check_supplies
+    check_macros
+    write_db $out
+
+    extract_routed_parasitics [file rootname $out].spef {slow fast}
+    report_timing_summary $report_dir/eco_route_timing.txt $corner_note
+    report_checks -path_delay min -group_path_count 5 -digits 1 >> $report_dir/eco_route_timing.txt
+    report_cell_usage $report_dir/eco_route_cells.txt
+}

@@ -26,7 +26,6 @@ restrict_cells 1
 set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set report_dir $::env(REPORT_DIR)
-set base [file rootname $::env(OUT)]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -50,19 +49,4 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 legalize_changes $before [list -max_displacement $legal_displacement]
-set touched [unroute_changed_nets $before]
-puts "eco: [llength $touched] nets rerouted"
-global_route -end_incremental
-route_eco $report_dir/eco_route_drc.rpt 4 $before
-
-# supplies of the new cells
-global_connect
-check_supplies
-check_macros
-write_db $::env(OUT)
-
-# reports at both corners
-extract_routed_parasitics $base.spef {slow fast}
-report_timing_summary $report_dir/eco_route_timing.txt "slow and fast, extracted after the ECO, partitions by their views"
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $report_dir/eco_route_timing.txt
-report_cell_usage $report_dir/eco_route_cells.txt
+close_eco $before $::env(OUT) $report_dir "slow and fast, extracted after the ECO, partitions by their views"

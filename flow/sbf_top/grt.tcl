@@ -16,6 +16,14 @@ restrict_cells 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set report_dir $::env(REPORT_DIR)
 
+# clock drivers over the slew limit at SS from placement estimates, upsized ahead of the route and
+# estimated again once legalized, as in the partition's global route
+estimate_parasitics -placement
+set before [cell_masters]
+upsize_named_clock_drivers [slow_clock_drivers $clock_driver_slew_limit]
+legalize_changes $before [list -max_displacement $legal_displacement]
+estimate_parasitics -placement
+
 # global route
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -46,6 +54,13 @@ foreach name [concat $south_partitions $north_partitions] {
 global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 
 # repair with global-route parasitics
+# the port budgets start at the register nearest the mean clock arrival, so the constraints are
+# read again on these parasitics: read before them, they picked the register from cell delays alone
+estimate_parasitics -global_routing
+read_top_constraints
+set_partition_hold_margin
+set_port_hold_margin
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

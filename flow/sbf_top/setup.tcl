@@ -73,6 +73,17 @@ set hold_margin 10
 # timing gave an input of u_ant7 6.7 ps less hold slack at FF than the partition's fast view (run
 # so_top_2 with so_ant_3)
 set partition_hold_uncertainty 20
+# hold uncertainty at the clock pins of the registers that take the budgeted inputs: their budgets
+# start at the register nearest the mean clock arrival, which the constraints pick from the
+# parasitics at hand, and extraction moved fft_tready into fft_tvalid_reg 35.9 ps against the
+# repair at global route (+10 ps there, -25.9 ps at SS in so_top_3)
+set port_hold_uncertainty 25
+set budgeted_inputs {fft_tready pwr_off_req pwr_good dfe_iq[*] dfe_tag[*] dfe_valid}
+# clock drivers whose sinks' slew at SS exceeds this from placement estimates are upsized ahead of
+# the global route: two leaf buffers gave 61.4 ps at typical after extraction in so_top_3, against
+# the 60 ps limit; on the partition the estimate at SS ran about 1.35 times the extracted typical
+# slew (99 to 102 ps against 74.0 ps), so 60 ps typical is about 81 ps estimated, less a margin
+set clock_driver_slew_limit 75
 # slew margin in percent at the repairs before routing: extraction took one pin to 327.5 ps against
 # the 320 ps limit at SS (so_top_2)
 set slew_margin 20
@@ -95,6 +106,25 @@ proc set_partition_hold_margin {} {
     foreach name [concat $south_partitions $north_partitions] {
         set_clock_uncertainty -hold $partition_hold_uncertainty [get_pins $name/clk]
     }
+}
+
+# the same for the registers that capture the budgeted inputs
+proc set_port_hold_margin {} {
+    global budgeted_inputs port_hold_uncertainty
+    set clock_pins {}
+    set path_ends [find_timing_paths -from [get_ports $budgeted_inputs] -path_delay min \
+        -group_path_count 100000 -endpoint_path_count 1]
+    foreach path_end $path_ends {
+        set clock_pin [get_pins -quiet "[get_full_name [get_cells -of_objects [$path_end pin]]]/CLK"]
+        if {[llength $clock_pin]} {
+            dict set clock_pins [get_full_name $clock_pin] $clock_pin
+        }
+    }
+    if {![dict size $clock_pins]} {
+        error "set_port_hold_margin: no register takes the budgeted inputs"
+    }
+    set_clock_uncertainty -hold $port_hold_uncertainty [dict values $clock_pins]
+    puts "constraints: hold uncertainty $port_hold_uncertainty ps at [dict size $clock_pins] registers of the budgeted inputs"
 }
 
 # the partition's own insertion delay on clk at a corner, midway between the early and the late
