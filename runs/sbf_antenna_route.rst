@@ -364,3 +364,8 @@ The first run on final-4 (``so_ant_4``) passed slack, electrical and clocks on e
 Its items: setup +51.3 ps at SS (``oldest_slot[0]_reg`` to ``waiting_jobs[8]_reg`` of the packers), hold +4.4 ps at FF (``u_mixer/mix_iq[11]_reg`` to a packer's scan input), the memories' write inputs no longer the worst; clock-pin slew 49.1 ps at TT against 60 ps; data slew 260.5 ps at SS against 320 ps; port skew 23.8 ps at SS against 50 ps; drop 0.34% of VDD and 0.33% of VSS against 0.6%, at 47.9 mW. The DRC deck ran on 52 of the die's 256 windows, as the check samples them, and LVS traced metal and vias to the cells' pins, since the kit has no LVS deck (the tool's own notes). The partition has 60,077 cells, 8,068.0 um2, 50.3% utilization and two SLVT cells.
 
 The project's own scripts on final-4: the four scan chains shift through the routed netlist (``make scan-sim-sbf_antenna SCAN_STAGE=6_final``, 1,817 to 1,820 flip-flops each), the power intent passes (``make check-upf``), 1,669 of the 2,116 M6 signal tracks are free and none of the 706 northmost carries partition wiring (``make measure-band``), and the tree's insertion at SS is 274.5 to 333.2 ps (mean 297.1 ps), a spread of 58.7 ps, against 75.2 ps in final-3 (``make measure-clock ANT_SIGNOFF=build/so_ant_5``).
+
+Rebuild of final-4 on a new machine
+-----------------------------------
+
+The machine that held the build was replaced, and ``make gds-sbf_antenna views-sbf_antenna image-final-sbf_antenna`` rebuilt the partition from the committed files on eight threads: synthesis to placement in 17 minutes (placement 657 s), clock tree 319 s, global route 496 s, detailed route 5,992 s alone on the machine (peak 21.9 GB), fill and extraction 126 s, GDS 15 s and the three timing views 44 to 47 s each. Global route gave the figures of grt-4 to the digit (three clock drivers upsized, 882 hold buffers, setup +26.2 ps, 60,077 cells of 8,068.0 um2), and the final stage those of final-4 (setup +51.3 ps at SS, hold +4.4 ps at FF, 50.3% utilization). The detailed route's pass counts were 9,843, 1,726, then 3, 3 and 0 in its last passes, where route-4's record gives 14,490 and 1,974 after its first two passes; why the counts differ was not looked into, and the figures after extraction are the same.
