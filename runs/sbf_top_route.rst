@@ -477,3 +477,23 @@ Changes for the next build of the top
 -------------------------------------
 
 The global-route stage read the constraints before any parasitics, so the port budgets counted from the register nearest the mean clock arrival by cell delays alone, not by the wires that sign-off extracts. It now reads them again on the global-route estimate, and keeps a hold uncertainty of 25 ps at the clock pins of the registers that take the budgeted inputs (``fft_tready``, the power handshake and the DFE slots), for the 35.9 ps that extraction moved fft_tready's path against the repair (+10 ps at global route, -25.9 ps in so_top_3). Clock drivers whose sinks' slew exceeds 75 ps at SS by placement estimates are upsized ahead of the global route, as in the partition, for the two leaf buffers that gave 61.4 ps at TT.
+
+Fourth build of the top (route-4 of the top) on final-4
+-------------------------------------------------------
+
+The top was built again from synthesis on final-4's abstract and views (``make grt-sbf_top ABSTRACT_SOURCE=build/sbf_antenna/6_final.odb ABSTRACT_SPEF=build/sbf_antenna/6_final.spef``, seven threads), with the global-route stage's new margins. A trial of that stage on the placed partition's views had run first, and its first form stopped on ``all_fanout``, which OpenROAD's timer does not have; the registers of the budgeted inputs are now found from the hold paths that start at those inputs.
+
+Stage times: grid 277 s, placement 437 s, clock tree and repair 345 s (203 delay buffers to balance ``clk``'s groups, 7,221 hold buffers), global route and repair 686 s. From the global-route log:
+
+.. code-block:: none
+
+   clock: 1 of 1 clock drivers upsized (clkbuf_leaf_109_clk_regs)
+   constraints: hold uncertainty 25 ps at 35 registers of the budgeted inputs
+   worst slack max -22.0
+   worst slack min -25.6
+   [INFO RSZ-0034] Found 102 slew violations.
+   [INFO RSZ-0038] Inserted 192 buffers in 100 nets.
+   [INFO RSZ-0046] Found 1064 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1105 hold buffers.
+
+The slacks before repair are read with the constraints taken again on the global-route estimate and the new margins, so they are not those of route-3. After the repair the top had setup +14.4 ps at SS and hold +9.7 ps with the margins, no overflow (5.1% of the routing resources used), 24,714 cells of 3,483.1 um2 (84.9% of the free core), two of them SLVT.

@@ -12,7 +12,7 @@ Figures come from the runs named in the last column, recorded in `runs/`. A figu
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition setup +51.3 ps at SS, hold +4.4 ps at FF (extracted, every mode); top (route-3 on final-4) setup met, hold -25.9 ps at SS and -21.3 ps at FF on up to 10 endpoints | so_ant_5; so_top_3 |
+| clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition setup +51.3 ps at SS, hold +4.4 ps at FF (extracted, every mode); top (route-3 on final-4) setup met, hold -25.9 ps at SS and -21.3 ps at FF on up to 10 endpoints | so_ant_5, so_ant_6; so_top_3 |
 | workload | 30 taps over decimation per lane, no dropped sample | 30, 0 dropped | `signoff --only design,bench` on `sbf_top` (build/so_top_bench3) |
 | schedule | every admitted configuration at the limit | 8,250 configurations, no drop with two-word packers | `python3 -m model.schedule --check` |
 | partition size | about 26,000 cells (sign-off limit 52,000 x 1.5 synthesized) | 54,575 synthesized cells, 60,077 routed, 8,068 um2 | so_ant_5, final-4 |
@@ -68,6 +68,6 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 - The scan shift simulation passed on the placed netlists of both levels, on the routed partition (final-3) and on the top's route-2 with final-3's partitions; it was not repeated on the netlists of the ECOs, which change only buffers.
 - Flat timing after the top's ECO (`make measure-flat` on so_top_2 and so_ant_3) misses hold by 7.1 ps between the levels at FF, on the input that the top's own sign-off gives -0.4 ps through the partition's view; the top's hold repair into the partitions needs a margin of at least that difference, or the partition's fast view must be looked into.
 - The final and ECO scripts of the two levels still repeat their opening, repair and reporting lines, which should move into the flow library like the clock-driver upsizing did.
-- Mutants: both levels pass (partition 28 of 30 caught in t2_mut_ant; the top in the CI configuration's run). The top's five survivors of its earlier run t2_mut_top (two FIFO full flags that cannot fill, an extra RAM read in an idle cycle, a clock gate's test pin, the merge order that the interface leaves free, a reset value of `tim_swap` that `SWAP_EN` masks) were judged unobservable at the ports by reading the RTL; the partition's two survivors of t2_mut_ant are not recorded. No equivalence proof of any survivor was run to the end: at the top's size it did not finish.
+- Mutants: both levels pass the mutant check (partition 28 of 30, and 17 of 20 in control logic, in so_ant_6; the top in the CI configuration's run). The partition's five survivors in so_ant_6 (in `sbf_filter`, `sbf_input`, `sbf_scheduler`, `sbf_output` and `sbf_packer`) have no better test yet. The top's five survivors of its earlier run t2_mut_top (two FIFO full flags that cannot fill, an extra RAM read in an idle cycle, a clock gate's test pin, the merge order that the interface leaves free, a reset value of `tim_swap` that `SWAP_EN` masks) were judged unobservable at the ports by reading the RTL. No equivalence proof of any survivor was run to the end: at the top's size it did not finish.
 - Partition size: the synthesized partition is about twice the plan's estimate, mostly in the lane multipliers, the packers and the input FIFO.
 - `make signoff` rebuilds every level to GDS and runs the sign-off, the measurements, the scan shift simulation and the four-state benches, and writes its duration. It has not been run from a clean checkout. The stages alone took about 2 h 50 min for the partition (place-5 to final-3 on eight threads) and about 2 h 30 min for the top (route-2), and the two sign-off runs about 40 minutes and over an hour.

@@ -57,3 +57,4 @@ Sign-off runs of the RTL and bench:
 | so_ant_4 | sbf_antenna | every check, on final-4, with --record | stopped after 20 minutes: slack, clocks and electrical passed every item and failed only on their six pending rows, which were removed |
 | so_ant_5 | sbf_antenna | every check, on final-4, with --record | SIGNOFF PASS: 27 passed; setup +51.3 ps, hold +4.4 ps, clock slew 49.1 ps, IR 0.34% and 0.33%; 36 minutes on eight jobs |
 | so_top_3 | sbf_top | every check but drc, design, bench, mutants and coverage, on route-3 finished on final-4 | 18 passed (LVS, IR 1.19% at most, crossings, power among them); slack open (hold -25.9 ps at SS on up to 10 endpoints), clocks failed (61.4 ps on 2 pins at TT), electrical failed only on a stale pending row; routing and levels did not end before the machine was replaced |
+| so_ant_6 | sbf_antenna | every check, on final-4 rebuilt from the committed files on a new machine, with --record | SIGNOFF PASS: 27 passed, the figures of so_ant_5 to the digit (runs/signoff.csv unchanged); mutants 28 of 30 and 17 of 20 in control logic; 34 minutes on eight jobs |
