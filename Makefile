@@ -184,6 +184,12 @@ check-floorplan-fault: place-sbf_antenna
 
 ci-place: check-floorplan check-floorplan-fault
 
+# module-level proofs that three of the partition's mutant survivors change no output, each with a
+# control that must fail
+.PHONY: formal
+formal:
+	tests/formal/run.sh
+
 include top.mk
 include measure.mk
 include scan.mk
@@ -206,5 +212,6 @@ signoff:
 	$(MAKE) --no-print-directory check-upf UPF_TOP_DB=build/sbf_top/6_final.odb \
 		UPF_ANT_DB=build/sbf_antenna/6_final.odb || failed=$$((failed + 1)); \
 	tests/fourstate/run.sh || failed=$$((failed + 1)); \
+	tests/formal/run.sh || failed=$$((failed + 1)); \
 	echo "make signoff: $$(( $$(date +%s) - start )) s, $$failed part(s) failed" | tee $(SIGNOFF_DIR)/duration.txt; \
 	test $$failed -eq 0

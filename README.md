@@ -68,6 +68,6 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 - The scan shift simulation passed on the placed netlists of both levels, on the routed partition (final-3) and on the top's route-2 with final-3's partitions; it was not repeated on the netlists of the ECOs, which change only buffers.
 - Flat timing after the top's ECO (`make measure-flat` on so_top_2 and so_ant_3) misses hold by 7.1 ps between the levels at FF, on the input that the top's own sign-off gives -0.4 ps through the partition's view; the top's hold repair into the partitions needs a margin of at least that difference, or the partition's fast view must be looked into.
 - The final and ECO scripts of the two levels still repeat their opening, repair and reporting lines, which should move into the flow library like the clock-driver upsizing did.
-- Mutants: both levels pass the mutant check (partition 28 of 30, and 17 of 20 in control logic, in so_ant_6; the top in the CI configuration's run). The partition's five survivors in so_ant_6 (in `sbf_filter`, `sbf_input`, `sbf_scheduler`, `sbf_output` and `sbf_packer`) have no better test yet. The top's five survivors of its earlier run t2_mut_top (two FIFO full flags that cannot fill, an extra RAM read in an idle cycle, a clock gate's test pin, the merge order that the interface leaves free, a reset value of `tim_swap` that `SWAP_EN` masks) were judged unobservable at the ports by reading the RTL. No equivalence proof of any survivor was run to the end: at the top's size it did not finish.
+- Mutants: both levels pass the mutant check (partition 28 of 30, and 17 of 20 in control logic, in so_ant_6; the top in the CI configuration's run). Of the partition's five survivors in so_ant_6, three are proved to change no output of their module in the environment the partition gives it (`make formal`, three SymbiYosys proofs by k-induction, each with a control that fails; 3 passed in 7 minutes), and two (94 in `sbf_output`, 100 in `sbf_packer`) only move the cycle in which a beat leaves, which the specification leaves free, so no test written from it catches them (`tests/formal/README.md`). The top's five survivors of its earlier run t2_mut_top (two FIFO full flags that cannot fill, an extra RAM read in an idle cycle, a clock gate's test pin, the merge order that the interface leaves free, a reset value of `tim_swap` that `SWAP_EN` masks) were judged unobservable at the ports by reading the RTL and are not proved.
 - Partition size: the synthesized partition is about twice the plan's estimate, mostly in the lane multipliers, the packers and the input FIFO.
 - `make signoff` rebuilds every level to GDS and runs the sign-off, the measurements, the scan shift simulation and the four-state benches, and writes its duration. It has not been run from a clean checkout. The stages alone took about 2 h 50 min for the partition (place-5 to final-3 on eight threads) and about 2 h 30 min for the top (route-2), and the two sign-off runs about 40 minutes and over an hour.
