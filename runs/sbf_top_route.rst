@@ -497,3 +497,28 @@ Stage times: grid 277 s, placement 437 s, clock tree and repair 345 s (203 delay
    [INFO RSZ-0032] Inserted 1105 hold buffers.
 
 The slacks before repair are read with the constraints taken again on the global-route estimate and the new margins, so they are not those of route-3. After the repair the top had setup +14.4 ps at SS and hold +9.7 ps with the margins, no overflow (5.1% of the routing resources used), 24,714 cells of 3,483.1 um2 (84.9% of the free core), two of them SLVT.
+
+The detailed route (route-4 of the top) took 4,559 s on fourteen threads alone on the machine, with 4,122, 666, 479, 44, 6, 6 and 0 markers after its passes, at a peak of 12.3 GB; route-3 had taken 8,900 s on seven threads beside the partition's route. Fill and extraction took 97 s, and no clock driver was over 55 ps at TT in the extraction stage's list, where route-3 had two. The final stage's own report (constraints read before the parasitics) gives setup +47.9 ps at SS and hold -33.9 ps at FF from ``scan_in[32]`` into ``slot_word[6]_reg/SI``, whose clock arrives 212 ps after the reference register's, and -10.3 ps at SS from ``fft_tready`` into ``fft_tvalid_reg``, 140 ps after it.
+
+Sign-off of route-4 (so_top_4)
+------------------------------
+
+``signoff run signoff/sbf_top.toml`` with ``--only`` every check but drc and the RTL checks (design, bench, mutants, coverage), ten jobs, 28 minutes, read route-4's final database with final-4 as the partition's ``[[macro]]``:
+
+.. code-block:: none
+
+   PASS  lock, size, structure, equiv, placement, gatesim, rtl, grid, parasitics, corners, macros,
+         crossings, constrained, exceptions, sdc, lvs
+   FAIL  clocks       24 of 25 items passed; only the pending row failed, with nothing under it
+   FAIL  routing      6 of 7 items passed; only the pending row of the shorts failed, with nothing under it
+   FAIL  electrical   16 of 19 items passed
+         fail slew/func/SS: 2 pins over; worst place2348/A 0.3304 ns (at most 0.32), column_cfg_addr[18]_reg/D 0.3296 ns
+   OPEN  slack        50 of 54 items passed
+         fail hold/func/FF: -0.007055 ns, column_cfg_addr[28]_reg/QN to u_ant3/cfg_addr[1]; 40 of 9525 endpoints miss
+         fail hold/shift/TT: -0.009962 ns, scan_in[32] to slot_word[6]_reg/SI; 1 of 9560 endpoints miss
+         fail hold/shift/FF: -0.030732 ns, scan_in[32] to slot_word[6]_reg/SI; 41 of 9560 endpoints miss
+   ERROR power, ir, levels: there is no file build/signoff/sbf_antenna/report.json
+
+Setup slack was +40.4 ps at SS. The clock-pin slew fell from 61.4 ps to 35.1 ps at TT, with the leaf driver upsized at global route, and port skew was 14 to 20 ps against 50 ps in the functional modes. Hold at SS and TT passes in the functional modes, and ``fft_tready`` no longer misses. The shift-mode miss is a scan input into the first flip-flop of chain 32, whose clock arrives 182 ps after the mean at SS and 125 ps after it at FF (the tree balances it with the partitions' latency); the scan inputs had no hold uncertainty of their own before routing. The functional misses at FF are inputs of the partitions, 7.1 ps short with 20 ps of uncertainty at their clock pins before routing. The three checks that read the partition's report failed because the top's configuration reads it from ``build/signoff/sbf_antenna``, which was not linked to so_ant_6 in this build; they run again in so_top_4b.
+
+The post-route ECO (``make eco-route-sbf_top``, eco-3 of the top) read route-4 with its extracted parasitics and the constraints after them, found 191 hold endpoints (worst -30.7 ps with the ECO's margins) and one slew violation, and inserted 244 hold buffers and one buffer; 1,544 nets were unrouted for its detailed route, which was stopped in its first pass so that the work could land. DRC of route-4 was not run (137 minutes at eight jobs on route-2).

@@ -4,7 +4,7 @@ Tacana-SBF is the f-OFDM subband receive separator of an 8T8R 5G radio unit. Eac
 
 ![routed partition](runs/images/sbf_antenna_route.png)
 
-**Status: the partition is signed off; the top is not.** The partition `sbf_antenna` (final-4) passes its sign-off (run `so_ant_5`, SIGNOFF PASS, 27 checks): setup +51.3 ps at SS, hold +4.4 ps at FF, clock-pin slew 49.1 ps at TT, DRC, LVS and its IR share (0.34% of VDD, 0.33% of VSS against 0.6%). The top (route-3, built from synthesis on final-3's abstract and finished on final-4's) is routed clean, filled and streamed with the partitions' GDS; its sign-off (run `so_top_3`, every check but DRC and the RTL checks) passed 18 checks, LVS and IR (1.19% at most against 1.8%) among them, and misses hold on up to 10 endpoints (worst -25.9 ps at SS, from `fft_tready`) and the clock-pin slew limit on 2 pins (61.4 ps against 60 ps at TT); its routing and levels checks had not ended when the machine that held the build was replaced, and DRC of that top was not run. The top's post-route ECO (eco-2) was lost with that machine. The global-route stage of the top now reads its constraints on its own estimates and keeps margins for both misses; the top is to be built again on final-4 and signed off whole. Every miss stands in `signoff/pending` with its figure. The RTL is frozen.
+**Status: the partition is signed off; the top is not.** The partition `sbf_antenna` (final-4, rebuilt from the committed files on a new machine with the same figures) passes its sign-off (runs `so_ant_5` and `so_ant_6`, SIGNOFF PASS, 27 checks): setup +51.3 ps at SS, hold +4.4 ps at FF, clock-pin slew 49.1 ps at TT, DRC, LVS and its IR share (0.34% of VDD, 0.33% of VSS against 0.6%). The top was built again on final-4 (route-4 of the top) and is routed clean, filled and streamed with the partitions' GDS. Its sign-off (run `so_top_4`, every check but DRC and the RTL checks) passes LVS, routing, crossings, the clock-pin slew (35.1 ps against 60 ps at TT) and port skew, with setup +40.4 ps at SS, and misses hold at FF on up to 41 endpoints (worst -30.7 ps, a scan input in shift; -7.1 ps at the partitions' inputs in the functional modes) and the data slew limit on 2 pins (330.4 ps against 320 ps at SS). Its post-route ECO, which repairs them on extracted parasitics, was stopped in its route, and DRC of route-4 was not run. Every miss stands in `signoff/pending` with its figure. The RTL is frozen.
 
 ## Targets
 
@@ -12,14 +12,14 @@ Figures come from the runs named in the last column, recorded in `runs/`. A figu
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition setup +51.3 ps at SS, hold +4.4 ps at FF (extracted, every mode); top (route-3 on final-4) setup met, hold -25.9 ps at SS and -21.3 ps at FF on up to 10 endpoints | so_ant_5, so_ant_6; so_top_3 |
+| clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition setup +51.3 ps at SS, hold +4.4 ps at FF (extracted, every mode); top setup +40.4 ps at SS, hold -30.7 ps at FF in shift and -7.1 ps at FF in func on up to 41 endpoints | so_ant_5, so_ant_6; so_top_4 |
 | workload | 30 taps over decimation per lane, no dropped sample | 30, 0 dropped | `signoff --only design,bench` on `sbf_top` (build/so_top_bench3) |
 | schedule | every admitted configuration at the limit | 8,250 configurations, no drop with two-word packers | `python3 -m model.schedule --check` |
 | partition size | about 26,000 cells (sign-off limit 52,000 x 1.5 synthesized) | 54,575 synthesized cells, 60,077 routed, 8,068 um2 | so_ant_5, final-4 |
-| top size | about 14,000 cells of its own | 14,757 mapped cells, 24,459 routed (route-3), 3,465 um2 at 84.9% of the top's free core | top synthesis, route-3 of the top |
+| top size | about 14,000 cells of its own | 14,820 synthesized cells, 24,714 routed (route-4), 3,483.1 um2 at 84.9% of the top's free core | so_top_4, route-4 of the top |
 | MAC lanes | 3 to 4 | 4 (three lanes would need three-word packers) | `doc/schedule.rst` |
 | partition outline | square to 1.3:1, 54% utilization routed | 157.4 x 157.7 um, 50.3% routed (cells, taps and macros over the core) | so_ant_5, final-4 |
-| SLVT share | at most 25% | partition 2 of 60,077 cells, top 3 of 24,459, by the flow's cell reports at global route | grt-4; route-3 of the top |
+| SLVT share | at most 25% | partition 2 of 60,077 cells, top 2 of 24,714, by the flow's cell reports | final-4; route-4 of the top |
 | M6 band | a third of the M6 tracks over each partition left to the top | 706 of 2,116 M6 signal tracks reserved, 1,669 free (78.9%), none of the 706 northmost used | `make measure-band` on final-4 |
 | clock tree | no target in the specification | partition insertion 274.5 to 333.2 ps (mean 297.1 ps), spread 58.7 ps at SS; clock-pin slew 49.1 ps at TT (limit 60 ps) | `make measure-clock` on so_ant_5; so_ant_5 |
 | flat timing | met across the hierarchy | after the top's ECO: between the levels setup +219.5 ps at SS, hold +20.9 ps at SS and -7.1 ps at FF (one input of `u_ant7`, -0.4 ps by the partition's view); inside the partition final-3's own -4.5 ps at FF; the top's own hold +2.2 ps at FF | `make measure-flat` on so_top_2 and so_ant_3, `doc/measurements.rst` |
@@ -28,7 +28,7 @@ Figures come from the runs named in the last column, recorded in `runs/`. A figu
 | four-state | no unknown top output with switched outputs unknown, none after reset | both pass | `tests/fourstate/run.sh` |
 | power intent | outputs of the switched row clamped, nothing between them and the clamps | pass on the top's route-3 (292 isolated outputs) and on final-4 | `make check-upf` on route-3 of the top and final-4, `runs/sbf_top_route.rst` |
 | IR drop | 3% per rail at 1.25 x full load (partition share 0.6%, top 1.8% at the workload) | partition 0.34% VDD, 0.33% VSS at its 47.9 mW; top 1.16% VDD, 1.16% VDD_SW, 1.19% VSS with 388.9 mW (on VSS, 1.49% and 0.41% at 1.25 x, 1.90% together against 3%) | so_ant_5; so_top_1_ir, so_top_3 |
-| routing, DRC, LVS | clean | partition: 0 router markers, signoff routing, DRC and LVS pass; top route-3: 0 router markers and LVS pass, its routing check did not end and DRC was not run; top route-2: routing, DRC (483 of 2,414 windows, as the check samples them) and LVS pass | so_ant_5; so_top_3; so_top_1 |
+| routing, DRC, LVS | clean | partition: 0 router markers, signoff routing, DRC and LVS pass; top route-4: 0 router markers, routing and LVS pass, DRC not run; top route-2: DRC passed (483 of 2,414 windows, as the check samples them) | so_ant_6; so_top_4; so_top_1 |
 | scan | every chain shifts at both levels, also with the clamp register at 1 | 4 partition chains (1,817 to 1,820 flip-flops) pass on the routed netlist of final-3; all 35 top chains pass on route-2's routed netlist with final-3's in the partitions, 71 checks | `make scan-sim-sbf_antenna SCAN_STAGE=6_final`, `make scan-sim-sbf_top SCAN_STAGE=6_final`, `tests/scan/README.md` |
 
 ## RTL freeze
@@ -62,7 +62,7 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 ## Open items
 
 - Partition: signed off on final-4 (so_ant_5) without a post-route ECO; the margins at its global route (25 ps of hold uncertainty at the memories' clock pins, 20% slew margin, three clock drivers upsized) took the place of the ECO. The ECO stage stopped with DRT-1231 on two pins of routed flip-flops in each round it ran (eco-2 to eco-4), and the cause is not known; it stays a stage of its own that the final stage takes only when asked (`FINAL_SOURCE=5_3_eco.odb`).
-- Top: route-3 (so_top_3) misses hold on up to 10 endpoints, worst -25.9 ps at SS from `fft_tready`, and clock-pin slew on 2 pins (61.4 ps against 60 ps at TT). Its ECO (eco-2, 56 hold buffers, two clock drivers upsized) was lost with the machine before its route ended, and so_top_3's routing and levels checks did not end; DRC of route-3 was not run. The top is to be built again on final-4 with the global-route stage's new margins (constraints read on its estimates, 25 ps at the registers of the budgeted inputs, clock drivers over 75 ps upsized) and signed off whole, DRC included.
+- Top: route-4 (so_top_4) misses hold at FF on up to 41 endpoints: -30.7 ps in shift from `scan_in[32]` into the first flip-flop of chain 32, whose clock arrives 125 ps after the mean at FF, and -7.1 ps in the functional modes at inputs of the partitions; and data slew on 2 pins (330.4 ps against 320 ps at SS). The post-route ECO on extracted parasitics (`make eco-route-sbf_top`, then `make final-sbf_top TOP_FINAL_SOURCE=5_3_eco.odb`) repairs them: its repair inserted 244 hold buffers on route-4 (eco-3), and its route was stopped to land. DRC of route-4 has not been run. The next build of the top should also give the scan inputs the budgeted inputs' hold uncertainty at global route.
 - The top's own cells sit on M5 straps every 5.4 um, the pitch that set the partition's drop before its grid was changed. The flow's estimate at default activity puts the worst VDD drop at the decoder (1.85%, `make ir-sbf_top` on route-2), while sign-off at the workload gives 1.16%; the top's grid should get the partition's 2.7 um M5 pitch at that rebuild.
 - Hold repair after the tree inserts 4,773 buffers in the partition and 7,370 in the top, most on scan shift paths between neighbours on different branches of the tree. Chains stitched in the order of the tree's leaves would remove most of them.
 - The scan shift simulation passed on the placed netlists of both levels, on the routed partition (final-3) and on the top's route-2 with final-3's partitions; it was not repeated on the netlists of the ECOs, which change only buffers.

@@ -32,6 +32,8 @@ Each row is one run of the flow that decided something. Times are at the slow co
 | eco-1 | sbf_top | post-route ECO on route-2 with final-3's abstract and views, outputs of the switched row unbuffered; fill, GDS | +23.1 | 0 | -0.4 | 0 | 0 router markers | 3,447 | sbf_top_route.rst |
 | route-3 | sbf_top | from synthesis on final-3's abstract and views, 20 ps hold uncertainty at the partitions' clock pins and 20% slew margin; route in five passes, 8,900 s; fill on final-4's abstract and views | +48.6 | 0 | -25.5 (SS, fft_tready to fft_tvalid_reg) | 0 | 0 router markers | 3,465 | sbf_top_route.rst |
 | eco-2 | sbf_top | post-route ECO on route-3 with final-4's abstract, constraints read after the extracted parasitics: 56 hold buffers, 2 clock drivers upsized, 619 nets rerouted; lost with its machine in the second pass of its route | +48.6 before | 0 | -25.5 before | 0 | 1,334 after pass 1 | not written | sbf_top_route.rst |
+| route-4 | sbf_top | from synthesis on final-4's abstract and views, constraints read again at global route, 25 ps at the registers of the budgeted inputs, one clock driver upsized; route in seven passes, 4,559 s on fourteen threads | +40.4 (so_top_4) | 0 | -30.7 (FF, shift, scan_in[32]) | 0 | 0 router markers | 3,483 | sbf_top_route.rst |
+| eco-3 | sbf_top | post-route ECO on route-4, constraints after the extracted parasitics: 244 hold buffers, one slew buffer, 1,544 nets unrouted; route stopped in its first pass to land | +39.3 before | 0 | -30.7 before, with the ECO's margins | 0 | not finished | not written | sbf_top_route.rst |
 | place-1 | sbf_top | placement | -1076 | -663,370 | not timed | not routed | not run | 2,674 | place.rst |
 | route-1 | sbf_top | clock tree with grouped sinks, global and detailed route, fill, on views of the placed partition | +46.6 | 0 | -18.2 | 0 | 0 router markers | 3,405 | sbf_top_route.rst |
 | place-2 | sbf_top | placement | +9.7 | 0 | not timed | not routed | not run | 2,205 synthesized | place.rst |
@@ -58,3 +60,4 @@ Sign-off runs of the RTL and bench:
 | so_ant_5 | sbf_antenna | every check, on final-4, with --record | SIGNOFF PASS: 27 passed; setup +51.3 ps, hold +4.4 ps, clock slew 49.1 ps, IR 0.34% and 0.33%; 36 minutes on eight jobs |
 | so_top_3 | sbf_top | every check but drc, design, bench, mutants and coverage, on route-3 finished on final-4 | 18 passed (LVS, IR 1.19% at most, crossings, power among them); slack open (hold -25.9 ps at SS on up to 10 endpoints), clocks failed (61.4 ps on 2 pins at TT), electrical failed only on a stale pending row; routing and levels did not end before the machine was replaced |
 | so_ant_6 | sbf_antenna | every check, on final-4 rebuilt from the committed files on a new machine, with --record | SIGNOFF PASS: 27 passed, the figures of so_ant_5 to the digit (runs/signoff.csv unchanged); mutants 28 of 30 and 17 of 20 in control logic; 34 minutes on eight jobs |
+| so_top_4 | sbf_top | every check but drc, design, bench, mutants and coverage, on route-4 with final-4 | 16 passed (LVS, routing, crossings, grid among them); clocks and routing failed only on pending rows with nothing under them (clock slew 35.1 ps); electrical failed (2 pins at 330.4 ps); slack open (hold -30.7 ps at FF on up to 41 endpoints); power, ir and levels could not read the partition's report; 28 minutes on ten jobs |
