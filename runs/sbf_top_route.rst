@@ -522,3 +522,8 @@ Sign-off of route-4 (so_top_4)
 Setup slack was +40.4 ps at SS. The clock-pin slew fell from 61.4 ps to 35.1 ps at TT, with the leaf driver upsized at global route, and port skew was 14 to 20 ps against 50 ps in the functional modes. Hold at SS and TT passes in the functional modes, and ``fft_tready`` no longer misses. The shift-mode miss is a scan input into the first flip-flop of chain 32, whose clock arrives 182 ps after the mean at SS and 125 ps after it at FF (the tree balances it with the partitions' latency); the scan inputs had no hold uncertainty of their own before routing. The functional misses at FF are inputs of the partitions, 7.1 ps short with 20 ps of uncertainty at their clock pins before routing. The three checks that read the partition's report failed because the top's configuration reads it from ``build/signoff/sbf_antenna``, which was not linked to so_ant_6 in this build; they run again in so_top_4b.
 
 The post-route ECO (``make eco-route-sbf_top``, eco-3 of the top) read route-4 with its extracted parasitics and the constraints after them, found 191 hold endpoints (worst -30.7 ps with the ECO's margins) and one slew violation, and inserted 244 hold buffers and one buffer; 1,544 nets were unrouted for its detailed route, which was stopped in its first pass so that the work could land. DRC of route-4 was not run (137 minutes at eight jobs on route-2).
+
+With ``build/signoff/sbf_antenna`` linked to so_ant_6, ``--only power,ir,levels`` (run ``so_top_4b``, eight jobs) passed power (389.6 mW at TT on the workload, every pin annotated) and IR (1.16% of VDD_SW, 1.16% of VDD and 1.19% of VSS against 1.8%), and levels read the partition's SIGNOFF PASS; levels then failed only on its pending row, which was removed.
+
+The project's own scripts on route-4: every one of the top's 35 chains shifts through the routed netlists of both levels, the clamp register held at 1 among the 71 checks (``make scan-sim-sbf_top SCAN_STAGE=6_final``). The power-intent check (``make check-upf``) first failed on route-4 with 73 findings, each a clamp of ``u_ant4`` to ``u_ant7`` keyed by ``u_clamp/pass`` and not by ``clamp_enable``. The repair had resized the inverter that drives ``pass`` from ``clamp_enable`` to a clock inverter (``CKINVDCx8_ASAP7_75t_SL``), which the check's trace through buffers and inverters did not know. The trace now takes clock inverters too; the check then passed with 292 isolated outputs, and its two faulty power intents still fail it (``make check-upf-fault``).
+

@@ -307,10 +307,11 @@ proc net_source {net} {
             break
         }
         set master [[[$driver getInst] getMaster] getName]
-        if {![regexp {^(BUF|INV|HB)} $master -> kind]} {
+        # repair may resize an inverter to a clock inverter (CKINVDC)
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master -> kind]} {
             break
         }
-        if {$kind eq "INV"} {
+        if {$kind in {INV CKINV}} {
             incr inversions
         }
         set net [[[$driver getInst] findITerm A] getNet]

@@ -26,10 +26,10 @@ Figures come from the runs named in the last column, recorded in `runs/`. A figu
 | mutants | 85% of 30, 70% of 20 in control logic | partition 28/30 and 17/20, top passes in CI | `runs/README.md` |
 | coverage | 90% of lines and branches | partition 100% of lines and branches, top 100% of lines and 99.5% of branches | cov_ant, cov_top |
 | four-state | no unknown top output with switched outputs unknown, none after reset | both pass | `tests/fourstate/run.sh` |
-| power intent | outputs of the switched row clamped, nothing between them and the clamps | pass on the top's route-3 (292 isolated outputs) and on final-4 | `make check-upf` on route-3 of the top and final-4, `runs/sbf_top_route.rst` |
-| IR drop | 3% per rail at 1.25 x full load (partition share 0.6%, top 1.8% at the workload) | partition 0.34% VDD, 0.33% VSS at its 47.9 mW; top 1.16% VDD, 1.16% VDD_SW, 1.19% VSS with 388.9 mW (on VSS, 1.49% and 0.41% at 1.25 x, 1.90% together against 3%) | so_ant_5; so_top_1_ir, so_top_3 |
+| power intent | outputs of the switched row clamped, nothing between them and the clamps | pass on the top's route-4 (292 isolated outputs) and on final-4 | `make check-upf` on route-4 of the top and final-4, `runs/sbf_top_route.rst` |
+| IR drop | 3% per rail at 1.25 x full load (partition share 0.6%, top 1.8% at the workload) | partition 0.34% VDD, 0.33% VSS at its 47.9 mW; top 1.16% VDD, 1.16% VDD_SW, 1.19% VSS with 389.6 mW (on VSS, 1.49% and 0.41% at 1.25 x, 1.90% together against 3%, from so_top_1_ir) | so_ant_6; so_top_4b, so_top_1_ir |
 | routing, DRC, LVS | clean | partition: 0 router markers, signoff routing, DRC and LVS pass; top route-4: 0 router markers, routing and LVS pass, DRC not run; top route-2: DRC passed (483 of 2,414 windows, as the check samples them) | so_ant_6; so_top_4; so_top_1 |
-| scan | every chain shifts at both levels, also with the clamp register at 1 | 4 partition chains (1,817 to 1,820 flip-flops) pass on the routed netlist of final-3; all 35 top chains pass on route-2's routed netlist with final-3's in the partitions, 71 checks | `make scan-sim-sbf_antenna SCAN_STAGE=6_final`, `make scan-sim-sbf_top SCAN_STAGE=6_final`, `tests/scan/README.md` |
+| scan | every chain shifts at both levels, also with the clamp register at 1 | 4 partition chains (1,817 to 1,820 flip-flops) pass on the routed netlist of final-4; all 35 top chains pass on route-4's routed netlist with final-4's in the partitions, 71 checks | `make scan-sim-sbf_antenna SCAN_STAGE=6_final`, `make scan-sim-sbf_top SCAN_STAGE=6_final`, `tests/scan/README.md` |
 
 ## RTL freeze
 

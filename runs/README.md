@@ -61,3 +61,4 @@ Sign-off runs of the RTL and bench:
 | so_top_3 | sbf_top | every check but drc, design, bench, mutants and coverage, on route-3 finished on final-4 | 18 passed (LVS, IR 1.19% at most, crossings, power among them); slack open (hold -25.9 ps at SS on up to 10 endpoints), clocks failed (61.4 ps on 2 pins at TT), electrical failed only on a stale pending row; routing and levels did not end before the machine was replaced |
 | so_ant_6 | sbf_antenna | every check, on final-4 rebuilt from the committed files on a new machine, with --record | SIGNOFF PASS: 27 passed, the figures of so_ant_5 to the digit (runs/signoff.csv unchanged); mutants 28 of 30 and 17 of 20 in control logic; 34 minutes on eight jobs |
 | so_top_4 | sbf_top | every check but drc, design, bench, mutants and coverage, on route-4 with final-4 | 16 passed (LVS, routing, crossings, grid among them); clocks and routing failed only on pending rows with nothing under them (clock slew 35.1 ps); electrical failed (2 pins at 330.4 ps); slack open (hold -30.7 ps at FF on up to 41 endpoints); power, ir and levels could not read the partition's report; 28 minutes on ten jobs |
+| so_top_4b | sbf_top | power, ir and levels on route-4, with the partition's report linked to so_ant_6 | power 389.6 mW, drop 1.16% VDD_SW, 1.16% VDD, 1.19% VSS (limit 1.8%); levels read the partition's PASS and failed only on its stale pending row, which was removed |
