@@ -19,7 +19,7 @@ Figures come from the runs named in the last column, recorded in `runs/`. A figu
 | top size | about 14,000 cells of its own | 14,820 synthesized cells, 24,714 routed (route-4), 3,483.1 um2 at 84.9% of the top's free core | so_top_4, route-4 of the top |
 | MAC lanes | 3 to 4 | 4 (three lanes would need three-word packers) | `doc/schedule.rst` |
 | partition outline | square to 1.3:1, 54% utilization routed | 157.4 x 157.7 um, 50.3% routed (cells, taps and macros over the core) | so_ant_5, final-4 |
-| SLVT share | at most 25% | partition 2 of 60,077 cells, top 2 of 24,714, by the flow's cell reports | final-4; route-4 of the top |
+| SLVT share | at most 25% | partition 2 of 60,077 cells, top 2 of 24,714 | `make measure-vt` on final-4 and route-4 of the top |
 | M6 band | a third of the M6 tracks over each partition left to the top | 706 of 2,116 M6 signal tracks reserved, 1,669 free (78.9%), none of the 706 northmost used | `make measure-band` on final-4 |
 | clock tree | no target in the specification | partition insertion 274.5 to 333.2 ps (mean 297.1 ps), spread 58.7 ps at SS; clock-pin slew 49.1 ps at TT (limit 60 ps) | `make measure-clock` on so_ant_5; so_ant_5 |
 | flat timing | met across the hierarchy | after the top's ECO: between the levels setup +219.5 ps at SS, hold +20.9 ps at SS and -7.1 ps at FF (one input of `u_ant7`, -0.4 ps by the partition's view); inside the partition final-3's own -4.5 ps at FF; the top's own hold +2.2 ps at FF | `make measure-flat` on so_top_2 and so_ant_3, `doc/measurements.rst` |
@@ -41,7 +41,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's self-test and schedule check, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the flow through global placement of `sbf_antenna`, `signoff run --early` on both levels and the floorplan check. `make help` lists the flow's stages. Results go to `build/`, which is best made a link to a folder with room (it is not committed).
+It runs the reference model's self-test and schedule check, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the flow through global placement of `sbf_antenna`, `signoff run --early` on both levels and the floorplan check. `make help` lists the flow's stages, and `make formal` runs the module-level proofs of three mutant survivors (`tests/formal/`). Results go to `build/`, which is best made a link to a folder with room (it is not committed).
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS counts), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 with numpy, GNU make, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 
@@ -57,7 +57,7 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 | `flow/` | the Tcl flow library and the per-block setup, floorplan, power, placement, clock and ECO scripts |
 | `signoff/`, `designs/` | sign-off configuration per level, locked limits, pending items |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `tests/cases/` | inputs written by the project for its own checks |
+| `tests/` | the scan shift simulation, the four-state benches and the mutant proofs; `tests/cases/` holds inputs written by the project for its own checks |
 
 ## Open items
 
@@ -70,4 +70,4 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 - The final and ECO scripts of the two levels still repeat their opening, repair and reporting lines, which should move into the flow library like the clock-driver upsizing did.
 - Mutants: both levels pass the mutant check (partition 28 of 30, and 17 of 20 in control logic, in so_ant_6; the top in the CI configuration's run). Of the partition's five survivors in so_ant_6, three are proved to change no output of their module in the environment the partition gives it (`make formal`, three SymbiYosys proofs by k-induction, each with a control that fails; 3 passed in 7 minutes), and two (94 in `sbf_output`, 100 in `sbf_packer`) only move the cycle in which a beat leaves, which the specification leaves free, so no test written from it catches them (`tests/formal/README.md`). The top's five survivors of its earlier run t2_mut_top (two FIFO full flags that cannot fill, an extra RAM read in an idle cycle, a clock gate's test pin, the merge order that the interface leaves free, a reset value of `tim_swap` that `SWAP_EN` masks) were judged unobservable at the ports by reading the RTL and are not proved.
 - Partition size: the synthesized partition is about twice the plan's estimate, mostly in the lane multipliers, the packers and the input FIFO.
-- `make signoff` rebuilds every level to GDS and runs the sign-off, the measurements, the scan shift simulation and the four-state benches, and writes its duration. It has not been run from a clean checkout. The stages alone took about 2 h 50 min for the partition (place-5 to final-3 on eight threads) and about 2 h 30 min for the top (route-2), and the two sign-off runs about 40 minutes and over an hour.
+- `make signoff` rebuilds every level to GDS and runs the sign-off, the measurements, the scan shift simulation, the four-state benches and the mutant proofs, and writes its duration. It has not been run as one command. On a new machine with an empty build folder, the stages rebuilt the partition to GDS and views in 2 h 15 min (detailed route 5,992 s on eight threads) and the top in 2 h (detailed route 4,559 s on fourteen threads); the partition's sign-off took 34 minutes, the top's without DRC 28 minutes and its power and IR 15 more, and the top's DRC took 137 minutes on route-2.
