@@ -273,3 +273,56 @@ The top's own hold misses are gone. The miss between the levels at the fast corn
    FAIL flat fast hold inside: worst -4.5 ps, u_ant0/u_config/coef_address[6]_reg/QN to u_ant0/u_filter.u_coef_ram1/u_macro/waddr_in[6]
 
 The partition's fast view thus gives that input 6.7 ps more hold slack than the flat netlist does, so a top repaired to the view's zero misses flat. The inside miss is final-3's own (so_ant_3). The clock means are 664.9 ps for the top's registers and 674.5 to 706.0 ps for the partitions' at the fast corner.
+
+Route-4 of the top with final-4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make measure-flat TOP_SIGNOFF=build/so_top_4 ANT_SIGNOFF=build/so_ant_6`` joins the top's route-4 with final-4, whose abstract and views it was built on:
+
+.. list-table:: ``measure-flat`` on ``so_top_4`` and ``so_ant_6``, worst slack in ps
+   :header-rows: 1
+
+   * - corner
+     - check
+     - inside
+     - between
+     - top
+     - ports
+   * - slow
+     - setup
+     - +51.3
+     - +282.2
+     - +47.9
+     - +15.6
+   * - slow
+     - hold
+     - +20.9
+     - -2.1
+     - +8.8
+     - +25.7
+   * - typical
+     - setup
+     - +317.2
+     - +475.4
+     - +275.3
+     - +132.4
+   * - typical
+     - hold
+     - +12.9
+     - -3.2
+     - +4.9
+     - +25.1
+   * - fast
+     - setup
+     - +447.3
+     - +577.7
+     - +390.0
+     - +197.8
+   * - fast
+     - hold
+     - +5.6
+     - -13.1
+     - -7.0
+     - +16.8
+
+The partition's own hold holds flat at every corner. Between the levels, flat timing misses where the top's sign-off, timing the partitions by their views, passes at SS and TT: an output of ``u_ant2`` into the merge buffer of column 2, -2.1 ps at SS and -3.2 ps at TT. At FF the worst is the input that sign-off gives -7.1 ps, here -13.1 ps (``column_cfg_addr[28]_reg`` to ``u_ant3/cfg_addr_q[1]_reg``), so the views still give the partitions' inputs about 6 ps more hold slack than the flat netlist does. The top's own miss at FF (-7.0 ps, a scan input of the merge buffer) is one of the 40 that its sign-off lists. The clock means at the slow corner are 1,088.8 ps for the top's registers and 1,105.8 to 1,142.4 ps for the partitions'; at the fast corner 668.1 ps and 685.8 to 720.8 ps.

@@ -22,7 +22,7 @@ Figures come from the runs named in the last column, recorded in `runs/`. A figu
 | SLVT share | at most 25% | partition 2 of 60,077 cells, top 2 of 24,714 | `make measure-vt` on final-4 and route-4 of the top |
 | M6 band | a third of the M6 tracks over each partition left to the top | 706 of 2,116 M6 signal tracks reserved, 1,669 free (78.9%), none of the 706 northmost used | `make measure-band` on final-4 |
 | clock tree | no target in the specification | partition insertion 274.5 to 333.2 ps (mean 297.1 ps), spread 58.7 ps at SS; clock-pin slew 49.1 ps at TT (limit 60 ps) | `make measure-clock` on so_ant_5; so_ant_5 |
-| flat timing | met across the hierarchy | after the top's ECO: between the levels setup +219.5 ps at SS, hold +20.9 ps at SS and -7.1 ps at FF (one input of `u_ant7`, -0.4 ps by the partition's view); inside the partition final-3's own -4.5 ps at FF; the top's own hold +2.2 ps at FF | `make measure-flat` on so_top_2 and so_ant_3, `doc/measurements.rst` |
+| flat timing | met across the hierarchy | route-4 of the top with final-4: between the levels setup +282.2 ps at SS, hold -2.1 ps at SS, -3.2 ps at TT and -13.1 ps at FF; inside the partition hold +5.6 ps at FF; the top's own hold -7.0 ps at FF | `make measure-flat` on so_top_4 and so_ant_6, `doc/measurements.rst` |
 | mutants | 85% of 30, 70% of 20 in control logic | partition 28/30 and 17/20, top passes in CI | `runs/README.md` |
 | coverage | 90% of lines and branches | partition 100% of lines and branches, top 100% of lines and 99.5% of branches | cov_ant, cov_top |
 | four-state | no unknown top output with switched outputs unknown, none after reset | both pass | `tests/fourstate/run.sh` |
@@ -66,7 +66,7 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 - The top's own cells sit on M5 straps every 5.4 um, the pitch that set the partition's drop before its grid was changed. The flow's estimate at default activity puts the worst VDD drop at the decoder (1.85%, `make ir-sbf_top` on route-2), while sign-off at the workload gives 1.16%; the top's grid should get the partition's 2.7 um M5 pitch at that rebuild.
 - Hold repair after the tree inserts 4,773 buffers in the partition and 7,370 in the top, most on scan shift paths between neighbours on different branches of the tree. Chains stitched in the order of the tree's leaves would remove most of them.
 - The scan shift simulation passed on the placed netlists of both levels, on the routed partition (final-3) and on the top's route-2 with final-3's partitions; it was not repeated on the netlists of the ECOs, which change only buffers.
-- Flat timing after the top's ECO (`make measure-flat` on so_top_2 and so_ant_3) misses hold by 7.1 ps between the levels at FF, on the input that the top's own sign-off gives -0.4 ps through the partition's view; the top's hold repair into the partitions needs a margin of at least that difference, or the partition's fast view must be looked into.
+- Flat timing of route-4 with final-4 (`make measure-flat` on so_top_4 and so_ant_6) misses hold between the levels at every corner: -2.1 ps at SS and -3.2 ps at TT on an output of `u_ant2`, which the top's sign-off passes through the partition's view, and -13.1 ps at FF on the input that sign-off gives -7.1 ps. The views give the partitions' pins about 6 ps more hold slack than the flat netlist, so the top's repairs need that much more margin at the partitions' pins, outputs included.
 - The final and ECO scripts of the two levels still repeat their opening, repair and reporting lines, which should move into the flow library like the clock-driver upsizing did.
 - Mutants: both levels pass the mutant check (partition 28 of 30, and 17 of 20 in control logic, in so_ant_6; the top in the CI configuration's run). Of the partition's five survivors in so_ant_6, three are proved to change no output of their module in the environment the partition gives it (`make formal`, three SymbiYosys proofs by k-induction, each with a control that fails; 3 passed in 7 minutes), and two (94 in `sbf_output`, 100 in `sbf_packer`) only move the cycle in which a beat leaves, which the specification leaves free, so no test written from it catches them (`tests/formal/README.md`). The top's five survivors of its earlier run t2_mut_top (two FIFO full flags that cannot fill, an extra RAM read in an idle cycle, a clock gate's test pin, the merge order that the interface leaves free, a reset value of `tim_swap` that `SWAP_EN` masks) were judged unobservable at the ports by reading the RTL and are not proved.
 - Partition size: the synthesized partition is about twice the plan's estimate, mostly in the lane multipliers, the packers and the input FIFO.
