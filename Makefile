@@ -6,6 +6,8 @@ sbf_antenna_CORES ?= 8
 sbf_top_CORES ?= 7
 # the top's detailed route runs alone, after the partition's: 8,900 s on seven threads in route-3
 sbf_top_route_CORES ?= 14
+# the top's ECO routes beside the top's DRC: 5,630 s on fourteen threads alone
+sbf_top_eco_route_CORES ?= 10
 SIGNOFF_JOBS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME

@@ -31,12 +31,28 @@ report_worst_slack -min -digits 1
 
 # the ECO's margins are smaller than those before routing, so that it stays a patch: on route-3 of
 # the top 11 endpoints missed hold after extraction, 47 had less than 5 ps and 288 less than 10 ps;
-# of the partitions' inputs 1, 1 and 7. The partitions' inputs keep 5 ps more, for the difference
-# between their views and flat timing.
+# of the partitions' inputs 1, 1 and 7.
 set eco_hold_margin 5
-foreach name [concat $south_partitions $north_partitions] {
-    set_clock_uncertainty -hold 15 [get_pins $name/clk]
+
+# Paths into and out of the partitions keep more hold margin, for the difference between their
+# views and flat timing. On route-4 with final-4, flat timing gave an input of u_ant3 6 ps less
+# hold slack at FF than sign-off through the view, and outputs of u_ant2 into the merge buffer
+# missed by up to 3.2 ps at TT and 2.1 ps at SS where sign-off passed them.
+set_partition_hold_margin
+set partition_output_hold_uncertainty 18
+set capture_pins {}
+set outputs [get_pins -of_objects [get_cells [concat $south_partitions $north_partitions]] -filter "direction == output"]
+foreach path_end [find_timing_paths -through $outputs -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+    set clock_pin [get_pins -quiet "[get_full_name [get_cells -of_objects [$path_end pin]]]/CLK"]
+    if {[llength $clock_pin]} {
+        dict set capture_pins [get_full_name $clock_pin] $clock_pin
+    }
 }
+if {![dict size $capture_pins]} {
+    error "eco: no register takes an output of the partitions"
+}
+set_clock_uncertainty -hold $partition_output_hold_uncertainty [dict values $capture_pins]
+puts "eco: hold uncertainty $partition_output_hold_uncertainty ps at [dict size $capture_pins] registers fed by the partitions"
 
 # repair and incremental route of the touched nets
 set before [cell_masters]
