@@ -32,6 +32,53 @@ MUTANTS = {
             ),
         ],
     },
+    "input_full": {
+        "source": "rtl/antenna/sbf_input.sv",
+        "edits": [
+            ("module sbf_input (", "module sbf_input_full_mutant (", 1),
+            ("    assign write = own && !full;\n", "    assign write = own;\n", 1),
+        ],
+    },
+    "post_sum_gate": {
+        "source": "rtl/antenna/sbf_post.sv",
+        "edits": [
+            ("module sbf_post (", "module sbf_post_mutant (", 1),
+            (
+                "        .enable    (result_valid),\n        .scan_en   (scan_en),\n",
+                "        .enable    (result_valid),\n        .scan_en   (1'b1),\n",
+                1,
+            ),
+        ],
+    },
+    "broadcast_swap_reset": {
+        "source": "rtl/top/sbf_broadcast.sv",
+        "edits": [
+            ("module sbf_broadcast (", "module sbf_broadcast_mutant (", 1),
+            ("            spine_tim_swap <= 1'b0;\n", "            spine_tim_swap <= 1'b1;\n", 1),
+        ],
+    },
+    "crossing_full": {
+        "source": "rtl/top/sbf_crossing_fifo.sv",
+        "edits": [
+            ("module sbf_crossing_fifo #(", "module sbf_crossing_fifo_mutant #(", 1),
+            (
+                "    assign push = write_valid & ~write_rst & ~write_wait & ~full;\n",
+                "    assign push = write_valid & ~write_rst & ~write_wait;\n",
+                1,
+            ),
+        ],
+    },
+    "packer_position": {
+        "source": "rtl/antenna/sbf_packer.sv",
+        "edits": [
+            ("module sbf_packer #(", "module sbf_packer_mutant #(", 1),
+            (
+                "assign load = sample_valid & (fill_slot == SLOT_BITS'(k)) & (fill_position == 2'(p));",
+                "assign load = sample_valid & (fill_slot == SLOT_BITS'(k)) & ((fill_position == 2'(p)) | (k == 0 && p == 3));",
+                1,
+            ),
+        ],
+    },
 }
 
 

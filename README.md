@@ -41,7 +41,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's self-test and schedule check, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the flow through global placement of `sbf_antenna`, `signoff run --early` on both levels and the floorplan check. `make help` lists the flow's stages, and `make formal` runs the module-level proofs of three mutant survivors (`tests/formal/`). Results go to `build/`, which is best made a link to a folder with room (it is not committed).
+It runs the reference model's self-test and schedule check, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the flow through global placement of `sbf_antenna`, `signoff run --early` on both levels and the floorplan check. `make help` lists the flow's stages, and `make formal` runs the module-level proofs of eight mutant survivors, three of the partition and five of the top (`tests/formal/`). Results go to `build/`, which is best made a link to a folder with room (it is not committed).
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS counts), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 with numpy, GNU make, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 
@@ -68,6 +68,6 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 - The scan shift simulation passed on the placed netlists of both levels, on the routed partition (final-3) and on the top's route-2 with final-3's partitions; it was not repeated on the netlists of the ECOs, which change only buffers.
 - Flat timing of route-4 with final-4 (`make measure-flat` on so_top_4 and so_ant_6) misses hold between the levels at every corner: -2.1 ps at SS and -3.2 ps at TT on an output of `u_ant2`, which the top's sign-off passes through the partition's view, and -13.1 ps at FF on the input that sign-off gives -7.1 ps. The views give the partitions' pins about 6 ps more hold slack than the flat netlist, so the top's repairs need that much more margin at the partitions' pins, outputs included.
 - The final and ECO scripts of the two levels still repeat their opening, repair and reporting lines, which should move into the flow library like the clock-driver upsizing did.
-- Mutants: both levels pass the mutant check (partition 28 of 30, and 17 of 20 in control logic, in so_ant_6; the top in the CI configuration's run). Of the partition's five survivors in so_ant_6, three are proved to change no output of their module in the environment the partition gives it (`make formal`, three SymbiYosys proofs by k-induction, each with a control that fails; 3 passed in 7 minutes), and two (94 in `sbf_output`, 100 in `sbf_packer`) only move the cycle in which a beat leaves, which the specification leaves free, so no test written from it catches them (`tests/formal/README.md`). The top's five survivors of its earlier run t2_mut_top (two FIFO full flags that cannot fill, an extra RAM read in an idle cycle, a clock gate's test pin, the merge order that the interface leaves free, a reset value of `tim_swap` that `SWAP_EN` masks) were judged unobservable at the ports by reading the RTL and are not proved.
+- Mutants: both levels pass the mutant check (partition 28 of 30, and 17 of 20 in control logic, in so_ant_6; the top in the CI configuration's run). Of the partition's five survivors in so_ant_6, three are proved to change no output of their module in the environment the partition gives it (`make formal`, three SymbiYosys proofs by k-induction, each with a control that fails; 3 passed in 7 minutes), and two (94 in `sbf_output`, 100 in `sbf_packer`) only move the cycle in which a beat leaves, which the specification leaves free, so no test written from it catches them (`tests/formal/README.md`). The top's run mut_top_1 (26 of 30, 18 of 20 in control logic) leaves six survivors. Five are proved harmless at module level in the same way (two fifo full flags, the sum registers of post-processing clocked in every cycle, a reset value of `tim_swap`, an extra load of a packer position), the crossing's only for resets of at least 8 cycles of `clk`, which no document requires; without that bound the original crossing replays stale slots after a short reset pulse. The sixth, in the merge node of column 0, only changes the order of beats of antennas 0 and 4, which the interface leaves free. `make formal` runs the eight proofs in 13 minutes.
 - Partition size: the synthesized partition is about twice the plan's estimate, mostly in the lane multipliers, the packers and the input FIFO.
 - `make signoff` rebuilds every level to GDS and runs the sign-off, the measurements, the scan shift simulation, the four-state benches and the mutant proofs, and writes its duration. It has not been run as one command. On a new machine with an empty build folder, the stages rebuilt the partition to GDS and views in 2 h 15 min (detailed route 5,992 s on eight threads) and the top in 2 h (detailed route 4,559 s on fourteen threads); the partition's sign-off took 34 minutes, the top's without DRC 28 minutes and its power and IR 15 more, and the top's DRC took 137 minutes on route-2.

@@ -45,6 +45,7 @@ Sign-off runs of the RTL and bench:
 | so_top_bench | sbf_top | design, bench | pass, 12 runs, load_taps_per_lane 30, dropped_samples 0 |
 | t2_mut_ant | sbf_antenna | mutants | 28 of 30, 17 of 20 control |
 | t2_mut_top | sbf_top | mutants | 25 of 30 (fail), 18 of 20 control |
+| mut_top_1 | sbf_top | mutants, default seed, two jobs | pass: 26 of 30, 18 of 20 control; six survivors, five proved harmless at module level (`tests/formal/README.md`); 1,904 s |
 | ci/sbf_top | sbf_top | lock, design, bench, mutants | mutants pass once the idle-RAM survivor was set aside by rule and redrawn |
 | t2_cov | sbf_top | coverage | lines 100% (1,027), branches 99.5% (405 of 407) |
 | cov_ant | sbf_antenna | coverage | lines 100%, branches 100% |
