@@ -527,3 +527,44 @@ With ``build/signoff/sbf_antenna`` linked to so_ant_6, ``--only power,ir,levels`
 
 The project's own scripts on route-4: every one of the top's 35 chains shifts through the routed netlists of both levels, the clamp register held at 1 among the 71 checks (``make scan-sim-sbf_top SCAN_STAGE=6_final``). The power-intent check (``make check-upf``) first failed on route-4 with 73 findings, each a clamp of ``u_ant4`` to ``u_ant7`` keyed by ``u_clamp/pass`` and not by ``clamp_enable``. The repair had resized the inverter that drives ``pass`` from ``clamp_enable`` to a clock inverter (``CKINVDCx8_ASAP7_75t_SL``), which the check's trace through buffers and inverters did not know. The trace now takes clock inverters too; the check then passed with 292 isolated outputs, and its two faulty power intents still fail it (``make check-upf-fault``).
 
+
+ECO on route-4 (eco-4) and its sign-off (so_top_5)
+--------------------------------------------------
+
+Flat timing of route-4 had shown that the partitions' views give their pins about 6 ps more hold slack than the flat netlist, on inputs at FF and on outputs of ``u_ant2`` into the merge buffer at SS and TT. The ECO therefore takes 20 ps of hold uncertainty at the partitions' clock pins, as the stages before routing do, and 18 ps at the clock pins of the 2,276 registers that the partitions' outputs reach, against the constraints' 10 ps; its own hold margin stays 5 ps. ``make eco-route-sbf_top`` on route-4 with its extraction:
+
+.. code-block:: none
+
+   worst slack max 39.3
+   worst slack min -30.7
+   eco: hold uncertainty 18 ps at 2276 registers fed by the partitions
+   isolation: 292 outputs of u_ant4 u_ant5 u_ant6 u_ant7 kept from repair, 0 buffers removed
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0046] Found 885 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 886 hold buffers.
+   eco: 8110 nets rerouted
+   [INFO DRT-0199]   Number of violations = 6011.
+   [INFO DRT-0199]   Number of violations = 846.
+   [INFO DRT-0199]   Number of violations = 603.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: detailed routing ended in round 1
+
+Most of the 885 endpoints are scan inputs of registers that also take a partition's output, since the uncertainty is set on the clock pin and holds for every path into the register. The first run of this ECO, on fourteen threads, routed clean in 5,630 s, and its database was then deleted by the stage script when a later make call ran the stage with the level's default of seven threads, which is a different command. The thread count of the ECO is now pinned in the Makefile, and the run of record (eco-4) took 7,076 s on ten threads, of which 110 minutes were detailed routing. Fill, extraction and the GDS took three minutes. The ECO's own report on its extraction gives setup +20.7 ps at SS and a worst hold of +0.9 ps with its margins. The top now has 25,601 cells of 3,547.8 um2.
+
+``signoff run signoff/sbf_top.toml --record`` with ``--only`` every check but drc (run ``so_top_5``, twelve jobs, 30 minutes) read eco-4's final database with final-4 as the partition's ``[[macro]]`` and ``build/signoff/sbf_antenna`` linked to so_ant_6:
+
+.. code-block:: none
+
+   PASS  lock, size, structure, design, equiv, bench, coverage, gatesim, placement, rtl, power,
+         crossings, grid, parasitics, corners, macros, exceptions, constrained, clocks, sdc, mutants,
+         lvs, ir, routing, levels, goals
+   FAIL  electrical   19 of 20 items passed
+         fail pending/slew/*: nothing fails under the pending row sbf_top:electrical:slew/*: remove the row
+   FAIL  slack        54 of 55 items passed
+         fail pending/hold/*: nothing fails under the pending row sbf_top:slack:hold/*: remove the row
+   figures: ... cell_area_um2=3547.8 ... power_mw=389.59 period_ns=1 setup_slack_ns=0.020524 hold_slack_ns=0.001786
+   SIGNOFF FAIL sbf_top (not signed off): 26 passed; failed: slack, electrical; ...; not run: drc
+
+Both pending rows were removed. Every timing item passes: setup +20.5 ps at SS (``fft_tready`` into the stream's clock gate), hold +1.8 ps at FF (a scan input of the merge node of column 3), +12.6 ps at TT and +16.4 ps at SS. The worst data slew is 299.6 ps at SS against 320 ps, clock-pin slew 35.1 ps at TT against 60 ps, and port skew 7.6 to 19.7 ps in the functional modes. Drop is 1.16% of VDD_SW, 1.16% of VDD and 1.19% of VSS against 1.8%, at 389.6 mW. Setup lost 20 ps against so_top_4 on the port path from ``fft_tready``, which the ECO lengthened with hold buffers on its other paths. DRC of the top was not run on route-4 or on eco-4: a run on route-4 beside the ECO's route had finished 83 of its 483 windows in 50 minutes and was stopped, since it could not end before the work had to land.
+
+The project's own scripts on eco-4: the top's 35 chains shift through the routed netlists of both levels (``make scan-sim-sbf_top SCAN_STAGE=6_final``, 71 checks passed), and the power intent holds on eco-4's final database with 292 isolated outputs (``make check-upf UPF_TOP_DB=build/sbf_top/6_final.odb``; the partition's side was read from its placed database).

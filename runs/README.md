@@ -34,6 +34,7 @@ Each row is one run of the flow that decided something. Times are at the slow co
 | eco-2 | sbf_top | post-route ECO on route-3 with final-4's abstract, constraints read after the extracted parasitics: 56 hold buffers, 2 clock drivers upsized, 619 nets rerouted; lost with its machine in the second pass of its route | +48.6 before | 0 | -25.5 before | 0 | 1,334 after pass 1 | not written | sbf_top_route.rst |
 | route-4 | sbf_top | from synthesis on final-4's abstract and views, constraints read again at global route, 25 ps at the registers of the budgeted inputs, one clock driver upsized; route in seven passes, 4,559 s on fourteen threads | +40.4 (so_top_4) | 0 | -30.7 (FF, shift, scan_in[32]) | 0 | 0 router markers | 3,483 | sbf_top_route.rst |
 | eco-3 | sbf_top | post-route ECO on route-4, constraints after the extracted parasitics: 244 hold buffers, one slew buffer, 1,544 nets unrouted; route stopped in its first pass to land | +39.3 before | 0 | -30.7 before, with the ECO's margins | 0 | not finished | not written | sbf_top_route.rst |
+| eco-4 | sbf_top | post-route ECO on route-4 with 20 ps of hold uncertainty at the partitions' clock pins and 18 ps at the registers they feed: 886 hold buffers, one slew buffer, 8,110 nets rerouted in four passes (6,011, 846, 603, 0), 7,076 s on ten threads; fill, GDS (a first run on fourteen threads, 5,630 s, was deleted by a make call with another thread count) | +20.5 (so_top_5) | 0 | +1.8 (FF) | 0 | 0 router markers | 3,548 | sbf_top_route.rst |
 | place-1 | sbf_top | placement | -1076 | -663,370 | not timed | not routed | not run | 2,674 | place.rst |
 | route-1 | sbf_top | clock tree with grouped sinks, global and detailed route, fill, on views of the placed partition | +46.6 | 0 | -18.2 | 0 | 0 router markers | 3,405 | sbf_top_route.rst |
 | place-2 | sbf_top | placement | +9.7 | 0 | not timed | not routed | not run | 2,205 synthesized | place.rst |
@@ -63,3 +64,5 @@ Sign-off runs of the RTL and bench:
 | so_ant_6 | sbf_antenna | every check, on final-4 rebuilt from the committed files on a new machine, with --record | SIGNOFF PASS: 27 passed, the figures of so_ant_5 to the digit (runs/signoff.csv unchanged); mutants 28 of 30 and 17 of 20 in control logic; 34 minutes on eight jobs |
 | so_top_4 | sbf_top | every check but drc, design, bench, mutants and coverage, on route-4 with final-4 | 16 passed (LVS, routing, crossings, grid among them); clocks and routing failed only on pending rows with nothing under them (clock slew 35.1 ps); electrical failed (2 pins at 330.4 ps); slack open (hold -30.7 ps at FF on up to 41 endpoints); power, ir and levels could not read the partition's report; 28 minutes on ten jobs |
 | so_top_4b | sbf_top | power, ir and levels on route-4, with the partition's report linked to so_ant_6 | power 389.6 mW, drop 1.16% VDD_SW, 1.16% VDD, 1.19% VSS (limit 1.8%); levels read the partition's PASS and failed only on its stale pending row, which was removed |
+| so_top_4_drc | sbf_top | drc on route-4, five jobs beside the ECO's route | stopped after 83 of 483 windows in 50 minutes, no result |
+| so_top_5 | sbf_top | every check but drc, on eco-4 with final-4, twelve jobs, 30 minutes, with --record | 26 passed; slack and electrical passed every item and failed only on their pending rows, which were removed; setup +20.5 ps, hold +1.8 ps, slew 299.6 ps, drop 1.19%; drc not run |
