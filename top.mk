@@ -40,8 +40,9 @@ eco-route-sbf_top: extract-sbf_top
 		SPEF=build/sbf_top/5_2_extract.spef PARTITION_LEF=$(VIEWS)/sbf_antenna.lef)
 
 # fill, the final database with its DEF, netlist and extracted parasitics, on the partition's abstract
-# as it is now, from the routed database. TOP_FINAL_SOURCE=5_3_eco.odb finishes the ECO's database.
-TOP_FINAL_SOURCE ?= 5_2_route.odb
+# as it is now, from the ECO's database. TOP_FINAL_SOURCE=5_2_route.odb finishes the routed database
+# without the ECO.
+TOP_FINAL_SOURCE ?= 5_3_eco.odb
 final-sbf_top: $(if $(filter 5_3_eco.odb,$(TOP_FINAL_SOURCE)),eco-route-sbf_top,route-sbf_top)
 	$(call openroad_stage,sbf_top,final,$(TOP_FINAL_SOURCE),6_final.odb,\
 		$(sbf_top_CONSTRAINTS) $(sbf_top_VIEWS) $(VIEWS)/sbf_antenna.lef,PARTITION_LEF=$(VIEWS)/sbf_antenna.lef)

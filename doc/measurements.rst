@@ -326,3 +326,56 @@ Route-4 of the top with final-4
      - +16.8
 
 The partition's own hold holds flat at every corner. Between the levels, flat timing misses where the top's sign-off, timing the partitions by their views, passes at SS and TT: an output of ``u_ant2`` into the merge buffer of column 2, -2.1 ps at SS and -3.2 ps at TT. At FF the worst is the input that sign-off gives -7.1 ps, here -13.1 ps (``column_cfg_addr[28]_reg`` to ``u_ant3/cfg_addr_q[1]_reg``), so the views still give the partitions' inputs about 6 ps more hold slack than the flat netlist does. The top's own miss at FF (-7.0 ps, a scan input of the merge buffer) is one of the 40 that its sign-off lists. The clock means at the slow corner are 1,088.8 ps for the top's registers and 1,105.8 to 1,142.4 ps for the partitions'; at the fast corner 668.1 ps and 685.8 to 720.8 ps.
+
+Eco-4 of the top with final-4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make measure-flat TOP_SIGNOFF=build/so_top_5 ANT_SIGNOFF=build/so_ant_6`` joins the top after its post-route ECO (eco-4) with final-4. The ECO kept 20 ps of hold uncertainty at the partitions' clock pins and 18 ps at the registers fed by their outputs, against the constraints' 10 ps. Every path class passes at every corner:
+
+.. list-table:: ``measure-flat`` on ``so_top_5`` and ``so_ant_6``, worst slack in ps
+   :header-rows: 1
+
+   * - corner
+     - check
+     - inside
+     - between
+     - top
+     - ports
+   * - slow
+     - setup
+     - +51.3
+     - +281.5
+     - +65.1
+     - -3.0
+   * - slow
+     - hold
+     - +20.9
+     - +21.0
+     - +16.4
+     - +38.8
+   * - typical
+     - setup
+     - +317.2
+     - +474.7
+     - +291.1
+     - +120.3
+   * - typical
+     - hold
+     - +12.9
+     - +13.3
+     - +12.6
+     - +25.5
+   * - fast
+     - setup
+     - +447.3
+     - +578.1
+     - +389.2
+     - +189.0
+   * - fast
+     - hold
+     - +5.6
+     - +3.5
+     - +1.8
+     - +17.0
+
+The worst hold between the levels is now an output of ``u_ant2`` into the merge buffer of column 2 at every corner, +3.5 ps at FF. The top's own worst (+1.8 ps at FF) is the scan input that its sign-off reports with the same figure. The port column has no limit here, since the script measures a port path from the flat mean of the partitions' clock pins, while sign-off starts the budget at the register nearest the mean: ``fft_tready`` into the stream's clock gate reads -3.0 ps at SS here and +20.5 ps in so_top_5. The clock means at the slow corner are 1,088.9 ps for the top's registers and 1,105.7 to 1,141.1 ps for the partitions'; at the fast corner 668.3 ps and 686.0 to 720.1 ps.

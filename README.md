@@ -4,7 +4,7 @@ Tacana-SBF is the f-OFDM subband receive separator of an 8T8R 5G radio unit. Eac
 
 ![routed partition](runs/images/sbf_antenna_route.png)
 
-**Status: the partition is signed off; the top is not.** The partition `sbf_antenna` (final-4, rebuilt from the committed files on a new machine with the same figures) passes its sign-off (runs `so_ant_5` and `so_ant_6`, SIGNOFF PASS, 27 checks): setup +51.3 ps at SS, hold +4.4 ps at FF, clock-pin slew 49.1 ps at TT, DRC, LVS and its IR share (0.34% of VDD, 0.33% of VSS against 0.6%). The top was built again on final-4 (route-4 of the top) and repaired on its extracted parasitics by a post-route ECO (eco-4), routed clean, filled and streamed with the partitions' GDS. Its sign-off (run `so_top_5`) passes every check but DRC, which was not run: setup +20.5 ps at SS, hold +1.8 ps at FF in every mode, data slew 299.6 ps against 320 ps, clock-pin slew 35.1 ps at TT against 60 ps, LVS, routing, crossings, drop 1.19% at most against 1.8%, and the RTL checks with the mutant check. The top is not signed off until DRC runs in a complete sign-off, and flat timing across the levels is the project's own open item. The RTL is frozen, and the crossing FIFO has an open fault under short reset pulses (see Open items).
+**Status: the partition is signed off; the top is not.** The partition `sbf_antenna` (final-4, rebuilt from the committed files on a new machine with the same figures) passes its sign-off (runs `so_ant_5` and `so_ant_6`, SIGNOFF PASS, 27 checks): setup +51.3 ps at SS, hold +4.4 ps at FF, clock-pin slew 49.1 ps at TT, DRC, LVS and its IR share (0.34% of VDD, 0.33% of VSS against 0.6%). The top was built again on final-4 (route-4 of the top) and repaired on its extracted parasitics by a post-route ECO (eco-4), routed clean, filled and streamed with the partitions' GDS. Its sign-off (run `so_top_5`) passes every check but DRC, which was not run: setup +20.5 ps at SS, hold +1.8 ps at FF in every mode, data slew 299.6 ps against 320 ps, clock-pin slew 35.1 ps at TT against 60 ps, LVS, routing, crossings, drop 1.19% at most against 1.8%, and the RTL checks with the mutant check. Flat timing across the levels passes at every corner (`make measure-flat` on so_top_5 and so_ant_6). The top is not signed off until DRC runs in a complete sign-off. The RTL is frozen, and the crossing FIFO has an open fault under short reset pulses (see Open items).
 
 ## Targets
 
@@ -22,7 +22,7 @@ Figures come from the runs named in the last column, recorded in `runs/`. A figu
 | SLVT share | at most 25% | partition 2 of 60,077 cells, top 3 of 25,601 | `make measure-vt` on final-4 and eco-4 of the top |
 | M6 band | a third of the M6 tracks over each partition left to the top | 706 of 2,116 M6 signal tracks reserved, 1,669 free (78.9%), none of the 706 northmost used | `make measure-band` on final-4 |
 | clock tree | no target in the specification | partition insertion 274.5 to 333.2 ps (mean 297.1 ps), spread 58.7 ps at SS; clock-pin slew 49.1 ps at TT (limit 60 ps) | `make measure-clock` on so_ant_5; so_ant_5 |
-| flat timing | met across the hierarchy | route-4 of the top with final-4: between the levels setup +282.2 ps at SS, hold -2.1 ps at SS, -3.2 ps at TT and -13.1 ps at FF; inside the partition hold +5.6 ps at FF; the top's own hold -7.0 ps at FF | `make measure-flat` on so_top_4 and so_ant_6, `doc/measurements.rst` |
+| flat timing | met across the hierarchy | eco-4 of the top with final-4: every corner passes; hold between the levels +21.0 ps at SS, +13.3 ps at TT, +3.5 ps at FF; inside the partition +5.6 ps at FF; the top's own +1.8 ps at FF; setup between the levels +281.5 ps at SS | `make measure-flat` on so_top_5 and so_ant_6, `doc/measurements.rst` |
 | mutants | 85% of 30, 70% of 20 in control logic | partition 28/30 and 17/20; top 26/30 and 18/20; five of the top's six survivors and three of the partition's five proved harmless at module level | so_ant_6, so_top_5, `make formal` (`tests/formal/README.md`) |
 | coverage | 90% of lines and branches | partition 100% of lines and branches, top 100% of lines and 99.5% of branches | cov_ant, cov_top |
 | four-state | no unknown top output with switched outputs unknown, none after reset | both pass | `tests/fourstate/run.sh` |
@@ -66,9 +66,9 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 - The top's own cells sit on M5 straps every 5.4 um, the pitch that set the partition's drop before its grid was changed. The flow's estimate at default activity puts the worst VDD drop at the decoder (1.85%, `make ir-sbf_top` on route-2), while sign-off at the workload gives 1.16%; the top's grid should get the partition's 2.7 um M5 pitch at that rebuild.
 - Hold repair after the tree inserts 4,773 buffers in the partition and 7,370 in the top, most on scan shift paths between neighbours on different branches of the tree. Chains stitched in the order of the tree's leaves would remove most of them.
 - The scan shift simulation passed on the placed netlists of both levels, on the routed partition (final-3 and final-4) and on the top's route-2, route-4 and eco-4 with the routed partition inside.
-- Flat timing of route-4 with final-4 (`make measure-flat` on so_top_4 and so_ant_6) misses hold between the levels at every corner: -2.1 ps at SS and -3.2 ps at TT on an output of `u_ant2`, which the top's sign-off passes through the partition's view, and -13.1 ps at FF on the input that sign-off gives -7.1 ps. The views give the partitions' pins about 6 ps more hold slack than the flat netlist, so the top's repairs need that much more margin at the partitions' pins, outputs included.
+- Flat timing passes at every corner on eco-4 with final-4, with 3.5 ps of hold slack between the levels at FF against the 13 ps or more that sign-off gives the same outputs through the partition's fast view. The views keep reading the partitions' pins more kindly than the flat netlist, so the top's repairs keep the extra uncertainty at the partitions' pins.
 - The final and ECO scripts of the two levels still repeat their opening, repair and reporting lines, which should move into the flow library like the clock-driver upsizing did.
 - Mutants: both levels pass the mutant check (partition 28 of 30, and 17 of 20 in control logic, in so_ant_6; the top in the CI configuration's run). Of the partition's five survivors in so_ant_6, three are proved to change no output of their module in the environment the partition gives it (`make formal`, three SymbiYosys proofs by k-induction, each with a control that fails; 3 passed in 7 minutes), and two (94 in `sbf_output`, 100 in `sbf_packer`) only move the cycle in which a beat leaves, which the specification leaves free, so no test written from it catches them (`tests/formal/README.md`). The top's run mut_top_1 (26 of 30, 18 of 20 in control logic) leaves six survivors. Five are proved harmless at module level in the same way (two fifo full flags, the sum registers of post-processing clocked in every cycle, a reset value of `tim_swap`, an extra load of a packer position), the crossing's only for resets of at least 8 cycles of `clk`, which no document requires; without that bound the original crossing replays stale slots after a short reset pulse. The sixth, in the merge node of column 0, only changes the order of beats of antennas 0 and 4, which the interface leaves free. `make formal` runs the eight proofs in 13 minutes.
 - Crossing FIFO: the interface requires that no slot is replayed after either reset (Interface, section Resets), and the RTL breaks that for a short reset. The control of the crossing's mutant proof (`crossing_full` in `tests/formal/`, resets of any length) shows the unmutated crossing reading up to 15 stale slots when `dfe_rst_n` pulses for less than a cycle of `clk` while the crossing is still leaving the previous reset: the read side leaves its wait on the held flag of the earlier reset. With every reset at least eight `clk` cycles long, the proof passes. The integration notes allow a reset at any time and give no minimum width, so either the RTL waits for the flag of the current reset or the documents set a minimum reset width. Neither has been done; the fix is an RTL change after the freeze, with this failing trace as its reason, and it needs the top built again.
 - Partition size: the synthesized partition is about twice the plan's estimate, mostly in the lane multipliers, the packers and the input FIFO.
-- `make signoff` rebuilds every level to GDS and runs the sign-off, the measurements, the scan shift simulation, the four-state benches and the mutant proofs, and writes its duration. It has not been run as one command. On a new machine with an empty build folder, the stages rebuilt the partition to GDS and views in 2 h 15 min (detailed route 5,992 s on eight threads) and the top in 2 h (detailed route 4,559 s on fourteen threads); the partition's sign-off took 34 minutes, the top's without DRC 28 minutes and its power and IR 15 more, and the top's DRC took 137 minutes on route-2.
+- `make signoff` rebuilds every level to GDS and runs the sign-off, the measurements, the scan shift simulation, the four-state benches and the mutant proofs, and writes its duration. It has not been run as one command. On a new machine with an empty build folder, the stages rebuilt the partition to GDS and views in 2 h 15 min (detailed route 5,992 s on eight threads) and the top in 2 h (detailed route 4,559 s on fourteen threads), and the top's post-route ECO took 7,076 s more on ten threads; the partition's sign-off took 34 minutes, the top's without DRC 30 minutes at twelve jobs (so_top_5), and the top's DRC took 137 minutes on route-2.
