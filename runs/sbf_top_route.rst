@@ -565,6 +565,6 @@ Most of the 885 endpoints are scan inputs of registers that also take a partitio
    figures: ... cell_area_um2=3547.8 ... power_mw=389.59 period_ns=1 setup_slack_ns=0.020524 hold_slack_ns=0.001786
    SIGNOFF FAIL sbf_top (not signed off): 26 passed; failed: slack, electrical; ...; not run: drc
 
-Both pending rows were removed. Every timing item passes: setup +20.5 ps at SS (``fft_tready`` into the stream's clock gate), hold +1.8 ps at FF (a scan input of the merge node of column 3), +12.6 ps at TT and +16.4 ps at SS. The worst data slew is 299.6 ps at SS against 320 ps, clock-pin slew 35.1 ps at TT against 60 ps, and port skew 7.6 to 19.7 ps in the functional modes. Drop is 1.16% of VDD_SW, 1.16% of VDD and 1.19% of VSS against 1.8%, at 389.6 mW. Setup lost 20 ps against so_top_4 on the port path from ``fft_tready``, which the ECO lengthened with hold buffers on its other paths. DRC of the top was not run on route-4 or on eco-4: a run on route-4 beside the ECO's route had finished 83 of its 483 windows in 50 minutes and was stopped, and a run on eco-4 with thirteen jobs (``so_top_5_drc``) spent 25 minutes cutting the die into windows and had finished 151 of them 45 minutes after its start, when it was stopped so that the work could land. Neither gives a result.
+Both pending rows were removed. Every timing item passes: setup +20.5 ps at SS (``fft_tready`` into the stream's clock gate), hold +1.8 ps at FF (a scan input of the merge node of column 3), +12.6 ps at TT and +16.4 ps at SS. The worst data slew is 299.6 ps at SS against 320 ps, clock-pin slew 35.1 ps at TT against 60 ps, and port skew 7.6 to 19.7 ps in the functional modes. Drop is 1.16% of VDD_SW, 1.16% of VDD and 1.19% of VSS against 1.8%, at 389.6 mW. Setup lost 20 ps against so_top_4 on the port path from ``fft_tready``, which the ECO lengthened with hold buffers on its other paths. DRC of the top was not run on route-4 or on eco-4: a run on route-4 beside the ECO's route had finished 83 of its 483 windows in 50 minutes and was stopped, and a run on eco-4 with thirteen jobs (``so_top_5_drc``) spent 25 minutes cutting the die into windows and had finished 151 of them 50 minutes after its start, when it was stopped so that the work could land. Neither gives a result.
 
 The project's own scripts on eco-4: the top's 35 chains shift through the routed netlists of both levels (``make scan-sim-sbf_top SCAN_STAGE=6_final``, 71 checks passed), and the power intent holds on eco-4's final database with 292 isolated outputs (``make check-upf UPF_TOP_DB=build/sbf_top/6_final.odb``; the partition's side was read from its placed database).

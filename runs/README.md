@@ -65,5 +65,5 @@ Sign-off runs of the RTL and bench:
 | so_top_4 | sbf_top | every check but drc, design, bench, mutants and coverage, on route-4 with final-4 | 16 passed (LVS, routing, crossings, grid among them); clocks and routing failed only on pending rows with nothing under them (clock slew 35.1 ps); electrical failed (2 pins at 330.4 ps); slack open (hold -30.7 ps at FF on up to 41 endpoints); power, ir and levels could not read the partition's report; 28 minutes on ten jobs |
 | so_top_4b | sbf_top | power, ir and levels on route-4, with the partition's report linked to so_ant_6 | power 389.6 mW, drop 1.16% VDD_SW, 1.16% VDD, 1.19% VSS (limit 1.8%); levels read the partition's PASS and failed only on its stale pending row, which was removed |
 | so_top_4_drc | sbf_top | drc on route-4, five jobs beside the ECO's route | stopped after 83 of 483 windows in 50 minutes, no result |
-| so_top_5_drc | sbf_top | drc on eco-4, thirteen jobs | stopped after 151 of 483 windows in 70 minutes, no result |
+| so_top_5_drc | sbf_top | drc on eco-4, thirteen jobs | stopped after 151 of 483 windows in 50 minutes, no result |
 | so_top_5 | sbf_top | every check but drc, on eco-4 with final-4, twelve jobs, 30 minutes, with --record | 26 passed; slack and electrical passed every item and failed only on their pending rows, which were removed; setup +20.5 ps, hold +1.8 ps, slew 299.6 ps, drop 1.19%; drc not run |
