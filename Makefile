@@ -51,8 +51,23 @@ help:
 	@echo "stages per block: synth floorplan pdn place image clock eco, e.g. make place-sbf_antenna"
 	@echo "partition views for the top: make abstract-sbf_antenna, or views-sbf_antenna from the routed partition"
 	@echo "partition to GDS: make grt-sbf_antenna route-sbf_antenna extract-sbf_antenna eco-route-sbf_antenna final-sbf_antenna gds-sbf_antenna"
+	@echo "top to GDS with its own views: make gds-sbf_top release-sbf_top ABSTRACT_SOURCE=build/sbf_antenna/6_final.odb ABSTRACT_SPEF=build/sbf_antenna/6_final.spef"
 	@echo "checks: make check-floorplan check-floorplan-fault, or make ci-place for both"
 	@echo "CI: make ci, which runs ci-model ci-rtl ci-place ci-early"
+
+# abstract and Liberty views of a block, one corner a session: $(1) block, $(2) folder, $(3) database,
+# $(4) extracted parasitics or empty for estimates, $(5) stage name, $(6) extra inputs
+define block_views
+	@$(STAGE) $(5)-lef-$(1) $(2)/$(1).lef build/$(1)/logs/$(5)_lef.log -- \
+		flow/lib/abstract.tcl flow/$(1)/setup.tcl $(call sources,flow/lib/abstract.tcl) $(3) -- \
+		env BLOCK=$(1) IN=$(3) OUT=$(2)/$(1).lef VIEW=lef $(OPENROAD) flow/lib/abstract.tcl
+	@$(foreach corner,$(VIEW_CORNERS),\
+		$(STAGE) $(5)-$(corner)-$(1) $(2)/$(1)_$(corner).lib build/$(1)/logs/$(5)_$(corner).log -- \
+			flow/lib/abstract.tcl flow/$(1)/setup.tcl $(call sources,flow/lib/abstract.tcl) \
+			$(3) $(4) constraints/$(1)/func.sdc $(6) -- \
+			env BLOCK=$(1) IN=$(3) OUT=$(2)/$(1)_$(corner).lib VIEW=$(corner) \
+			$(if $(4),SPEF=$(4)) $(OPENROAD) flow/lib/abstract.tcl &&) true
+endef
 
 # $(1) block, $(2) stage, $(3) input database, $(4) output database, $(5) extra inputs,
 # $(6) extra environment
@@ -106,20 +121,9 @@ $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 
 floorplan-sbf_top: abstract-sbf_antenna
 
-# abstract and timing views of the partition, one corner a session
+# abstract and timing views of the partition that the top reads
 abstract-sbf_antenna: place-sbf_antenna
-	@$(STAGE) abstract-sbf_antenna $(VIEWS)/sbf_antenna.lef build/sbf_antenna/logs/views_lef.log -- \
-		flow/sbf_antenna/abstract.tcl flow/sbf_antenna/setup.tcl $(call sources,flow/sbf_antenna/abstract.tcl) \
-		$(ABSTRACT_SOURCE) -- \
-		env BLOCK=sbf_antenna IN=$(ABSTRACT_SOURCE) OUT=$(VIEWS)/sbf_antenna.lef VIEW=lef \
-		$(OPENROAD) flow/sbf_antenna/abstract.tcl
-	@$(foreach corner,$(VIEW_CORNERS),\
-		$(STAGE) view-$(corner)-sbf_antenna $(VIEWS)/sbf_antenna_$(corner).lib build/sbf_antenna/logs/views_$(corner).log -- \
-			flow/sbf_antenna/abstract.tcl flow/sbf_antenna/setup.tcl $(call sources,flow/sbf_antenna/abstract.tcl) \
-			$(ABSTRACT_SOURCE) $(ABSTRACT_SPEF) \
-			constraints/sbf_antenna/func.sdc -- \
-			env BLOCK=sbf_antenna IN=$(ABSTRACT_SOURCE) OUT=$(VIEWS)/sbf_antenna_$(corner).lib VIEW=$(corner) \
-			$(if $(ABSTRACT_SPEF),SPEF=$(ABSTRACT_SPEF)) $(OPENROAD) flow/sbf_antenna/abstract.tcl &&) true
+	$(call block_views,sbf_antenna,$(VIEWS),$(ABSTRACT_SOURCE),$(ABSTRACT_SPEF),views)
 
 # routing of the partition, from the tree or from an ECO database given as ROUTE_SOURCE
 ROUTE_SOURCE ?= 5_clock.odb
@@ -205,7 +209,7 @@ signoff:
 	@failed=0; start=$$(date +%s); mkdir -p $(SIGNOFF_DIR); \
 	$(MAKE) --no-print-directory gds-sbf_antenna views-sbf_antenna || failed=$$((failed + 1)); \
 	signoff run signoff/sbf_antenna.toml --out $(SIGNOFF_DIR)/sbf_antenna -j $(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory gds-sbf_top ABSTRACT_SOURCE=build/sbf_antenna/6_final.odb \
+	$(MAKE) --no-print-directory gds-sbf_top release-sbf_top ABSTRACT_SOURCE=build/sbf_antenna/6_final.odb \
 		ABSTRACT_SPEF=build/sbf_antenna/6_final.spef || failed=$$((failed + 1)); \
 	signoff run signoff/sbf_top.toml --out $(SIGNOFF_DIR)/sbf_top -j $(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory measure ANT_SIGNOFF=$(SIGNOFF_DIR)/sbf_antenna \

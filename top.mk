@@ -1,7 +1,7 @@
 # routing, finishing and views of the top
 
 .PHONY: views-sbf_top grt-sbf_top route-sbf_top extract-sbf_top eco-route-sbf_top final-sbf_top gds-sbf_top image-final-sbf_top ir-sbf_top ir-sbf_top-fault \
-	bumps-sbf_top check-upf check-upf-fault
+	bumps-sbf_top check-upf check-upf-fault release-sbf_top
 
 # the top's stages read run-time copies of the partition's Liberty views (flow/sbf_top/views.py), and
 # the grid stage the generated bump list, which the block rules do not list among its inputs
@@ -112,3 +112,8 @@ check-upf-fault:
 		grep -m 2 "^FAIL" build/top_dev/logs/$$case.log || { echo "check-upf-fault: $$case stopped without a finding"; exit 1; }; \
 	done
 	@echo "check-upf-fault: both faulty power intents were caught"
+
+# the finished top's own views for the chip, from its extracted parasitics
+RELEASE_DIR = build/sbf_top/release
+release-sbf_top: final-sbf_top
+	$(call block_views,sbf_top,$(RELEASE_DIR),build/sbf_top/6_final.odb,build/sbf_top/6_final.spef,release,$(sbf_top_VIEWS))

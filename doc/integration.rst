@@ -6,7 +6,7 @@ Integration notes
 Views
 -----
 
-``make`` builds the views of both levels under ``build/``. The partition's views are written from its database, each Liberty corner in a session of its own and from constraints without a driving cell, so that the top's timing of the partition's pins is not shifted by a driver that the top does not have.
+``make`` builds the views of both levels under ``build/``. Each Liberty corner is written in a session of its own, from the routed database with its extracted parasitics and from functional constraints without a driving cell, so that the timing of a block's pins is not shifted by a driver that the level above does not have. The top's views (``make release-sbf_top``) hold the partitions by their own views.
 
 .. list-table::
    :header-rows: 1
@@ -16,20 +16,32 @@ Views
      - top
    * - LEF abstract
      - ``build/sbf_antenna/views/sbf_antenna.lef``
-     - open
+     - ``build/sbf_top/release/sbf_top.lef``
    * - Liberty, slow, typical and fast
      - ``build/sbf_antenna/views/sbf_antenna_{slow,typical,fast}.lib``
-     - open
-   * - netlist, SPEF, SDC, GDS
-     - open
-     - open
+     - ``build/sbf_top/release/sbf_top_{slow,typical,fast}.lib``
+   * - netlist
+     - ``build/sbf_antenna/6_final.v``
+     - ``build/sbf_top/6_final.v``
+   * - SPEF
+     - ``build/sbf_antenna/6_final.spef``
+     - ``build/sbf_top/6_final.spef``
+   * - GDS
+     - ``build/sbf_antenna/6_final.gds``
+     - ``build/sbf_top/6_final.gds``, with the partitions and memories merged
+   * - SDC
+     - ``constraints/sbf_antenna/{func,shift}.sdc``
+     - ``constraints/sbf_top/{func,func_off,shift}.sdc``
+   * - UPF
+     - ``upf/sbf_antenna.upf``
+     - ``upf/sbf_top.upf``
 
-Views marked open are not built yet, because neither level has been routed to sign-off.
+The Liberty views are written with propagated clocks, so their arcs include the insertion delay of each level's own tree from the ``clk`` and ``dfe_clk`` pins, and their clock-tree path entries give that delay for the chip's tree.
 
 Supplies
 --------
 
-``VDD`` feeds the top and partitions 0 to 3. ``VDD_SW`` feeds partitions 4 to 7, which sit in the north row, and may be switched off by the board regulator while the handshake of the interface chapter holds them isolated. ``VSS`` is common. The top's clamps are ordinary AND gates on ``VDD`` that force every output of partitions 4 to 7 to 0. The ``VDD_SW`` bumps stand over the north row only. The UPF description of the two domains is open.
+``VDD`` feeds the top and partitions 0 to 3. ``VDD_SW`` feeds partitions 4 to 7, which sit in the north row, and may be switched off by the board regulator while the handshake of the interface chapter holds them isolated. ``VSS`` is common. The top's clamps are ordinary AND gates on ``VDD`` that force every output of partitions 4 to 7 to 0. The ``VDD_SW`` bumps stand over the north row only. Both domains are described in UPF, which ``make check-upf`` checks against the routed databases.
 
 Clocks and resets
 -----------------

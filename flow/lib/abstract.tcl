@@ -1,14 +1,16 @@
 source flow/lib/kit.tcl
 source flow/lib/checks.tcl
-source flow/sbf_antenna/setup.tcl
+
+set block_name $::env(BLOCK)
+source flow/$block_name/setup.tcl
 
 read_db $::env(IN)
 set block [ord::get_db_block]
 file mkdir [file dirname $::env(OUT)]
 
 if {$::env(VIEW) eq "lef"} {
-    # the band obstructions only steer the partition's own router. Left out of the abstract,
-    # they show the top the free tracks.
+    # routing obstructions only steer the block's own router. Left out of the abstract, they show
+    # the level above the free tracks.
     foreach obstruction [$block getObstructions] {
         odb::dbObstruction_destroy $obstruction
     }
@@ -21,7 +23,7 @@ read_libraries $::env(VIEW)
 
 # the driving cell of the constraints would count into every arc, so the view is written
 # from a copy of the constraints without it.
-set channel [open constraints/sbf_antenna/func.sdc]
+set channel [open constraints/$block_name/func.sdc]
 set text [read $channel]
 close $channel
 set undriven [file rootname $::env(OUT)].sdc
@@ -33,17 +35,17 @@ foreach line [split $text \n] {
 }
 close $channel
 
-# a routed partition has its tree, and its port budgets follow it
+# a routed block has its tree, and its port budgets follow it
 if {[info exists ::env(SPEF)]} {
     set ::clock_tree_built 1
 }
 read_constraints $undriven
 
-# extracted parasitics once the partition is routed, estimates before
+# extracted parasitics once the block is routed, estimates before
 if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)
 } else {
     set_wire_parasitics
     estimate_parasitics -placement
 }
-write_timing_model -library_name sbf_antenna_$::env(VIEW) -cell_name sbf_antenna $::env(OUT)
+write_timing_model -library_name ${design}_$::env(VIEW) -cell_name $design $::env(OUT)
