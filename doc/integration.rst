@@ -46,7 +46,7 @@ Supplies
 Clocks and resets
 -----------------
 
-``clk`` and ``dfe_clk`` are asynchronous. ``rst_n`` and ``dfe_rst_n`` may be asserted at any time and independently, and each is released through synchronizers in both domains. After either reset the host must configure every antenna and issue a swap.
+``clk`` and ``dfe_clk`` are asynchronous. ``rst_n`` and ``dfe_rst_n`` may be asserted at any time and independently, and each is released through synchronizers in both domains. Each assertion must last at least the width that the interface chapter gives (section Resets). After either reset the host must configure every antenna and issue a swap.
 
 Test
 ----

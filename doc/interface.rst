@@ -232,7 +232,7 @@ Power control resets into ``OFF``. The controller must hold ``pwr_off_req`` high
 Resets
 ------
 
-``rst_n`` resets the whole ``clk`` domain and, through a synchronizer, the DFE capture and the write side of the crossing FIFO. ``dfe_rst_n`` resets the ``dfe_clk`` domain and, through a synchronizer, the ``clk``-domain logic that follows the sample stream: the read side of the crossing, the slot router, the decoder with its top registers, the timing generator and all eight partitions. Power control, the output merge and the stream register are reset only by ``rst_n``. Both pointers of the crossing FIFO are cleared while either reset is asserted, and its read side stays empty until the write side has left reset, so no slot is replayed. Slots that arrive while either reset is asserted are discarded. After either reset every partition must be configured and swapped again, and all antennas then start at the same sample. Symbols that were open at the reset end without ``fft_tlast``.
+``rst_n`` resets the whole ``clk`` domain and, through a synchronizer, the DFE capture and the write side of the crossing FIFO. ``dfe_rst_n`` resets the ``dfe_clk`` domain and, through a synchronizer, the ``clk``-domain logic that follows the sample stream: the read side of the crossing, the slot router, the decoder with its top registers, the timing generator and all eight partitions. Power control, the output merge and the stream register are reset only by ``rst_n``. Both pointers of the crossing FIFO are cleared while either reset is asserted, and its read side stays empty until the write side has left reset, so no slot is replayed. Once asserted, ``rst_n`` and ``dfe_rst_n`` must each stay low for at least 8 cycles of ``clk`` (8 ns). The crossing relies on it, because a shorter pulse that arrives while the crossing is still leaving an earlier reset can let its read side replay stale slots. Slots that arrive while either reset is asserted are discarded. After either reset every partition must be configured and swapped again, and all antennas then start at the same sample. Symbols that were open at the reset end without ``fft_tlast``.
 
 Partition ports
 ---------------

@@ -568,3 +568,23 @@ Most of the 885 endpoints are scan inputs of registers that also take a partitio
 Both pending rows were removed. Every timing item passes: setup +20.5 ps at SS (``fft_tready`` into the stream's clock gate), hold +1.8 ps at FF (a scan input of the merge node of column 3), +12.6 ps at TT and +16.4 ps at SS. The worst data slew is 299.6 ps at SS against 320 ps, clock-pin slew 35.1 ps at TT against 60 ps, and port skew 7.6 to 19.7 ps in the functional modes. Drop is 1.16% of VDD_SW, 1.16% of VDD and 1.19% of VSS against 1.8%, at 389.6 mW. Setup lost 20 ps against so_top_4 on the port path from ``fft_tready``, which the ECO lengthened with hold buffers on its other paths. DRC of the top was not run on route-4 or on eco-4: a run on route-4 beside the ECO's route had finished 83 of its 483 windows in 50 minutes and was stopped, and a run on eco-4 with thirteen jobs (``so_top_5_drc``) spent 25 minutes cutting the die into windows and had finished 151 of them 50 minutes after its start, when it was stopped so that the work could land. Neither gives a result.
 
 The project's own scripts on eco-4: the top's 35 chains shift through the routed netlists of both levels (``make scan-sim-sbf_top SCAN_STAGE=6_final``, 71 checks passed), and the power intent holds on eco-4's final database with 292 isolated outputs (``make check-upf UPF_TOP_DB=build/sbf_top/6_final.odb``; the partition's side was read from its placed database).
+
+Complete sign-off of eco-4 (so_top_6)
+-------------------------------------
+
+``signoff run signoff/sbf_top.toml --out build/so_top_6 -j 13 --record`` ran every check on the same databases as so_top_5, with ``build/signoff/sbf_antenna`` linked to so_ant_6. It took 110 minutes, of which DRC took 6,592 s (25 minutes cutting the die into windows, then the windows on thirteen jobs), while a rebuild of the partition from a clean checkout ran beside it on eight threads.
+
+.. code-block:: none
+
+   PASS  slack        54 of 54 items passed, 1103 s
+   PASS  electrical   19 of 19 items passed, 1098 s
+   PASS  ir           3 of 3 items passed, 1587 s
+   PASS  routing      6 of 6 items passed, 1862 s
+   PASS  lvs          7 of 7 items passed, 1934 s
+   PASS  drc          3 of 3 items passed, 6592 s
+           note: the deck ran on 483 of the die's 2414 windows; --seed draws others
+           note: 726865 markers lie in 18 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS sbf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The DRC items are ``gds/wires`` (0 wires, vias or pins of the database missing from the GDS), ``gds/cells`` (0 cells differ) and the deck with 258 rules and no judged marker. Every other figure equals so_top_5, and ``--record`` left ``runs/signoff.csv`` unchanged: setup +20.5 ps at SS, hold +1.8 ps at FF, +12.6 ps at TT and +16.4 ps at SS in all three modes, data slew 299.6 ps, drop 1.16% of VDD_SW, 1.16% of VDD and 1.19% of VSS at 389.6 mW. The deck samples a fifth of the die's windows, so four fifths of the top's GDS were not checked by this run.

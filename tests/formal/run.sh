@@ -7,7 +7,7 @@ OUT=${OUT:-build/formal}
 mkdir -p "$OUT"
 OUT=$(cd "$OUT" && pwd)
 
-PROOFS="scheduler_remaining input_waiting mixer_subband input_full post_sum_gate broadcast_swap_reset crossing_full packer_position"
+PROOFS="scheduler_remaining input_waiting mixer_subband input_full post_sum_gate broadcast_swap_reset crossing_full packer_position crossing_replay"
 COUNT=$(echo $PROOFS | wc -w)
 
 for tool in python3 sby yosys yosys-smtbmc yices-smt2 yosys-abc; do

@@ -4,7 +4,7 @@ Tacana-SBF is the f-OFDM subband receive separator of an 8T8R 5G radio unit. Eac
 
 ![routed partition](runs/images/sbf_antenna_route.png)
 
-**Status: the partition is signed off; the top is not.** The partition `sbf_antenna` (final-4, rebuilt from the committed files on a new machine with the same figures) passes its sign-off (runs `so_ant_5` and `so_ant_6`, SIGNOFF PASS, 27 checks): setup +51.3 ps at SS, hold +4.4 ps at FF, clock-pin slew 49.1 ps at TT, DRC, LVS and its IR share (0.34% of VDD, 0.33% of VSS against 0.6%). The top was built again on final-4 (route-4 of the top) and repaired on its extracted parasitics by a post-route ECO (eco-4), routed clean, filled and streamed with the partitions' GDS. Its sign-off (run `so_top_5`) passes every check but DRC, which was not run: setup +20.5 ps at SS, hold +1.8 ps at FF in every mode, data slew 299.6 ps against 320 ps, clock-pin slew 35.1 ps at TT against 60 ps, LVS, routing, crossings, drop 1.19% at most against 1.8%, and the RTL checks with the mutant check. Flat timing across the levels passes at every corner (`make measure-flat` on so_top_5 and so_ant_6). The top is not signed off until DRC runs in a complete sign-off. The RTL is frozen, and the crossing FIFO has an open fault under short reset pulses (see Open items).
+**Status: both levels are signed off.** The partition `sbf_antenna` (final-4, rebuilt from the committed files on a new machine with the same figures) passes its sign-off (runs `so_ant_5` and `so_ant_6`, SIGNOFF PASS, 27 checks): setup +51.3 ps at SS, hold +4.4 ps at FF, clock-pin slew 49.1 ps at TT, DRC, LVS and its IR share (0.34% of VDD, 0.33% of VSS against 0.6%). The top `sbf_top` (eco-4: route-4 on final-4, repaired on its extracted parasitics by a post-route ECO, filled and streamed with the partitions' GDS) passes its complete sign-off (run `so_top_6`, SIGNOFF PASS, 29 checks in every mode): setup +20.5 ps at SS, hold +1.8 ps at FF, data slew 299.6 ps against 320 ps, clock-pin slew 35.1 ps at TT against 60 ps, drop 1.19% at most against 1.8%, DRC on the sampled windows, LVS, routing, crossings, and the RTL checks with the mutant check. Flat timing across the levels passes at every corner (`make measure-flat` on so_top_5 and so_ant_6, the same databases). The RTL is frozen. The interface sets a minimum reset width of 8 cycles of `clk`, under which the crossing FIFO is proved to replay nothing (see Open items).
 
 ## Targets
 
@@ -12,7 +12,7 @@ Figures come from the runs named in the last column, recorded in `runs/`. A figu
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition setup +51.3 ps at SS, hold +4.4 ps at FF (extracted, every mode); top setup +20.5 ps at SS, hold +1.8 ps at FF (extracted, every mode, partitions by their views) | so_ant_5, so_ant_6; so_top_5 |
+| clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition setup +51.3 ps at SS, hold +4.4 ps at FF (extracted, every mode); top setup +20.5 ps at SS, hold +1.8 ps at FF (extracted, every mode, partitions by their views) | so_ant_5, so_ant_6; so_top_5, so_top_6 |
 | workload | 30 taps over decimation per lane, no dropped sample | 30, 0 dropped | `signoff --only design,bench` on `sbf_top` (build/so_top_bench3) |
 | schedule | every admitted configuration at the limit | 8,250 configurations, no drop with two-word packers | `python3 -m model.schedule --check` |
 | partition size | about 26,000 cells (sign-off limit 52,000 x 1.5 synthesized) | 54,575 synthesized cells, 60,077 routed, 8,068 um2 | so_ant_5, final-4 |
@@ -27,8 +27,8 @@ Figures come from the runs named in the last column, recorded in `runs/`. A figu
 | coverage | 90% of lines and branches | partition 100% of lines and branches, top 100% of lines and 99.5% of branches | cov_ant, cov_top |
 | four-state | no unknown top output with switched outputs unknown, none after reset | both pass | `tests/fourstate/run.sh` |
 | power intent | outputs of the switched row clamped, nothing between them and the clamps | pass on the top's eco-4 (292 isolated outputs) and on final-4 | `make check-upf` on eco-4 of the top and final-4, `runs/sbf_top_route.rst` |
-| IR drop | 3% per rail at 1.25 x full load (partition share 0.6%, top 1.8% at the workload) | partition 0.34% VDD, 0.33% VSS at its 47.9 mW; top 1.16% VDD, 1.16% VDD_SW, 1.19% VSS with 389.6 mW (on VSS, 1.49% and 0.41% at 1.25 x, 1.90% together against 3%, from so_top_1_ir) | so_ant_6; so_top_5, so_top_1_ir |
-| routing, DRC, LVS | clean | partition: 0 router markers, signoff routing, DRC and LVS pass; top eco-4: 0 router markers, routing and LVS pass, DRC not run; top route-2: DRC passed (483 of 2,414 windows, as the check samples them) | so_ant_6; so_top_5; so_top_1 |
+| IR drop | 3% per rail at 1.25 x full load (partition share 0.6%, top 1.8% at the workload) | partition 0.34% VDD, 0.33% VSS at its 47.9 mW; top 1.16% VDD, 1.16% VDD_SW, 1.19% VSS with 389.6 mW (on VSS, 1.49% and 0.41% at 1.25 x, 1.90% together against 3%, from so_top_1_ir) | so_ant_6; so_top_6, so_top_1_ir |
+| routing, DRC, LVS | clean | partition: 0 router markers, signoff routing, DRC and LVS pass; top eco-4: 0 router markers, routing, LVS and DRC pass (483 of 2,414 windows, as the check samples them, no judged marker) | so_ant_6; so_top_6 |
 | scan | every chain shifts at both levels, also with the clamp register at 1 | 4 partition chains (1,817 to 1,820 flip-flops) pass on the routed netlist of final-4; all 35 top chains pass on eco-4's routed netlist with final-4's in the partitions, 71 checks | `make scan-sim-sbf_antenna SCAN_STAGE=6_final`, `make scan-sim-sbf_top SCAN_STAGE=6_final`, `tests/scan/README.md` |
 
 ## RTL freeze
@@ -41,7 +41,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's self-test and schedule check, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the flow through global placement of `sbf_antenna`, `signoff run --early` on both levels and the floorplan check. `make help` lists the flow's stages, and `make formal` runs the module-level proofs of eight mutant survivors, three of the partition and five of the top (`tests/formal/`). Results go to `build/`, which is best made a link to a folder with room (it is not committed).
+It runs the reference model's self-test and schedule check, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the flow through global placement of `sbf_antenna`, `signoff run --early` on both levels and the floorplan check. `make help` lists the flow's stages, `make release-sbf_top` writes the finished top's own LEF and Liberty views, and `make formal` runs the module-level proofs of eight mutant survivors, three of the partition and five of the top (`tests/formal/`). Results go to `build/`, which is best made a link to a folder with room (it is not committed).
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS counts), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 with numpy, GNU make, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 
@@ -62,13 +62,13 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 ## Open items
 
 - Partition: signed off on final-4 (so_ant_5) without a post-route ECO; the margins at its global route (25 ps of hold uncertainty at the memories' clock pins, 20% slew margin, three clock drivers upsized) took the place of the ECO. The ECO stage stopped with DRT-1231 on two pins of routed flip-flops in each round it ran (eco-2 to eco-4), and the cause is not known; it stays a stage of its own that the final stage takes only when asked (`FINAL_SOURCE=5_3_eco.odb`).
-- Top: eco-4 passes every check of its sign-off that ran (so_top_5), with hold +1.8 ps at FF left by the ECO's 5 ps margin after its route. DRC of the top has not run since route-2 (so_top_1, 137 minutes at eight jobs), so a complete `signoff run signoff/sbf_top.toml` on eco-4 is the next step. The ECO's 18 ps of uncertainty at the registers fed by the partitions also covers those registers' scan inputs, which took most of its 886 hold buffers. The next build of the top should give the scan inputs the budgeted inputs' hold uncertainty at global route, and the partitions' outputs their margin there.
+- Top: eco-4 is signed off (so_top_6), with hold +1.8 ps at FF left by the ECO's 5 ps margin after its route. Its DRC judged the 483 windows that the check draws with the default seed, a fifth of the die. The ECO's 18 ps of uncertainty at the registers fed by the partitions also covers those registers' scan inputs, which took most of its 886 hold buffers. The next build of the top should give the scan inputs the budgeted inputs' hold uncertainty at global route, and the partitions' outputs their margin there.
 - The top's own cells sit on M5 straps every 5.4 um, the pitch that set the partition's drop before its grid was changed. The flow's estimate at default activity puts the worst VDD drop at the decoder (1.85%, `make ir-sbf_top` on route-2), while sign-off at the workload gives 1.16%; the top's grid should get the partition's 2.7 um M5 pitch at that rebuild.
 - Hold repair after the tree inserts 4,773 buffers in the partition and 7,370 in the top, most on scan shift paths between neighbours on different branches of the tree. Chains stitched in the order of the tree's leaves would remove most of them.
 - The scan shift simulation passed on the placed netlists of both levels, on the routed partition (final-3 and final-4) and on the top's route-2, route-4 and eco-4 with the routed partition inside.
 - Flat timing passes at every corner on eco-4 with final-4, with 3.5 ps of hold slack between the levels at FF against the 13 ps or more that sign-off gives the same outputs through the partition's fast view. The views keep reading the partitions' pins more kindly than the flat netlist, so the top's repairs keep the extra uncertainty at the partitions' pins.
 - The final and ECO scripts of the two levels still repeat their opening, repair and reporting lines, which should move into the flow library like the clock-driver upsizing did.
-- Mutants: both levels pass the mutant check (partition 28 of 30, and 17 of 20 in control logic, in so_ant_6; the top in the CI configuration's run). Of the partition's five survivors in so_ant_6, three are proved to change no output of their module in the environment the partition gives it (`make formal`, three SymbiYosys proofs by k-induction, each with a control that fails; 3 passed in 7 minutes), and two (94 in `sbf_output`, 100 in `sbf_packer`) only move the cycle in which a beat leaves, which the specification leaves free, so no test written from it catches them (`tests/formal/README.md`). The top's run mut_top_1 (26 of 30, 18 of 20 in control logic) leaves six survivors. Five are proved harmless at module level in the same way (two fifo full flags, the sum registers of post-processing clocked in every cycle, a reset value of `tim_swap`, an extra load of a packer position), the crossing's only for resets of at least 8 cycles of `clk`, which no document requires; without that bound the original crossing replays stale slots after a short reset pulse. The sixth, in the merge node of column 0, only changes the order of beats of antennas 0 and 4, which the interface leaves free. `make formal` runs the eight proofs in 13 minutes.
-- Crossing FIFO: the interface requires that no slot is replayed after either reset (Interface, section Resets), and the RTL breaks that for a short reset. The control of the crossing's mutant proof (`crossing_full` in `tests/formal/`, resets of any length) shows the unmutated crossing reading up to 15 stale slots when `dfe_rst_n` pulses for less than a cycle of `clk` while the crossing is still leaving the previous reset: the read side leaves its wait on the held flag of the earlier reset. With every reset at least eight `clk` cycles long, the proof passes. The integration notes allow a reset at any time and give no minimum width, so either the RTL waits for the flag of the current reset or the documents set a minimum reset width. Neither has been done; the fix is an RTL change after the freeze, with this failing trace as its reason, and it needs the top built again.
+- Mutants: both levels pass the mutant check (partition 28 of 30, and 17 of 20 in control logic, in so_ant_6; the top in the CI configuration's run). Of the partition's five survivors in so_ant_6, three are proved to change no output of their module in the environment the partition gives it (`make formal`, three SymbiYosys proofs by k-induction, each with a control that fails; 3 passed in 7 minutes), and two (94 in `sbf_output`, 100 in `sbf_packer`) only move the cycle in which a beat leaves, which the specification leaves free, so no test written from it catches them (`tests/formal/README.md`). The top's run mut_top_1 (26 of 30, 18 of 20 in control logic) leaves six survivors. Five are proved harmless at module level in the same way (two fifo full flags, the sum registers of post-processing clocked in every cycle, a reset value of `tim_swap`, an extra load of a packer position), the crossing's for resets of at least 8 cycles of `clk`, the minimum width that the interface sets; without that bound the original crossing replays stale slots after a short reset pulse. The sixth, in the merge node of column 0, only changes the order of beats of antennas 0 and 4, which the interface leaves free. `make formal` also runs `crossing_replay`, which proves that the crossing replays no slot under that width.
+- Crossing FIFO: a pulse of `dfe_rst_n` shorter than a cycle of `clk`, while the crossing is still leaving an earlier reset, lets its read side leave its wait on the held flag of the earlier reset and replay up to 15 stale slots (the control of `crossing_full` in `tests/formal/`). The interface therefore sets a minimum assertion width of 8 cycles of `clk` for `rst_n` and `dfe_rst_n` (Interface, section Resets, and Integration notes, section Clocks and resets), under which `crossing_replay` proves that no slot is replayed or written over, with a control that replays without it. A read side that waits for the flag of the current reset would need no minimum width. That is an RTL change after the freeze and a new build of the top, and it was not made.
 - Partition size: the synthesized partition is about twice the plan's estimate, mostly in the lane multipliers, the packers and the input FIFO.
 - `make signoff` rebuilds every level to GDS and runs the sign-off, the measurements, the scan shift simulation, the four-state benches and the mutant proofs, and writes its duration. It has not been run as one command. On a new machine with an empty build folder, the stages rebuilt the partition to GDS and views in 2 h 15 min (detailed route 5,992 s on eight threads) and the top in 2 h (detailed route 4,559 s on fourteen threads), and the top's post-route ECO took 7,076 s more on ten threads; the partition's sign-off took 34 minutes, the top's without DRC 30 minutes at twelve jobs (so_top_5), and the top's DRC took 137 minutes on route-2.

@@ -12,6 +12,7 @@ Some mutants that the mutant checks of the partition and the top draw with the d
 | `broadcast_swap_reset` | top 30: `spine_tim_swap` of `sbf_broadcast` reset to 1 | every column output of `sbf_broadcast` but `column_tim_swap` in every cycle, and every output and register of the real `sbf_config` of partitions 0 and 4 behind their port registers, from a start of zeros | each partition's reset is a register of the broadcast's reset, ORed with power control's reset in the north row |
 | `crossing_full` | top 100: `full` stuck at 0 in `sbf_crossing_fifo` | the read side's slot and every register of `sbf_crossing_fifo` equal those of the mutated copy in every step, behind the top's reset synchronizers and `sbf_dfe_capture` | `clk` runs, and `dfe_clk` rises every 1.5 to 2 cycles of `clk`; both resets start asserted and every assertion lasts at least 8 cycles of `clk` |
 | `packer_position` | top 106: `fill_position == 2'(p)` stuck at 1 in the load of slot 0, position 3 of `sbf_packer` (packer 2 of `u_ant0`) | every output of `sbf_packer` but `write_word` in every cycle, and `write_word` in the cycle after a grant, when the memories take it, from a start of zeros | a write is granted only to a ready packer, and no sample starts a word while the packer holds two full words besides the one it is filling |
+| `crossing_replay` | none | every slot that leaves the read side of `sbf_crossing_fifo` was written after the latest reset and has not left before, and no slot is written over before it is read, behind the top's reset synchronizers and `sbf_dfe_capture` | as for `crossing_full` |
 
 ## Partition
 
@@ -38,7 +39,9 @@ Mutant 19 needs no environment assumption. The sum registers change outside a re
 
 Mutant 30 sends `tim_swap` down the columns in the second cycle after the broadcast's reset falls. Each partition's `rst` is a register of the same reset (`sbf_top`, and Interface, section Resets, for both `rst_n` and `dfe_rst_n`), so the partition's own reset is still high in that cycle and clears `SWAP_EN` before the strobe reaches `sbf_config`, where `tim_swap` acts only with `SWAP_EN` set (Interface, section Where requests meet). Power control's reset of the north row only adds reset cycles. The proof carries the real `sbf_config` of partitions 0 and 4, the two partitions of column 0, in two copies each; with all eight partitions the induction gave no answer in 25 minutes. The broadcast's outputs are compared for all four columns, and the other columns' registers and partitions are copies of the same RTL. The control gives each partition a reset of its own, and fails.
 
-Mutant 100 differs only when the write side pushes into a full crossing. The proof reproduces the top's reset network, four `sbf_reset_sync` and the capture and stream reset registers, and lets `rst_n` and `dfe_rst_n` fall at any step, asynchronously. `clk` at 1.0 ns and `dfe_clk` at 1.6276 ns run continuously (Specification, sections Clocks and Crossing and slot router), which the proof takes as `clk` toggling in every step and `dfe_clk` rising every three or four steps. `read_slang` has no global clock, so the registers that compare a clock with its value in the step before are written in `clock_steps.v` and read with `read_verilog -formal`. The assumption that every reset lasts at least 8 cycles of `clk` comes from no document: the resets may be asserted at any time (Integration notes, section Clocks and resets). Without it the control fails, and its trace shows the original crossing itself replaying stale slots, which the interface rules out (Interface, section Resets). A pulse of `dfe_rst_n` shorter than a cycle of `clk`, while the crossing is still leaving the previous reset, lets the read side leave its wait on the flag of the earlier reset and read the stale entries around the ring, and the copies then differ. The second control lets `clk` stall, so that `dfe_clk` outruns it, fills the crossing and makes the copies differ.
+Mutant 100 differs only when the write side pushes into a full crossing. The proof reproduces the top's reset network, four `sbf_reset_sync` and the capture and stream reset registers, and lets `rst_n` and `dfe_rst_n` fall at any step, asynchronously. `clk` at 1.0 ns and `dfe_clk` at 1.6276 ns run continuously (Specification, sections Clocks and Crossing and slot router), which the proof takes as `clk` toggling in every step and `dfe_clk` rising every three or four steps. `read_slang` has no global clock, so the registers that compare a clock with its value in the step before are written in `clock_steps.v` and read with `read_verilog -formal`. The assumption that every reset lasts at least 8 cycles of `clk` is the minimum assertion width that the interface sets (Interface, section Resets). Without it the control fails, and its trace shows the original crossing itself replaying stale slots, which the interface rules out in the same section. A pulse of `dfe_rst_n` shorter than a cycle of `clk`, while the crossing is still leaving the previous reset, lets the read side leave its wait on the flag of the earlier reset and read the stale entries around the ring, and the copies then differ. The second control lets `clk` stall, so that `dfe_clk` outruns it, fills the crossing and makes the copies differ. The reset network, the clocks and the reset assumption are in `crossing_environment.sv`, and the state invariants that the induction needs in `crossing_state.svh`, which both crossing proofs share.
+
+`crossing_replay` proves in the same environment that the crossing replays no slot after a reset, as long as the resets keep the minimum assertion width of 8 cycles of `clk` (Interface, section Resets). Its assumption is weaker than the documented rule, because a reset input may rise again early while the other one is still asserted. A live flag for each of the eight entries is set by a push, cleared by a pop and cleared while `rst_n` or `dfe_rst_n` is asserted. Every pop must take a live entry, and no push may land on one. The flags are updated in every step on the global clock in `crossing_ghost.v`, because pushes on `dfe_clk`, pops on `clk` and the asynchronous resets all change them, and a register on either clock would miss the other clock's edges. A reset input reaches the read side through `stream_rst` only at the next edge of `clk`, so the pop at that edge may still take an entry that was live when the input was asserted. Its slot leaves while `stream_rst` is high, and the slot router drops it. The control drops the minimum width, and the read side then takes an entry that was never written. A copy of the harness whose invariants for the reset state wait for 31 cycles of reset passed with a width of 3 cycles (k-induction at depth 56) and failed with 2, where a slot is written over before it is read, so the documented width keeps a margin.
 
 Mutant 106 changes position 3 of slot 0 only while slot 0 holds no full word, and the memories take a word only in the cycle after its grant. The scheduler grants a write only to a packer with a full word whose gate is open (Specification, section Scheduler), and no admitted configuration starts a word while the packer holds two full words (Array schedule results, sections Results with four lanes and Packer depth), so a granted slot 0 is never loaded before the memories take it. Each assumption has its own control. The control that drops the second one runs `abc bmc3`, because smtbmc had not reached its failing step after 30 minutes.
 
@@ -66,12 +69,15 @@ Mutant 106 changes position 3 of slot 0 only while slot 0 holds no full word, an
 | `crossing_full`, cover | a slot read 16 cycles after the first release, reached in step 48, 6 s |
 | `crossing_full`, control with `clk` allowed to stall | fail as expected, the write pointers differ in step 57, 52 s |
 | `crossing_full`, control with resets of any length, `abc bmc3` | fail as expected, the write pointers differ in step 49, after the original has read stale slots, 12 s |
+| `crossing_replay`, proof | pass, k-induction at depth 36 (18 cycles of `clk`), 14 s |
+| `crossing_replay`, cover | a live slot taken after a slot has crossed, a second reset and 16 cycles of settling, reached in step 98, 10 s |
+| `crossing_replay`, control with resets of any length | fail as expected, the replay assertion in step 30, when the read side takes entry 1, never written, 2 s |
 | `packer_position`, proof | pass, k-induction at depth 2 (half cycles), 3 s |
 | `packer_position`, cover | a word of slot 0 taken by the memories after a reset in step 11, the copies' `write_word` apart outside a write in step 1, 2 s |
 | `packer_position`, control with a sample starting a word in a full packer, `abc bmc3` | fail as expected, `write_word` differs in the write cycle in step 25, 89 s |
 | `packer_position`, control with a grant to a packer that is not ready | fail as expected, `write_word` differs in the write cycle in step 1, 2 s |
 
-`make formal` passes all eight in 803 s, on one core (`formal: 8 passed, 0 failed`).
+`make formal` passes all nine in 1,088 s on one core of a loaded machine (`formal: 9 passed, 0 failed`), with the crossing proofs on their shared environment.
 
 ## Survivors that no test or proof can settle
 
