@@ -21,7 +21,7 @@ Figures come from the runs named in the last column, recorded in `runs/`. A figu
 | partition outline | square to 1.3:1, 54% utilization routed | 157.4 x 157.7 um, 50.3% routed (cells, taps and macros over the core) | so_ant_5, final-4 |
 | SLVT share | at most 25% | partition 2 of 60,077 cells, top 3 of 25,601 | `make measure-vt` on final-4 and eco-4 of the top |
 | M6 band | a third of the M6 tracks over each partition left to the top | 706 of 2,116 M6 signal tracks reserved, 1,669 free (78.9%), none of the 706 northmost used | `make measure-band` on final-4 |
-| clock tree | no target in the specification | partition insertion 274.5 to 333.2 ps (mean 297.1 ps), spread 58.7 ps at SS; clock-pin slew 49.1 ps at TT (limit 60 ps) | `make measure-clock` on so_ant_5; so_ant_5 |
+| clock tree | no target in the specification | partition insertion 274.5 to 333.2 ps (mean 297.1 ps), spread 58.7 ps at SS; clock-pin slew 49.1 ps at TT (limit 60 ps); whole design from `clk` at SS 1,038.6 to 1,283.3 ps over 62,389 sinks (top's own registers mean 1,088.9 ps, partitions' means 1,105.7 to 1,141.1 ps), spread 244.6 ps; `dfe_clk` 177.7 to 200.7 ps; top clock-pin slew 35.1 ps at TT | `make measure-clock` on so_ant_5; so_ant_5; `make measure-flat` on so_top_5 and so_ant_6; so_top_6 |
 | flat timing | met across the hierarchy | eco-4 of the top with final-4: every corner passes; hold between the levels +21.0 ps at SS, +13.3 ps at TT, +3.5 ps at FF; inside the partition +5.6 ps at FF; the top's own +1.8 ps at FF; setup between the levels +281.5 ps at SS | `make measure-flat` on so_top_5 and so_ant_6, `doc/measurements.rst` |
 | mutants | 85% of 30, 70% of 20 in control logic | partition 28/30 and 17/20; top 26/30 and 18/20; five of the top's six survivors and three of the partition's five proved harmless at module level | so_ant_6, so_top_5, `make formal` (`tests/formal/README.md`) |
 | coverage | 90% of lines and branches | partition 100% of lines and branches, top 100% of lines and 99.5% of branches | cov_ant, cov_top |
@@ -64,6 +64,7 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 - Partition: signed off on final-4 (so_ant_5) without a post-route ECO; the margins at its global route (25 ps of hold uncertainty at the memories' clock pins, 20% slew margin, three clock drivers upsized) took the place of the ECO. The ECO stage stopped with DRT-1231 on two pins of routed flip-flops in each round it ran (eco-2 to eco-4), and the cause is not known; it stays a stage of its own that the final stage takes only when asked (`FINAL_SOURCE=5_3_eco.odb`).
 - Top: eco-4 is signed off (so_top_6), with hold +1.8 ps at FF left by the ECO's 5 ps margin after its route. Its DRC judged the 483 windows that the check draws with the default seed, a fifth of the die. The ECO's 18 ps of uncertainty at the registers fed by the partitions also covers those registers' scan inputs, which took most of its 886 hold buffers. The next build of the top should give the scan inputs the budgeted inputs' hold uncertainty at global route, and the partitions' outputs their margin there.
 - The top's own cells sit on M5 straps every 5.4 um, the pitch that set the partition's drop before its grid was changed. The flow's estimate at default activity puts the worst VDD drop at the decoder (1.85%, `make ir-sbf_top` on route-2), while sign-off at the workload gives 1.16%; the top's grid should get the partition's 2.7 um M5 pitch at that rebuild.
+- The top's tree reaches the partitions' clock pins through chains of delay buffers (ten on the path to `u_ant1`, 310 ps at SS) that balance them against the top's own registers along the spine, so `clk` arrives about 1.1 ns after the pin (`make measure-flat` on so_top_5 and so_ant_6). A shallower trunk to the spine would shorten it and cut the clock power and the exposure to OCV. It was not tried.
 - Hold repair after the tree inserts 4,773 buffers in the partition and 7,370 in the top, most on scan shift paths between neighbours on different branches of the tree. Chains stitched in the order of the tree's leaves would remove most of them.
 - The scan shift simulation passed on the placed netlists of both levels, on the routed partition (final-3 and final-4) and on the top's route-2, route-4 and eco-4 with the routed partition inside.
 - Flat timing passes at every corner on eco-4 with final-4, with 3.5 ps of hold slack between the levels at FF against the 13 ps or more that sign-off gives the same outputs through the partition's fast view. The views keep reading the partitions' pins more kindly than the flat netlist, so the top's repairs keep the extra uncertainty at the partitions' pins.
