@@ -13,10 +13,10 @@ MEASURE_STA = sta -no_splash -exit -threads $(MEASURE_THREADS)
 MEASURE_OPENROAD = openroad -exit -no_splash -threads $(MEASURE_THREADS)
 MEASURE_LINES = grep -E '^(PASS|FAIL|INFO) '
 
-.PHONY: measure measure-flat measure-clock measure-vt measure-band \
-	measure-fault measure-flat-fault measure-clock-fault measure-vt-fault measure-band-fault
+.PHONY: measure measure-flat measure-clock measure-vt measure-band measure-views \
+	measure-fault measure-flat-fault measure-clock-fault measure-vt-fault measure-band-fault measure-views-fault
 
-measure: measure-flat measure-clock measure-vt measure-band
+measure: measure-flat measure-clock measure-vt measure-band measure-views
 
 # one session at a time, to stay within the measurements' three threads
 .NOTPARALLEL: measure measure-fault
@@ -71,8 +71,18 @@ measure-band:
 	$(call measure_run,$(MEASURE_DIR)/band.log,\
 		env DB=$(BAND_DB) REPORT=$(MEASURE_DIR)/band_sbf_antenna.txt $(MEASURE_OPENROAD) flow/measure/m6_band.tcl)
 
+# the views of both levels, each corner written in a session of its own
+VIEW_SETS = sbf_antenna:build/sbf_antenna/views sbf_top:build/sbf_top/release
+
+measure-views:
+	$(call measure_run,$(MEASURE_DIR)/views.log,\
+		failed=0; for set in $(VIEW_SETS); do name=$${set%%:*}; folder=$${set#*:}; \
+			python3 flow/measure/view_corners.py $$name \
+				$(foreach corner,slow typical fast,$$folder/$${name}_$(corner).lib) || failed=1; \
+		done; test $$failed -eq 0)
+
 # each measurement must reject a planted fault
-measure-fault: measure-flat-fault measure-clock-fault measure-vt-fault measure-band-fault
+measure-fault: measure-flat-fault measure-clock-fault measure-vt-fault measure-band-fault measure-views-fault
 
 measure-flat-fault:
 	$(call measure_fault,$(MEASURE_DIR)/cases/slow_port.log,\
@@ -105,3 +115,10 @@ measure-band-fault:
 		env DB=$(MEASURE_DIR)/cases/band_wired.odb REPORT=$(MEASURE_DIR)/cases/band_wired.txt \
 			$(MEASURE_OPENROAD) flow/measure/m6_band.tcl,\
 		^FAIL band .* north third)
+
+# the slow view given as the fast one, as a session with every corner loaded would write it
+measure-views-fault:
+	$(call measure_fault,$(MEASURE_DIR)/cases/views.log,\
+		python3 flow/measure/view_corners.py sbf_top build/sbf_top/release/sbf_top_slow.lib \
+			build/sbf_top/release/sbf_top_typical.lib build/sbf_top/release/sbf_top_slow.lib,\
+		^FAIL views sbf_top fast against typical)

@@ -36,6 +36,11 @@ The figures are made by ``make measure``, or by one of its parts. The flat timin
      - ``openroad``
      - ``BAND_DB`` (``ANT_DB``)
      - ``band_sbf_antenna.txt``
+   * - ``measure-views``
+     - ``view_corners.py``
+     - ``python3``
+     - the partition's views in ``build/sbf_antenna/views`` and the top's in ``build/sbf_top/release``
+     - ``views.log``
 
 The scripts take their inputs from the environment, so that one can also be run alone, for example
 
@@ -105,6 +110,11 @@ In a database without signal wiring the free tracks cannot be counted, so the fr
 
 The partition has 2,116 M6 signal tracks. A third is 705.3, so the grid stage reserves 706, rounding up.
 
+Liberty views
+-------------
+
+Each level's Liberty views must follow their corners, because a view written in a session with several corners loaded carries the slow corner's clock-to-output delay into the fast view and hides hold misses at the level above. For every clock-tree path and clock-to-output arc of the slow view, the first entry of its table must be smaller at typical than at slow, and smaller at fast than at typical. The line gives the arc whose ratio comes nearest to 1. On final-4's views and eco-4's release views, the largest ratio of fast to typical is 0.840 in the partition (its clock-tree path, 177.6 against 211.6 ps) and 0.871 in the top (``scan_out[34]`` from ``dfe_clk``, 568.3 against 652.8 ps).
+
 Seen-to-fail cases
 ------------------
 
@@ -128,6 +138,9 @@ Each measurement is run once on a planted fault, and the make target passes only
    * - ``measure-band-fault``
      - a signal net on every track of the north third, as wire or via pad (``tests/cases/measure_band_wired.tcl``)
      - ``FAIL band sbf_antenna north third``
+   * - ``measure-views-fault``
+     - the top's slow view given as its fast view
+     - ``FAIL views sbf_top fast against typical``
 
 Runs
 ----
