@@ -9,6 +9,9 @@ sbf_top_route_CORES ?= 14
 # the top's ECO routes beside the top's DRC: 5,630 s on fourteen threads alone
 sbf_top_eco_route_CORES ?= 10
 SIGNOFF_JOBS ?= 4
+# make signoff runs each level's sign-off alone, and DRC is most of the top's: 110 minutes at thirteen
+# jobs in so_top_6
+SIGNOFF_RUN_JOBS ?= 12
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -208,10 +211,10 @@ SIGNOFF_DIR = build/signoff
 signoff:
 	@failed=0; start=$$(date +%s); mkdir -p $(SIGNOFF_DIR); \
 	$(MAKE) --no-print-directory gds-sbf_antenna views-sbf_antenna || failed=$$((failed + 1)); \
-	signoff run signoff/sbf_antenna.toml --out $(SIGNOFF_DIR)/sbf_antenna -j $(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
+	signoff run signoff/sbf_antenna.toml --out $(SIGNOFF_DIR)/sbf_antenna -j $(SIGNOFF_RUN_JOBS) || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory gds-sbf_top release-sbf_top ABSTRACT_SOURCE=build/sbf_antenna/6_final.odb \
 		ABSTRACT_SPEF=build/sbf_antenna/6_final.spef || failed=$$((failed + 1)); \
-	signoff run signoff/sbf_top.toml --out $(SIGNOFF_DIR)/sbf_top -j $(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
+	signoff run signoff/sbf_top.toml --out $(SIGNOFF_DIR)/sbf_top -j $(SIGNOFF_RUN_JOBS) || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory measure ANT_SIGNOFF=$(SIGNOFF_DIR)/sbf_antenna \
 		TOP_SIGNOFF=$(SIGNOFF_DIR)/sbf_top || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=6_final || failed=$$((failed + 1)); \
