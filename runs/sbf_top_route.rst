@@ -587,4 +587,4 @@ Complete sign-off of eco-4 (so_top_6)
    PASS  levels       1 of 1 items passed, 0 s
    SIGNOFF PASS sbf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The DRC items are ``gds/wires`` (0 wires, vias or pins of the database missing from the GDS), ``gds/cells`` (0 cells differ) and the deck with 258 rules and no judged marker. Every other figure equals so_top_5, and ``--record`` left ``runs/signoff.csv`` unchanged: setup +20.5 ps at SS, hold +1.8 ps at FF, +12.6 ps at TT and +16.4 ps at SS in all three modes, data slew 299.6 ps, drop 1.16% of VDD_SW, 1.16% of VDD and 1.19% of VSS at 389.6 mW. The deck samples a fifth of the die's windows, so four fifths of the top's GDS were not checked by this run.
+The DRC items are ``gds/wires`` (0 wires, vias or pins of the database missing from the GDS), ``gds/cells`` (0 cells differ) and the deck with 258 rules and no judged marker. Every other figure equals so_top_5, and ``--record`` left ``runs/signoff.csv`` unchanged: setup +20.5 ps at SS, hold +1.8 ps at FF, +12.6 ps at TT and +16.4 ps at SS in all three modes, data slew 299.6 ps, drop 1.16% of VDD_SW, 1.16% of VDD and 1.19% of VSS at 389.6 mW. The deck samples a fifth of the die's windows. A second drc-only run with the seed 2 (``so_top_6_drc2``, six jobs, 159 minutes) passed on another draw of 483 windows with no judged marker, so, if the draws are independent, roughly two thirds of the die have still not been checked by the deck.

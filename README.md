@@ -28,7 +28,7 @@ Figures come from the runs named in the last column, recorded in `runs/`. A figu
 | four-state | no unknown top output with switched outputs unknown, none after reset | both pass | `tests/fourstate/run.sh` |
 | power intent | outputs of the switched row clamped, nothing between them and the clamps | pass on the top's eco-4 (292 isolated outputs) and on final-4 | `make check-upf` on eco-4 of the top and final-4, `runs/sbf_top_route.rst` |
 | IR drop | 3% per rail at 1.25 x full load (partition share 0.6%, top 1.8% at the workload) | partition 0.34% VDD, 0.33% VSS at its 47.9 mW; top 1.16% VDD, 1.16% VDD_SW, 1.19% VSS with 389.6 mW (on VSS, 1.49% and 0.41% at 1.25 x, 1.90% together against 3%, from so_top_1_ir) | so_ant_6; so_top_6, so_top_1_ir |
-| routing, DRC, LVS | clean | partition: 0 router markers, signoff routing, DRC and LVS pass; top eco-4: 0 router markers, routing, LVS and DRC pass (483 of 2,414 windows, as the check samples them, no judged marker) | so_ant_6; so_top_6 |
+| routing, DRC, LVS | clean | partition: 0 router markers, signoff routing, DRC and LVS pass; top eco-4: 0 router markers, routing, LVS and DRC pass (483 of 2,414 windows, as the check samples them, no judged marker; another draw of 483 with the seed 2 also passes) | so_ant_6; so_top_6, so_top_6_drc2 |
 | scan | every chain shifts at both levels, also with the clamp register at 1 | 4 partition chains (1,817 to 1,820 flip-flops) pass on the routed netlist of final-4; all 35 top chains pass on eco-4's routed netlist with final-4's in the partitions, 71 checks | `make scan-sim-sbf_antenna SCAN_STAGE=6_final`, `make scan-sim-sbf_top SCAN_STAGE=6_final`, `tests/scan/README.md` |
 
 ## RTL freeze
@@ -62,7 +62,7 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 ## Open items
 
 - Partition: signed off on final-4 (so_ant_5) without a post-route ECO; the margins at its global route (25 ps of hold uncertainty at the memories' clock pins, 20% slew margin, three clock drivers upsized) took the place of the ECO. The ECO stage stopped with DRT-1231 on two pins of routed flip-flops in each round it ran (eco-2 to eco-4), and the cause is not known; it stays a stage of its own that the final stage takes only when asked (`FINAL_SOURCE=5_3_eco.odb`).
-- Top: eco-4 is signed off (so_top_6), with hold +1.8 ps at FF left by the ECO's 5 ps margin after its route. Its DRC judged the 483 windows that the check draws with the default seed, a fifth of the die. The ECO's 18 ps of uncertainty at the registers fed by the partitions also covers those registers' scan inputs, which took most of its 886 hold buffers. The next build of the top should give the scan inputs the budgeted inputs' hold uncertainty at global route, and the partitions' outputs their margin there.
+- Top: eco-4 is signed off (so_top_6), with hold +1.8 ps at FF left by the ECO's 5 ps margin after its route. Its DRC judged the 483 windows that the check draws with the default seed, a fifth of the die, and a drc-only run with the seed 2 passed on another 483 (so_top_6_drc2). The ECO's 18 ps of uncertainty at the registers fed by the partitions also covers those registers' scan inputs, which took most of its 886 hold buffers. The next build of the top should give the scan inputs the budgeted inputs' hold uncertainty at global route, and the partitions' outputs their margin there.
 - The top's own cells sit on M5 straps every 5.4 um, the pitch that set the partition's drop before its grid was changed. The flow's estimate at default activity puts the worst VDD drop at the decoder (1.85%, `make ir-sbf_top` on route-2), while sign-off at the workload gives 1.16%; the top's grid should get the partition's 2.7 um M5 pitch at that rebuild.
 - The top's tree reaches the partitions' clock pins through chains of delay buffers (ten on the path to `u_ant1`, 310 ps at SS) that balance them against the top's own registers along the spine, so `clk` arrives about 1.1 ns after the pin (`make measure-flat` on so_top_5 and so_ant_6). A shallower trunk to the spine would shorten it and cut the clock power and the exposure to OCV. It was not tried.
 - Hold repair after the tree inserts 4,773 buffers in the partition and 7,370 in the top, most on scan shift paths between neighbours on different branches of the tree. Chains stitched in the order of the tree's leaves would remove most of them.
@@ -72,4 +72,4 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 - Mutants: both levels pass the mutant check (partition 28 of 30, and 17 of 20 in control logic, in so_ant_6; the top in the CI configuration's run). Of the partition's five survivors in so_ant_6, three are proved to change no output of their module in the environment the partition gives it (`make formal`, three SymbiYosys proofs by k-induction, each with a control that fails; 3 passed in 7 minutes), and two (94 in `sbf_output`, 100 in `sbf_packer`) only move the cycle in which a beat leaves, which the specification leaves free, so no test written from it catches them (`tests/formal/README.md`). The top's run mut_top_1 (26 of 30, 18 of 20 in control logic) leaves six survivors. Five are proved harmless at module level in the same way (two fifo full flags, the sum registers of post-processing clocked in every cycle, a reset value of `tim_swap`, an extra load of a packer position), the crossing's for resets of at least 8 cycles of `clk`, the minimum width that the interface sets; without that bound the original crossing replays stale slots after a short reset pulse. The sixth, in the merge node of column 0, only changes the order of beats of antennas 0 and 4, which the interface leaves free. `make formal` also runs `crossing_replay`, which proves that the crossing replays no slot under that width.
 - Crossing FIFO: a pulse of `dfe_rst_n` shorter than a cycle of `clk`, while the crossing is still leaving an earlier reset, lets its read side leave its wait on the held flag of the earlier reset and replay up to 15 stale slots (the control of `crossing_full` in `tests/formal/`). The interface therefore sets a minimum assertion width of 8 cycles of `clk` for `rst_n` and `dfe_rst_n` (Interface, section Resets, and Integration notes, section Clocks and resets), under which `crossing_replay` proves that no slot is replayed or written over, with a control that replays without it. A read side that waits for the flag of the current reset would need no minimum width. That is an RTL change after the freeze and a new build of the top, and it was not made.
 - Partition size: the synthesized partition is about twice the plan's estimate, mostly in the lane multipliers, the packers and the input FIFO.
-- `make signoff` rebuilds every level to GDS and runs the sign-off, the measurements, the scan shift simulation, the four-state benches and the mutant proofs, and writes its duration. It has not yet run to its end. Started on a clean checkout of the views commit with an empty build folder, and beside other runs, it rebuilt the partition to GDS and views in 2 h 35 min (detailed route 7,256 s on eight threads), and the partition's sign-off passed in 54 minutes at four jobs with the figures of so_ant_6 to the digit. Its routed and final databases, netlist and views are byte-identical to final-4, and its SPEF and GDS differ only in their dates. The top's stages then matched eco-4's inputs byte for byte through global routing (1 h 9 min with synthesis), and the run was stopped during the top's detailed route when the work landed. What remains is the top's detailed route (4,559 s on fourteen threads in route-4), its ECO (7,076 s on ten threads in eco-4), fill and GDS, the top's sign-off (so_top_6 took 110 minutes at thirteen jobs) and the project's own scripts, so the whole target takes about 10 hours on this machine. Its sign-off runs now take twelve jobs (`SIGNOFF_RUN_JOBS`), where the stopped run had four.
+- `make signoff` rebuilds every level to GDS and runs the sign-off, the measurements, the scan shift simulation, the four-state benches and the mutant proofs, and writes its duration. It has not yet run to its end. Started on a clean checkout of the views commit with an empty build folder, and beside other runs, it rebuilt the partition to GDS and views in 2 h 35 min (detailed route 7,256 s on eight threads), and the partition's sign-off passed in 54 minutes at four jobs with the figures of so_ant_6 to the digit. Its routed and final databases, netlist and views are byte-identical to final-4, and its SPEF and GDS differ only in their dates. The top's stages then matched eco-4's databases byte for byte through global routing (1 h 9 min with synthesis). The run ended 34 minutes into the top's detailed route, when a command meant to stop another run matched its recipe too. What remains is the top's detailed route (4,559 s on fourteen threads in route-4), its ECO (7,076 s on ten threads in eco-4), fill and GDS, the top's sign-off (so_top_6 took 110 minutes at thirteen jobs) and the project's own scripts, so the whole target takes about 10 hours on this machine. Its sign-off runs now take twelve jobs (`SIGNOFF_RUN_JOBS`), where the stopped run had four.
