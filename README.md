@@ -72,4 +72,4 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 - Mutants: both levels pass the mutant check (partition 28 of 30, and 17 of 20 in control logic, in so_ant_6; the top in the CI configuration's run). Of the partition's five survivors in so_ant_6, three are proved to change no output of their module in the environment the partition gives it (`make formal`, three SymbiYosys proofs by k-induction, each with a control that fails; 3 passed in 7 minutes), and two (94 in `sbf_output`, 100 in `sbf_packer`) only move the cycle in which a beat leaves, which the specification leaves free, so no test written from it catches them (`tests/formal/README.md`). The top's run mut_top_1 (26 of 30, 18 of 20 in control logic) leaves six survivors. Five are proved harmless at module level in the same way (two fifo full flags, the sum registers of post-processing clocked in every cycle, a reset value of `tim_swap`, an extra load of a packer position), the crossing's for resets of at least 8 cycles of `clk`, the minimum width that the interface sets; without that bound the original crossing replays stale slots after a short reset pulse. The sixth, in the merge node of column 0, only changes the order of beats of antennas 0 and 4, which the interface leaves free. `make formal` also runs `crossing_replay`, which proves that the crossing replays no slot under that width.
 - Crossing FIFO: a pulse of `dfe_rst_n` shorter than a cycle of `clk`, while the crossing is still leaving an earlier reset, lets its read side leave its wait on the held flag of the earlier reset and replay up to 15 stale slots (the control of `crossing_full` in `tests/formal/`). The interface therefore sets a minimum assertion width of 8 cycles of `clk` for `rst_n` and `dfe_rst_n` (Interface, section Resets, and Integration notes, section Clocks and resets), under which `crossing_replay` proves that no slot is replayed or written over, with a control that replays without it. A read side that waits for the flag of the current reset would need no minimum width. That is an RTL change after the freeze and a new build of the top, and it was not made.
 - Partition size: the synthesized partition is about twice the plan's estimate, mostly in the lane multipliers, the packers and the input FIFO.
-- `make signoff` rebuilds every level to GDS and runs the sign-off, the measurements, the scan shift simulation, the four-state benches and the mutant proofs, and writes its duration. It has not yet run to its end. Started on a clean checkout of the views commit with an empty build folder, and beside other runs, it rebuilt the partition to GDS and views in 2 h 35 min (detailed route 7,256 s on eight threads), and the partition's sign-off passed in 54 minutes at four jobs with the figures of so_ant_6 to the digit. Its routed and final databases, netlist and views are byte-identical to final-4, and its SPEF and GDS differ only in their dates. The top's stages then matched eco-4's databases byte for byte through global routing (1 h 9 min with synthesis). The run ended 34 minutes into the top's detailed route, when a command meant to stop another run matched its recipe too. What remains is the top's detailed route (4,559 s on fourteen threads in route-4), its ECO (7,076 s on ten threads in eco-4), fill and GDS, the top's sign-off (so_top_6 took 110 minutes at thirteen jobs) and the project's own scripts, so the whole target takes about 10 hours on this machine. Its sign-off runs now take twelve jobs (`SIGNOFF_RUN_JOBS`), where the stopped run had four.
+- `make signoff` rebuilds every level to GDS and runs the sign-off, the measurements, the scan shift simulation, the four-state benches and the mutant proofs, and writes its duration. It has not yet run to its end. Started on a clean checkout of the views commit with an empty build folder, and beside other runs, it rebuilt the partition to GDS and views in 2 h 35 min (detailed route 7,256 s on eight threads), and the partition's sign-off passed in 54 minutes at four jobs with the figures of so_ant_6 to the digit. Its routed and final databases, netlist and views are byte-identical to final-4, and its SPEF and GDS differ only in their dates. The top's stages then matched eco-4's databases byte for byte through global routing (1 h 9 min with synthesis). Its make process was killed 34 minutes into the top's detailed route, when a command meant to stop another run matched its recipe too, and the route stage ran on without it until the work landed, leaving no database. What remains is the top's detailed route (4,559 s on fourteen threads in route-4), its ECO (7,076 s on ten threads in eco-4), fill and GDS, the top's sign-off (so_top_6 took 110 minutes at thirteen jobs) and the project's own scripts, so the whole target takes about 10 hours on this machine. Its sign-off runs now take twelve jobs (`SIGNOFF_RUN_JOBS`), where the stopped run had four.

@@ -69,5 +69,5 @@ Sign-off runs of the RTL and bench:
 | so_top_5 | sbf_top | every check but drc, on eco-4 with final-4, twelve jobs, 30 minutes, with --record | 26 passed; slack and electrical passed every item and failed only on their pending rows, which were removed; setup +20.5 ps, hold +1.8 ps, slew 299.6 ps, drop 1.19%; drc not run |
 | so_top_6 | sbf_top | every check, on eco-4 with final-4, thirteen jobs, 110 minutes (beside a rebuild from a clean checkout), with --record | SIGNOFF PASS: 29 passed; drc passed on 483 of 2,414 windows (0 judged markers) in 6,592 s; every other figure equal to so_top_5 (runs/signoff.csv unchanged) |
 | so_top_6_drc2 | sbf_top | drc on eco-4 with the seed 2, six jobs, 159 minutes | pass: another draw of 483 of 2,414 windows, 0 judged markers (722,329 in the 18 rules that stock blocks break too) |
-| make_signoff_clean | both | `make signoff` on a clean checkout of the views commit, sign-off at four jobs, beside so_top_6 | partition to GDS and views in 2 h 35 min, byte-identical to final-4 but for the dates in SPEF and GDS; its sign-off SIGNOFF PASS with so_ant_6's figures (54 minutes); the top identical to eco-4's stages through global routing; ended 34 minutes into the top's detailed route, killed with another run |
+| make_signoff_clean | both | `make signoff` on a clean checkout of the views commit, sign-off at four jobs, beside so_top_6 | partition to GDS and views in 2 h 35 min, byte-identical to final-4 but for the dates in SPEF and GDS; its sign-off SIGNOFF PASS with so_ant_6's figures (54 minutes); the top identical to eco-4's stages through global routing; its make killed 34 minutes into the top's detailed route with another run; the route stage ran on to the landing and left no database |
 | so_ant_7 | sbf_antenna | every check, on final-4, twelve jobs, with --record, into a folder of its own after so_ant_6's folder was emptied by an unintended start of `make signoff` in the working build, which was stopped after 30 minutes | SIGNOFF PASS: 27 passed, the figures of so_ant_6 to the digit (runs/signoff.csv unchanged); 44 minutes beside a CI run; `build/signoff/sbf_antenna`, which the top's power, ir and levels read, now points here |
