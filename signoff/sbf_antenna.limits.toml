@@ -24,3 +24,9 @@ name = "*"
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.03]
 modes = ["shift"]
+
+# outline at RTL freeze: 54% of the routed content of final-4 (cells 8,068, macros 3,652, taps 76 um2),
+# square core plus the 2.16 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 23200

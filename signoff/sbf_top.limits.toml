@@ -55,3 +55,9 @@ min = 30
 [[goal]]
 figure = "bench_dropped_samples"
 max = 0
+
+# outline at RTL freeze: eight partitions at the goal above in two rows, 12 um channels,
+# 22 um spine and 20 um end blocks, for any partition aspect from square to 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max = 228000
