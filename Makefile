@@ -4,13 +4,10 @@
 NUM_CORES ?= 8
 sbf_antenna_CORES ?= 8
 sbf_top_CORES ?= 7
-# the top's detailed route runs alone, after the partition's: 8,900 s on seven threads in route-3
-sbf_top_route_CORES ?= 14
-# the top's ECO routes beside the top's DRC: 5,630 s on fourteen threads alone
-sbf_top_eco_route_CORES ?= 10
+# the top's ECO runs alone, once the partition is signed off
+sbf_top_eco_route_CORES ?= 14
 SIGNOFF_JOBS ?= 4
-# make signoff runs each level's sign-off alone, and DRC is most of the top's: 110 minutes at thirteen
-# jobs in so_top_6
+# the top's sign-off runs alone, and DRC is most of it: 110 minutes at thirteen jobs in so_top_6
 SIGNOFF_RUN_JOBS ?= 12
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -38,11 +35,13 @@ sbf_top_CONSTRAINTS = constraints/sbf_top/func.sdc
 # views of the partition that the top reads
 VIEWS = build/sbf_antenna/views
 VIEW_CORNERS = slow typical fast
-ABSTRACT_SOURCE ?= build/sbf_antenna/4_place.odb
-ABSTRACT_SPEF ?=
 VIEW_FILES = $(VIEWS)/sbf_antenna.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sbf_antenna_$(corner).lib)
+# the partition at its clock-tree stage, which the top's stages read up to its detailed route, so
+# that the top is built beside the partition's routing
+CLOCK_VIEWS = build/sbf_antenna/views_clock
+CLOCK_VIEW_FILES = $(CLOCK_VIEWS)/sbf_antenna.lef $(foreach corner,$(VIEW_CORNERS),$(CLOCK_VIEWS)/sbf_antenna_$(corner).lib)
 
-.PHONY: all help ci-place check-floorplan check-floorplan-fault abstract-sbf_antenna \
+.PHONY: all help ci-place check-floorplan check-floorplan-fault clock-views-sbf_antenna \
 	grt-sbf_antenna route-sbf_antenna extract-sbf_antenna eco-route-sbf_antenna final-sbf_antenna gds-sbf_antenna views-sbf_antenna \
 	image-final-sbf_antenna \
 	$(foreach block,$(BLOCKS),synth-$(block) floorplan-$(block) pdn-$(block) place-$(block) \
@@ -52,14 +51,15 @@ all: place-sbf_top
 
 help:
 	@echo "stages per block: synth floorplan pdn place image clock eco, e.g. make place-sbf_antenna"
-	@echo "partition views for the top: make abstract-sbf_antenna, or views-sbf_antenna from the routed partition"
+	@echo "partition views for the top: make clock-views-sbf_antenna from the tree, views-sbf_antenna from the routed partition"
 	@echo "partition to GDS: make grt-sbf_antenna route-sbf_antenna extract-sbf_antenna eco-route-sbf_antenna final-sbf_antenna gds-sbf_antenna"
-	@echo "top to GDS with its own views: make gds-sbf_top release-sbf_top ABSTRACT_SOURCE=build/sbf_antenna/6_final.odb ABSTRACT_SPEF=build/sbf_antenna/6_final.spef"
+	@echo "top to GDS with its own views: make gds-sbf_top release-sbf_top"
 	@echo "checks: make check-floorplan check-floorplan-fault, or make ci-place for both"
 	@echo "CI: make ci, which runs ci-model ci-rtl ci-place ci-early"
 
 # abstract and Liberty views of a block, one corner a session: $(1) block, $(2) folder, $(3) database,
-# $(4) extracted parasitics or empty for estimates, $(5) stage name, $(6) extra inputs
+# $(4) extracted parasitics or empty for estimates, $(5) stage name, $(6) extra inputs, $(7) extra
+# environment
 define block_views
 	@$(STAGE) $(5)-lef-$(1) $(2)/$(1).lef build/$(1)/logs/$(5)_lef.log -- \
 		flow/lib/abstract.tcl flow/$(1)/setup.tcl $(call sources,flow/lib/abstract.tcl) $(3) -- \
@@ -69,7 +69,7 @@ define block_views
 			flow/lib/abstract.tcl flow/$(1)/setup.tcl $(call sources,flow/lib/abstract.tcl) \
 			$(3) $(4) constraints/$(1)/func.sdc $(6) -- \
 			env BLOCK=$(1) IN=$(3) OUT=$(2)/$(1)_$(corner).lib VIEW=$(corner) \
-			$(if $(4),SPEF=$(4)) $(OPENROAD) flow/lib/abstract.tcl &&) true
+			$(if $(4),SPEF=$(4)) $(7) $(OPENROAD) flow/lib/abstract.tcl &&) true
 endef
 
 # $(1) block, $(2) stage, $(3) input database, $(4) output database, $(5) extra inputs,
@@ -89,13 +89,13 @@ synth-$(1):
 		RTL_FILES="$$($(1)_RTL)" BLACKBOXES="$$($(1)_BLACKBOXES)" $(YOSYS) -c flow/synth.tcl
 
 floorplan-$(1): synth-$(1)
-	$(call openroad_stage,$(1),floorplan,1_synth.v,2_floorplan.odb,$$($(1)_CONSTRAINTS) $$($(1)_VIEWS))
+	$(call openroad_stage,$(1),floorplan,1_synth.v,2_floorplan.odb,$$($(1)_CONSTRAINTS) $$($(1)_VIEWS),$$($(1)_STAGE_ENV))
 
 pdn-$(1): floorplan-$(1)
-	$(call openroad_stage,$(1),pdn,2_floorplan.odb,3_pdn.odb,$$($(1)_VIEWS))
+	$(call openroad_stage,$(1),pdn,2_floorplan.odb,3_pdn.odb,$$($(1)_VIEWS),$$($(1)_STAGE_ENV))
 
 place-$(1): pdn-$(1)
-	$(call openroad_stage,$(1),place,3_pdn.odb,4_place.odb,$$($(1)_CONSTRAINTS) $$($(1)_VIEWS))
+	$(call openroad_stage,$(1),place,3_pdn.odb,4_place.odb,$$($(1)_CONSTRAINTS) $$($(1)_VIEWS),$$($(1)_STAGE_ENV))
 	@sed -n '/Final congestion report/,/Total wirelength/p' build/$(1)/logs/4_place.log \
 		> build/$(1)/reports/place_congestion.txt
 	@$(MAKE) --no-print-directory image-$(1)
@@ -107,26 +107,26 @@ image-$(1):
 		EXTRA_LEFS="$$($(1)_IMAGE_LEFS)" $(KLAYOUT) -zz -r flow/lib/render.py
 
 clock-$(1): place-$(1)
-	$(call openroad_stage,$(1),clock,4_place.odb,5_clock.odb,$$($(1)_CONSTRAINTS) $$($(1)_VIEWS))
+	$(call openroad_stage,$(1),clock,4_place.odb,5_clock.odb,$$($(1)_CONSTRAINTS) $$($(1)_VIEWS),$$($(1)_STAGE_ENV))
 
 eco-$(1): clock-$(1)
-	$(call openroad_stage,$(1),eco,5_clock.odb,5_eco.odb,$$($(1)_CONSTRAINTS) $$($(1)_VIEWS))
+	$(call openroad_stage,$(1),eco,5_clock.odb,5_eco.odb,$$($(1)_CONSTRAINTS) $$($(1)_VIEWS),$$($(1)_STAGE_ENV))
 
 clean-$(1):
 	rm -rf build/$(1)
 endef
 
 sbf_antenna_MACROS = fakeram_256x128 fakeregfile_128x64
-sbf_top_VIEWS = $(VIEW_FILES)
-sbf_top_IMAGE_LEFS = $(VIEWS)/sbf_antenna.lef
+sbf_top_VIEWS = $(CLOCK_VIEW_FILES)
+sbf_top_ROUTED_VIEWS = $(VIEW_FILES)
+sbf_top_IMAGE_LEFS = $(CLOCK_VIEWS)/sbf_antenna.lef
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 
-floorplan-sbf_top: abstract-sbf_antenna
 
-# abstract and timing views of the partition that the top reads
-abstract-sbf_antenna: place-sbf_antenna
-	$(call block_views,sbf_antenna,$(VIEWS),$(ABSTRACT_SOURCE),$(ABSTRACT_SPEF),views)
+# views of the partition at its clock-tree stage, with the tree's latency and estimated wires
+clock-views-sbf_antenna: clock-sbf_antenna
+	$(call block_views,sbf_antenna,$(CLOCK_VIEWS),build/sbf_antenna/5_clock.odb,,views_clock,,TREE_BUILT=1)
 
 # routing of the partition, from the tree or from an ECO database given as ROUTE_SOURCE
 ROUTE_SOURCE ?= 5_clock.odb
@@ -172,8 +172,7 @@ image-final-sbf_antenna: final-sbf_antenna
 
 # views of the routed partition, with its extracted parasitics
 views-sbf_antenna: final-sbf_antenna
-	@$(MAKE) --no-print-directory abstract-sbf_antenna ABSTRACT_SOURCE=build/sbf_antenna/6_final.odb \
-		ABSTRACT_SPEF=build/sbf_antenna/6_final.spef
+	$(call block_views,sbf_antenna,$(VIEWS),build/sbf_antenna/6_final.odb,build/sbf_antenna/6_final.spef,views)
 
 # floorplan and scan targets of the placed partition
 check-floorplan: place-sbf_antenna
@@ -203,18 +202,35 @@ include top.mk
 include measure.mk
 include scan.mk
 include ci.mk
+include size.mk
 
 # every level from its sources to GDS, then the sign-off of each level and the project's own
-# scripts; every part runs, and the target fails at the end if any part failed
+# scripts; every part runs, and the target fails at the end if any part failed. The top is built
+# up to its detailed route on the partition's views at its clock-tree stage, beside the partition's
+# routing and sign-off, and takes the routed partition's views from its ECO on. Thread counts of
+# the two branches add up to the machine's 15 cores.
 SIGNOFF_DIR = build/signoff
+SIGNOFF_PARTITION_JOBS ?= 8
 .PHONY: signoff
 signoff:
-	@failed=0; start=$$(date +%s); mkdir -p $(SIGNOFF_DIR); \
-	$(MAKE) --no-print-directory gds-sbf_antenna views-sbf_antenna || failed=$$((failed + 1)); \
-	signoff run signoff/sbf_antenna.toml --out $(SIGNOFF_DIR)/sbf_antenna -j $(SIGNOFF_RUN_JOBS) || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory gds-sbf_top release-sbf_top ABSTRACT_SOURCE=build/sbf_antenna/6_final.odb \
-		ABSTRACT_SPEF=build/sbf_antenna/6_final.spef || failed=$$((failed + 1)); \
+	@failed=0; start=$$(date +%s); mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/partition.status; \
+	mark() { echo "$$1: $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_DIR)/duration.txt; }; \
+	: > $(SIGNOFF_DIR)/duration.txt; \
+	$(MAKE) --no-print-directory clock-views-sbf_antenna || failed=$$((failed + 1)); mark "partition tree and views"; \
+	{ partition_failed=0; \
+		$(MAKE) --no-print-directory gds-sbf_antenna views-sbf_antenna || partition_failed=$$((partition_failed + 1)); \
+		mark "partition GDS and views"; \
+		signoff run signoff/sbf_antenna.toml --out $(SIGNOFF_DIR)/sbf_antenna -j $(SIGNOFF_PARTITION_JOBS) \
+			|| partition_failed=$$((partition_failed + 1)); \
+		mark "partition sign-off"; echo $$partition_failed > $(SIGNOFF_DIR)/partition.status; \
+	} > $(SIGNOFF_DIR)/partition.log 2>&1 & partition=$$!; \
+	$(MAKE) --no-print-directory route-sbf_top || failed=$$((failed + 1)); mark "top routed"; \
+	wait $$partition; cat $(SIGNOFF_DIR)/partition.log; \
+	failed=$$((failed + $$(cat $(SIGNOFF_DIR)/partition.status 2>/dev/null || echo 1))); \
+	$(MAKE) --no-print-directory gds-sbf_top release-sbf_top || failed=$$((failed + 1)); \
+	mark "top GDS and views"; \
 	signoff run signoff/sbf_top.toml --out $(SIGNOFF_DIR)/sbf_top -j $(SIGNOFF_RUN_JOBS) || failed=$$((failed + 1)); \
+	mark "top sign-off"; \
 	$(MAKE) --no-print-directory measure ANT_SIGNOFF=$(SIGNOFF_DIR)/sbf_antenna \
 		TOP_SIGNOFF=$(SIGNOFF_DIR)/sbf_top || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=6_final || failed=$$((failed + 1)); \
@@ -222,5 +238,6 @@ signoff:
 		UPF_ANT_DB=build/sbf_antenna/6_final.odb || failed=$$((failed + 1)); \
 	tests/fourstate/run.sh || failed=$$((failed + 1)); \
 	tests/formal/run.sh || failed=$$((failed + 1)); \
-	echo "make signoff: $$(( $$(date +%s) - start )) s, $$failed part(s) failed" | tee $(SIGNOFF_DIR)/duration.txt; \
+	mark "own scripts"; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s, $$failed part(s) failed" | tee -a $(SIGNOFF_DIR)/duration.txt; \
 	test $$failed -eq 0

@@ -85,7 +85,259 @@ Lane array
 
 The filters of all subbands share one array of ``LANES`` complex lanes (4). Each lane has two pre-adders, two 17 by 16 bit multipliers and two 40-bit accumulators, one of each for I and for Q. One array cycle processes one symmetric pair per lane, so a job that computes one output of a subband with N taps takes N/8 array cycles. The lane pipeline has an operand select, the pre-add, two multiply stages and the accumulate stage, whose 40-bit add and its operand select (product, or product plus accumulator) fit in one cycle. Post-processing sums the four lanes, scales, rounds and saturates.
 
-``LANES`` is 4. The first synthesis of the partition gave 54,580 cells (52,859 placed). In a generic synthesis of the filter engine alone the lane array takes 15,924 of its 28,037 cells, so three lanes would save about 4,000 cells, still far from the estimate of 26,000 cells, but would need N to be a multiple of 24, a different operand select and packers of three full words (schedule chapter), so the planned four lanes are kept.
+``LANES`` is 4. The RTL has no parameter for it, since the lane array, the operand select of the window, post-processing and the job length of N/8 array cycles are written for four lanes.
+
+The table gives the synthesized standard cells of every unit of both levels in run ``size_1``, which repeats the flow's synthesis with every module boundary kept. It is written by ``make size`` (``flow/measure/size_table.py``) from the synthesis reports. The partition has 54,791 cells and the top without the partitions 14,380, where the flow's synthesis, which keeps the boundaries of modules worth at least 1,000 two-input NAND gates and of a few named ones, gives 54,575 and 14,820 (so_ant_5 and so_top_5). The flip-flop counts agree to one, and the difference lies in the logic mapped across the kept boundaries. The memory wrappers hold only their macros, which are not counted.
+
+.. list-table:: Synthesized cells per unit, run size_1
+   :header-rows: 1
+
+   * - level
+     - unit
+     - instances
+     - cells
+     - area (um2)
+     - share of the level
+   * - partition
+     - ``sbf_multiplier``
+     - 8
+     - 12,600
+     - 1,537.0
+     - 23.0%
+   * - partition
+     - ``sbf_packer``
+     - 4
+     - 8,164
+     - 1,125.7
+     - 14.9%
+   * - partition
+     - ``sbf_lane``
+     - 4
+     - 7,720
+     - 905.3
+     - 14.1%
+   * - partition
+     - ``sbf_scheduler``
+     - 1
+     - 5,129
+     - 571.1
+     - 9.4%
+   * - partition
+     - ``sbf_mixer``
+     - 1
+     - 3,629
+     - 499.2
+     - 6.6%
+   * - partition
+     - ``sbf_align``
+     - 1
+     - 3,286
+     - 402.9
+     - 6.0%
+   * - partition
+     - ``sbf_window``
+     - 1
+     - 2,722
+     - 315.9
+     - 5.0%
+   * - partition
+     - ``sbf_post``
+     - 1
+     - 2,209
+     - 312.6
+     - 4.0%
+   * - partition
+     - ``sbf_input``
+     - 1
+     - 1,609
+     - 237.8
+     - 2.9%
+   * - partition
+     - ``sbf_nco``
+     - 1
+     - 1,557
+     - 194.1
+     - 2.8%
+   * - partition
+     - ``sbf_admission``
+     - 1
+     - 1,415
+     - 175.9
+     - 2.6%
+   * - partition
+     - ``sbf_nco_table``
+     - 2
+     - 1,410
+     - 142.0
+     - 2.6%
+   * - partition
+     - ``sbf_gated_register``
+     - 29
+     - 1,098
+     - 158.4
+     - 2.0%
+   * - partition
+     - ``sbf_output``
+     - 1
+     - 893
+     - 116.0
+     - 1.6%
+   * - partition
+     - ``sbf_config``
+     - 1
+     - 866
+     - 137.6
+     - 1.6%
+   * - partition
+     - ``sbf_lane_array``
+     - 1
+     - 197
+     - 29.6
+     - 0.4%
+   * - partition
+     - ``sbf_antenna``
+     - 1
+     - 178
+     - 29.8
+     - 0.3%
+   * - partition
+     - ``sbf_clock_gate``
+     - 95
+     - 95
+     - 26.3
+     - 0.2%
+   * - partition
+     - ``sbf_filter``
+     - 1
+     - 14
+     - 1.4
+     - 0.0%
+   * - partition
+     - ``sbf_regfile_128x64``
+     - 3
+     - 0
+     - 0.0
+     - 0.0%
+   * - partition
+     - ``sbf_sram_256x128``
+     - 2
+     - 0
+     - 0.0
+     - 0.0%
+   * - partition
+     - total
+     -
+     - 54,791
+     - 6,918.5
+     - 100.0%
+   * - top
+     - ``sbf_merge_buffer``
+     - 8
+     - 6,208
+     - 1,030.4
+     - 43.2%
+   * - top
+     - ``sbf_stream_slice``
+     - 5
+     - 2,300
+     - 366.3
+     - 16.0%
+   * - top
+     - ``sbf_timing``
+     - 1
+     - 1,836
+     - 229.8
+     - 12.8%
+   * - top
+     - ``sbf_decoder``
+     - 1
+     - 932
+     - 136.1
+     - 6.5%
+   * - top
+     - ``sbf_broadcast``
+     - 1
+     - 895
+     - 150.3
+     - 6.2%
+   * - top
+     - ``sbf_crossing_fifo``
+     - 1
+     - 808
+     - 133.2
+     - 5.6%
+   * - top
+     - ``sbf_merge_node``
+     - 4
+     - 645
+     - 90.1
+     - 4.5%
+   * - top
+     - ``sbf_clamp``
+     - 4
+     - 296
+     - 25.8
+     - 2.1%
+   * - top
+     - ``sbf_crc16``
+     - 2
+     - 103
+     - 16.8
+     - 0.7%
+   * - top
+     - ``sbf_slot_router``
+     - 1
+     - 85
+     - 13.0
+     - 0.6%
+   * - top
+     - ``sbf_power_control``
+     - 1
+     - 81
+     - 10.6
+     - 0.6%
+   * - top
+     - ``sbf_dfe_capture``
+     - 1
+     - 60
+     - 9.9
+     - 0.4%
+   * - top
+     - ``sbf_clock_gate``
+     - 50
+     - 50
+     - 13.9
+     - 0.3%
+   * - top
+     - ``sbf_sync``
+     - 4
+     - 40
+     - 7.3
+     - 0.3%
+   * - top
+     - ``sbf_top``
+     - 1
+     - 25
+     - 3.8
+     - 0.2%
+   * - top
+     - ``sbf_reset_sync``
+     - 4
+     - 16
+     - 3.5
+     - 0.1%
+   * - top
+     - total
+     -
+     - 14,380
+     - 2,240.9
+     - 100.0%
+
+The lane array (``sbf_lane_array``, four ``sbf_lane`` and their eight ``sbf_multiplier``) holds 20,517 cells, 37.4% of the partition, and the four packers hold 8,164 (14.9%). In the top, the eight merge buffers and five stream slices hold 8,508 cells (59.2%).
+
+Three lanes cannot be synthesized from the RTL, so their size is derived. They need packers of three full words (schedule chapter, section Three lanes). With ``FULL_WORDS`` set to 3 in ``sbf_filter``, the partition has 57,226 cells in run ``size_1``, of which 2,412 more are in the packers and 23 elsewhere. Without the last lane and its two multipliers (5,080 cells) it would have 52,146 cells, 2,645 fewer than with four lanes. An operand select for three lanes, a sum of three lanes in post-processing and the reads of three coefficients per array cycle were neither written nor synthesized, and the three-word packers were synthesized but not simulated. Three lanes would also restrict N to multiples of 24, so the four lanes are kept.
+
+The plan estimated about 26,000 cells for the partition and 14,000 for the top's own logic, about 222,000 placed cells in all. The design as built has 8 x 54,575 + 14,820 = 451,420 synthesized cells and 8 x 60,077 + 25,601 = 506,217 routed cells (final-4 and eco-4 of the top), 2.28 times the estimate. Routing adds 10% to the partition and 73% to the top, mostly hold buffers on the scan shift paths. With three lanes the design would have 8 x 52,146 + 14,380 = 431,548 synthesized cells with every boundary kept, against 452,708 for four lanes, still about twice the estimate.
 
 Memories
 ~~~~~~~~
