@@ -13,10 +13,11 @@ MEASURE_STA = sta -no_splash -exit -threads $(MEASURE_THREADS)
 MEASURE_OPENROAD = openroad -exit -no_splash -threads $(MEASURE_THREADS)
 MEASURE_LINES = grep -E '^(PASS|FAIL|INFO) '
 
-.PHONY: measure measure-flat measure-clock measure-vt measure-band measure-views \
-	measure-fault measure-flat-fault measure-clock-fault measure-vt-fault measure-band-fault measure-views-fault
+.PHONY: measure measure-flat measure-clock measure-vt measure-band measure-views measure-outline measure-holds \
+	measure-fault measure-flat-fault measure-clock-fault measure-vt-fault measure-band-fault measure-views-fault \
+	measure-outline-fault measure-holds-fault
 
-measure: measure-flat measure-clock measure-vt measure-band measure-views
+measure: measure-flat measure-clock measure-vt measure-band measure-views measure-outline measure-holds
 
 # one session at a time, to stay within the measurements' three threads
 .NOTPARALLEL: measure measure-fault
@@ -67,6 +68,19 @@ measure-vt:
 				$(MEASURE_OPENROAD) flow/measure/vt_share.tcl || failed=1; \
 		done; test $$failed -eq 0)
 
+# the partition's routed utilization, which the specification puts at 54%
+measure-outline:
+	$(call measure_run,$(MEASURE_DIR)/outline.log,\
+		env DB=$(ANT_DB) REPORT=$(MEASURE_DIR)/outline_sbf_antenna.txt $(MEASURE_OPENROAD) flow/measure/outline.tcl)
+
+# hold buffers of each level by the path they sit on
+measure-holds:
+	$(call measure_run,$(MEASURE_DIR)/holds.log,\
+		failed=0; for level in sbf_antenna:$(ANT_DB) sbf_top:$(TOP_DB); do \
+			env DB=$${level#*:} REPORT=$(MEASURE_DIR)/holds_$${level%%:*}.txt \
+				$(MEASURE_OPENROAD) flow/measure/hold_buffers.tcl || failed=1; \
+		done; test $$failed -eq 0)
+
 measure-band:
 	$(call measure_run,$(MEASURE_DIR)/band.log,\
 		env DB=$(BAND_DB) REPORT=$(MEASURE_DIR)/band_sbf_antenna.txt $(MEASURE_OPENROAD) flow/measure/m6_band.tcl)
@@ -82,7 +96,8 @@ measure-views:
 		done; test $$failed -eq 0)
 
 # each measurement must reject a planted fault
-measure-fault: measure-flat-fault measure-clock-fault measure-vt-fault measure-band-fault measure-views-fault
+measure-fault: measure-flat-fault measure-clock-fault measure-vt-fault measure-band-fault measure-views-fault \
+	measure-outline-fault measure-holds-fault
 
 measure-flat-fault:
 	$(call measure_fault,$(MEASURE_DIR)/cases/slow_port.log,\
@@ -122,3 +137,18 @@ measure-views-fault:
 		python3 flow/measure/view_corners.py sbf_top build/sbf_top/release/sbf_top_slow.lib \
 			build/sbf_top/release/sbf_top_typical.lib build/sbf_top/release/sbf_top_slow.lib,\
 		^FAIL views sbf_top fast against typical)
+
+# the specification's utilization range moved to 60 to 62%, which no routed partition of this
+# outline reaches
+measure-outline-fault:
+	$(call measure_fault,$(MEASURE_DIR)/cases/outline.log,\
+		env DB=$(ANT_DB) UTIL_MIN=60 UTIL_MAX=62 REPORT=$(MEASURE_DIR)/cases/outline.txt \
+			$(MEASURE_OPENROAD) flow/measure/outline.tcl,\
+		^FAIL outline sbf_antenna utilization)
+
+measure-holds-fault:
+	$(call measure_fault,$(MEASURE_DIR)/cases/hold_cut.log,\
+		env IN=$(ANT_DB) OUT=$(MEASURE_DIR)/cases/hold_cut.odb $(MEASURE_OPENROAD) tests/cases/measure_hold_cut.tcl && \
+		env DB=$(MEASURE_DIR)/cases/hold_cut.odb REPORT=$(MEASURE_DIR)/cases/hold_cut.txt \
+			$(MEASURE_OPENROAD) flow/measure/hold_buffers.tcl,\
+		^FAIL holds .* reach no endpoint)

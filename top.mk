@@ -1,22 +1,35 @@
 # routing, finishing and views of the top
 
-.PHONY: views-sbf_top grt-sbf_top route-sbf_top extract-sbf_top eco-route-sbf_top final-sbf_top gds-sbf_top image-final-sbf_top ir-sbf_top ir-sbf_top-fault \
+.PHONY: views-sbf_top clock-views-sbf_top grt-sbf_top route-sbf_top extract-sbf_top eco-route-sbf_top final-sbf_top gds-sbf_top image-final-sbf_top ir-sbf_top ir-sbf_top-fault \
 	bumps-sbf_top check-upf check-upf-fault release-sbf_top
 
 # the top's stages read run-time copies of the partition's Liberty views (flow/sbf_top/views.py), and
-# the grid stage the generated bump list, which the block rules do not list among its inputs
+# the grid stage the generated bump list, which the block rules do not list among its inputs. Up to
+# the detailed route they are the copies of the partition's views at its clock-tree stage, and from
+# the ECO on those of the routed partition.
 TOP_VIEW_DIR = build/sbf_top/views
+TOP_CLOCK_VIEW_DIR = build/sbf_top/views_clock
 PARTITION_ROOT_BUFFER = $(shell sed -n 's/^set clock_buffer //p' flow/sbf_antenna/setup.tcl)
-sbf_top_VIEWS += flow/sbf_top/bumps.tcl $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEW_DIR)/sbf_antenna_$(corner).lib)
+sbf_top_VIEWS += flow/sbf_top/bumps.tcl $(foreach corner,$(VIEW_CORNERS),$(TOP_CLOCK_VIEW_DIR)/sbf_antenna_$(corner).lib)
+sbf_top_ROUTED_VIEWS += flow/sbf_top/bumps.tcl $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEW_DIR)/sbf_antenna_$(corner).lib)
+sbf_top_STAGE_ENV = PARTITION_VIEWS=$(CLOCK_VIEWS) TOP_VIEWS=$(TOP_CLOCK_VIEW_DIR)
 
-views-sbf_top: abstract-sbf_antenna
+# $(1) partition's views, $(2) run-time copies, $(3) stage name
+define top_view_copies
 	@$(foreach corner,$(VIEW_CORNERS),\
-		$(STAGE) view-$(corner)-sbf_top $(TOP_VIEW_DIR)/sbf_antenna_$(corner).lib build/sbf_top/logs/views_$(corner).log -- \
-			flow/sbf_top/views.py $(VIEWS)/sbf_antenna_$(corner).lib -- \
+		$(STAGE) $(3)-$(corner)-sbf_top $(2)/sbf_antenna_$(corner).lib build/sbf_top/logs/$(3)_$(corner).log -- \
+			flow/sbf_top/views.py $(1)/sbf_antenna_$(corner).lib -- \
 			python3 flow/sbf_top/views.py --corner $(corner) --root-buffer $(PARTITION_ROOT_BUFFER) \
-			$(VIEWS)/sbf_antenna_$(corner).lib $(TOP_VIEW_DIR)/sbf_antenna_$(corner).lib &&) true
+			$(1)/sbf_antenna_$(corner).lib $(2)/sbf_antenna_$(corner).lib &&) true
+endef
 
-floorplan-sbf_top: views-sbf_top
+views-sbf_top: views-sbf_antenna
+	$(call top_view_copies,$(VIEWS),$(TOP_VIEW_DIR),view)
+
+clock-views-sbf_top: clock-views-sbf_antenna
+	$(call top_view_copies,$(CLOCK_VIEWS),$(TOP_CLOCK_VIEW_DIR),view_clock)
+
+floorplan-sbf_top: clock-views-sbf_top
 
 # routing of the top, from the tree or from an ECO database given as TOP_ROUTE_SOURCE
 TOP_ROUTE_SOURCE ?= 5_clock.odb
@@ -24,28 +37,28 @@ sbf_top_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1
 	$(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(VIEWS)/sbf_antenna.lef
 
 grt-sbf_top: clock-sbf_top
-	$(call openroad_stage,sbf_top,grt,$(TOP_ROUTE_SOURCE),5_1_grt.odb,$(sbf_top_CONSTRAINTS) $(sbf_top_VIEWS))
+	$(call openroad_stage,sbf_top,grt,$(TOP_ROUTE_SOURCE),5_1_grt.odb,$(sbf_top_CONSTRAINTS) $(sbf_top_VIEWS),$(sbf_top_STAGE_ENV))
 
 route-sbf_top: grt-sbf_top
-	$(call openroad_stage,sbf_top,route,5_1_grt.odb,5_2_route.odb)
+	$(call openroad_stage,sbf_top,route,5_1_grt.odb,5_2_route.odb,,$(sbf_top_STAGE_ENV))
 
 # the last setup, hold and slew repair on extracted parasitics, with the touched nets routed again,
-# on the partition's abstract as it is now
-extract-sbf_top: route-sbf_top
-	$(call openroad_stage,sbf_top,extract,5_2_route.odb,5_2_extract.spef,$(sbf_top_CONSTRAINTS) $(sbf_top_VIEWS))
+# on the routed partition's views
+extract-sbf_top: route-sbf_top views-sbf_top
+	$(call openroad_stage,sbf_top,extract,5_2_route.odb,5_2_extract.spef,$(sbf_top_CONSTRAINTS) $(sbf_top_ROUTED_VIEWS))
 
 eco-route-sbf_top: extract-sbf_top
 	$(call openroad_stage,sbf_top,eco_route,5_2_route.odb,5_3_eco.odb,\
-		$(sbf_top_CONSTRAINTS) $(sbf_top_VIEWS) build/sbf_top/5_2_extract.spef $(VIEWS)/sbf_antenna.lef,\
+		$(sbf_top_CONSTRAINTS) $(sbf_top_ROUTED_VIEWS) build/sbf_top/5_2_extract.spef $(VIEWS)/sbf_antenna.lef,\
 		SPEF=build/sbf_top/5_2_extract.spef PARTITION_LEF=$(VIEWS)/sbf_antenna.lef)
 
 # fill, the final database with its DEF, netlist and extracted parasitics, on the partition's abstract
 # as it is now, from the ECO's database. TOP_FINAL_SOURCE=5_2_route.odb finishes the routed database
 # without the ECO.
 TOP_FINAL_SOURCE ?= 5_3_eco.odb
-final-sbf_top: $(if $(filter 5_3_eco.odb,$(TOP_FINAL_SOURCE)),eco-route-sbf_top,route-sbf_top)
+final-sbf_top: $(if $(filter 5_3_eco.odb,$(TOP_FINAL_SOURCE)),eco-route-sbf_top,route-sbf_top views-sbf_top)
 	$(call openroad_stage,sbf_top,final,$(TOP_FINAL_SOURCE),6_final.odb,\
-		$(sbf_top_CONSTRAINTS) $(sbf_top_VIEWS) $(VIEWS)/sbf_antenna.lef,PARTITION_LEF=$(VIEWS)/sbf_antenna.lef)
+		$(sbf_top_CONSTRAINTS) $(sbf_top_ROUTED_VIEWS) $(VIEWS)/sbf_antenna.lef,PARTITION_LEF=$(VIEWS)/sbf_antenna.lef)
 
 # the partition's GDS is merged into the top's. For a trial before the partition is streamed, give
 # TOP_PARTITION_GDS= and add sbf_antenna to TOP_ALLOW_EMPTY, which leaves the partitions empty.
@@ -73,7 +86,7 @@ IR_DB ?= build/sbf_top/3_pdn.odb
 ir-sbf_top:
 	@$(STAGE) ir-sbf_top build/sbf_top/reports/ir.txt build/sbf_top/logs/ir.log -- \
 		flow/sbf_top/ir.tcl flow/sbf_top/setup.tcl flow/sbf_top/bumps.tcl flow/lib/kit.tcl $(IR_DB) $(sbf_top_VIEWS) -- \
-		env BLOCK=sbf_top IN=$(IR_DB) OUT=build/sbf_top/reports/ir.txt REPORT_DIR=build/sbf_top/reports \
+		env BLOCK=sbf_top IN=$(IR_DB) OUT=build/sbf_top/reports/ir.txt REPORT_DIR=build/sbf_top/reports $(sbf_top_STAGE_ENV) \
 		$(OPENROAD) flow/sbf_top/ir.tcl
 	@cat build/sbf_top/reports/ir.txt
 
@@ -116,4 +129,4 @@ check-upf-fault:
 # the finished top's own views for the chip, from its extracted parasitics
 RELEASE_DIR = build/sbf_top/release
 release-sbf_top: final-sbf_top
-	$(call block_views,sbf_top,$(RELEASE_DIR),build/sbf_top/6_final.odb,build/sbf_top/6_final.spef,release,$(sbf_top_VIEWS))
+	$(call block_views,sbf_top,$(RELEASE_DIR),build/sbf_top/6_final.odb,build/sbf_top/6_final.spef,release,$(sbf_top_ROUTED_VIEWS))

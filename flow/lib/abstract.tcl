@@ -35,8 +35,8 @@ foreach line [split $text \n] {
 }
 close $channel
 
-# a routed block has its tree, and its port budgets follow it
-if {[info exists ::env(SPEF)]} {
+# a routed block or one at its clock-tree stage has its tree, and its port budgets follow it
+if {[info exists ::env(SPEF)] || [info exists ::env(TREE_BUILT)]} {
     set ::clock_tree_built 1
 }
 read_constraints $undriven

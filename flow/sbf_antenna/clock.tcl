@@ -1,6 +1,8 @@
 source flow/lib/kit.tcl
 source flow/lib/checks.tcl
 source flow/lib/clock.tcl
+source flow/lib/scan.tcl
+source flow/lib/scan_order.tcl
 source flow/lib/report.tcl
 source flow/sbf_antenna/setup.tcl
 
@@ -20,6 +22,10 @@ set detached [detach_macro_clocks]
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffers -sink_clustering_enable -dont_use_dummy_load \
     -balance_levels
 attach_macro_clocks $detached
+
+# chains in the order of the tree, so that neighbours share a leaf and shift needs no hold buffers
+restitch_by_clock_tree $scan_chains $synchronizer_first_stages
+puts "scan: [remove_unloaded_buffers] buffers without loads removed"
 detailed_placement
 
 # port budgets follow the built tree, so the constraints are read again with the tree marked built.

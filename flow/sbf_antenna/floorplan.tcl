@@ -14,48 +14,33 @@ set db [ord::get_db]
 # scan flops before sizing, since they are a fifth larger
 swap_scan_flops $scan_enable_port $scan_exclude
 
-# outline from the scan netlist
-set cell_area 0.0
+# outline from the routed cell area planned in the specification, and the netlist's macros
 set macro_area 0.0
-set macro_inputs 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
-                incr macro_inputs
-            }
-        }
-    } else {
-        set cell_area [expr {$cell_area + $area}]
+        set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
 }
-set buffer_master [$db findMaster $hold_buffer]
-set buffer_area [expr {[microns [$buffer_master getWidth]] * [microns [$buffer_master getHeight]]}]
-set hold_area [expr {$macro_inputs * $hold_buffers_per_macro_input * $buffer_area}]
-set planned_area [expr {($cell_area + $hold_area) * (1.0 + $growth_allowance)}]
 
 # taps take one site every tap distance in each row, and one at each end
 set tap_master [$db findMaster $tap_cell]
 set tap_area_per_row [expr {[microns [$tap_master getWidth]] * [microns [$tap_master getHeight]]}]
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {($planned_area + $macro_area) / $utilization}]
+set core_area [expr {($routed_cell_area + $macro_area) / $utilization}]
 for {set pass 0} {$pass < 3} {incr pass} {
     set width [expr {sqrt($core_area / $aspect_ratio)}]
     set height [expr {$width * $aspect_ratio}]
     set taps [expr {($height / $row_height) * (ceil($width / $tap_distance) + 2)}]
-    set core_area [expr {($planned_area + $macro_area + $taps * $tap_area_per_row) / $utilization}]
+    set core_area [expr {($routed_cell_area + $macro_area + $taps * $tap_area_per_row) / $utilization}]
 }
 set core_width [expr {ceil($width / $site_width / 2) * 2 * $site_width}]
 
 # rows and M4 tracks coincide every 2.16 um. With the core's edges on that period, macros flush
 # with the south or north edge have their M4 pins on track.
 set core_height [expr {ceil($height / $track_row_period) * $track_row_period}]
-puts [format "outline: scan cells %.0f um2, hold allowance %.0f um2 (%d macro inputs), macros %.0f um2" \
-    $cell_area $hold_area $macro_inputs $macro_area]
+puts [format "outline: routed cells %.0f um2, macros %.0f um2" $routed_cell_area $macro_area]
 puts [format "outline: core %.3f x %.3f um at %.0f%% planned utilization" $core_width $core_height [expr {100 * $utilization}]]
 
 set die_width [expr {$core_width + 2 * $core_margin}]

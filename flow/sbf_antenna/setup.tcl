@@ -7,9 +7,7 @@ set keep_modules {sbf_sram_256x128 sbf_regfile_128x64}
 
 # floorplan
 set utilization 0.54
-set growth_allowance 0.15
-set hold_buffer BUFx2_ASAP7_75t_L
-set hold_buffers_per_macro_input 5
+set routed_cell_area 7848
 set aspect_ratio 1.0
 set core_margin 2.16
 set track_row_period 2.16
