@@ -108,3 +108,58 @@ Second review
      - moderate
      - In ``DRAIN`` the merge takes no new symbol from partitions 4 to 7 and waits for the open ones to end before clamping.
      - ``power``
+
+Closure rebuild review
+----------------------
+
+The Closure rebuild plan was reviewed in its sections Partition outline, Scan chains in tree order and Top clock tree. The cases were worked on final-4's placement and clock-4 databases, on the rebuild's placement of the partition, and on eco-4's placement with the top's new clock stage run up to its local trees (run ``rev_clk_1``). Timing is at SS and FF with the flow's libraries and constraints on placement parasitics. Routing congestion at the new core and extracted timing were not worked and rest with the rebuild.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - At the rebuild's placement the lane array (2,501 um2 of cells) fills 0.448 of the free area of the 10.8 um bins in which it holds most of the cells, against 0.439 in final-4 (densest bin 0.550 against 0.536). Over the whole core outside the macros and their halos, cells and taps rise from 0.391 to 0.434, because that area drops by 1,912 um2 (10%) to 17,232 um2.
+     - none
+     - The placement density of 0.52 still bounds the lane array.
+     - ``rev_area_1``, ``rev_area_2``, global route of the rebuild
+   * - C2
+     - With the rebuild's 70.9 um2 of taps, the plan's own figures give 53.7% with three quarters of the hold buffers removed, but 54.7% with none and 53.3% with all removed, not 55.0% and 53.4%. The 53 to 55% window of the outline measurement admits 7,703 to 8,134 um2 of routed cells, so the planned 7,848 um2 has 145 um2 of room below and 286 um2 above. The new order takes 3,189 buffers (232.5 um2) off clock-4, as planned.
+     - low
+     - The range in the plan is corrected to 53.3 to 54.7%.
+     - ``rev_scan_1``, outline measurement of the routed partition
+   * - C3
+     - RAM A (84.0 um) and the alignment buffer (33.6 um) with their 2.0 um halos take 121.6 um of the 146.88 um core height. The rebuild's floorplan leaves 25.3 um between their halos, and 48.3 um between RAM B and the coefficient banks for the west lanes.
+     - none
+     - The macros fit.
+     - floorplan stage of the rebuild
+   * - C4
+     - On clock-4 the walk gives chains of 1,820, 1,820, 1,820 and 1,817 flip-flops with 1,577 to 1,590 links inside a leaf net, which hold with 13.1 to 72.5 ps at both corners. The 937 links between leaf nets see 5.3 to 51.1 ps of clock skew at FF. Six of them fail hold (worst -12.0 ps) and 75 are under the 10 ps repair margin.
+     - none
+     - About 75 hold buffers return, and no link needs a lockup latch.
+     - ``rev_scan_1``, hold buffers by path class at the clock stage of the rebuild
+   * - C5
+     - On the new top tree the walk gives 2,065 and 2,064 flip-flops on ``clk`` and 274 on ``dfe_clk``, each chain cut from one clock's tree, so none crosses a domain. The 484 links between leaf nets see 8.1 to 95.5 ps of skew at FF. Seven fail hold (worst -22.5 ps) and 47 are under the margin.
+     - none
+     - Hold repair covers them.
+     - ``rev_scan_2``, clock stage of the top's rebuild
+   * - C6
+     - The top's pattern ``*_sync*stage1_reg*`` matches the first stages of the two single-bit synchronizers but none of the eight Gray-pointer first stages (``u_crossing.u_write_gray_sync.stage1[0]_reg`` and the like), whose names carry the bit index before ``_reg``. A chain that ends on one of them is left as it is. In ``rev_scan_2`` the chains end on other registers by chance.
+     - moderate
+     - The pattern becomes ``*_sync.stage1*``, which matches all ten first stages and no other register.
+     - ``rev_scan_3``, clock stage of the top's rebuild
+   * - C7
+     - On the new die the trunk runs 318.8 um from the west ``clk`` pin to the middle of the spine and 244.6 um on to each tap, 563.4 um in all against 584.1 um on eco-4's die. There the flow's trunk reaches the taps at 391.3 to 392.6 ps at SS (about 50 ps per 85 um stage), which scales to about 380 ps. With 333.2 ps inside the partitions, the latest sink is at least 710 ps even with their pins directly on the taps. The tree builder also puts the pins on a tree with the 42 clock gates, so they arrive at 454.0 ps in column 0 and 543.3 to 556.1 ps in columns 1 to 3, and the latest sink at 889 ps.
+     - serious
+     - The partitions' pins stay on the tap nets without buffers, and the registers move to nets of their own for the tree builder. The target of about 700 ps stays, and the trunk's delay at the rebuild's clock stage shows by how much it is missed.
+     - ``rev_clk_1``, clock stage of the top's rebuild, flat timing
+   * - C8
+     - The taps carry 874, 1,434, 721 and 1,104 of the top's 4,133 registers (the west block's 67 on column 0, the east block's 112 on column 3, 2,886 behind clock gates in columns 1 to 3) and two partition pins each. Their trees reach the registers 127 to 296 ps after the tap, while the partitions' internal sinks come 336 to 497 ps after it, and the tree builder inserts no delay buffers. Before repair, hold into the partitions fails at 655 of 680 inputs, worst -118.3 ps at SS (``ant_rst[1]_reg`` to ``u_ant1/rst``).
+     - serious
+     - The registers cannot be balanced to the partitions without delay cells in this structure. Each tap's register tree gets a delay at its root (about 150 ps at SS with the pins on the taps), and the clock gates' subtrees are balanced with the ungated registers of their tap.
+     - ``rev_clk_1``, ``rev_clk_2``, clock stage of the top's rebuild

@@ -6,7 +6,7 @@ Both levels are rebuilt once from the frozen RTL with the changes below, and clo
 Partition outline
 -----------------
 
-final-4 routes at 50.3% over a core of 23,469.6 um2 (cells 8,068.0 um2, macros 3,651.6 um2, taps 75.8 um2). The outline is now sized from the routed cell area instead of a synthesis estimate. Of final-4's 8,068.0 um2, the 4,020 hold buffers (``BUFx2``, 0.0729 um2 each) take 293 um2. Three quarters of them are expected to go with the scan order below, which leaves a planned routed cell area of 7,848 um2. At 54% with the macros and taps, the square core is 146.772 x 146.880 um (21,557.9 um2, the height on the 2.16 um period of rows and M4 tracks), and the partition 151.092 x 151.200 um (22,845.1 um2, against the goal of 23,200 um2). Routed utilization then comes out at 53.7% with three quarters of the hold buffers removed, 55.0% with none removed and 53.4% with all removed.
+final-4 routes at 50.3% over a core of 23,469.6 um2 (cells 8,068.0 um2, macros 3,651.6 um2, taps 75.8 um2). The outline is now sized from the routed cell area instead of a synthesis estimate. Of final-4's 8,068.0 um2, the 4,020 hold buffers (``BUFx2``, 0.0729 um2 each) take 293 um2. Three quarters of them are expected to go with the scan order below, which leaves a planned routed cell area of 7,848 um2. At 54% with the macros and taps, the square core is 146.772 x 146.880 um (21,557.9 um2, the height on the 2.16 um period of rows and M4 tracks), and the partition 151.092 x 151.200 um (22,845.1 um2, against the goal of 23,200 um2). With the 70.9 um2 of taps of this core, routed utilization then comes out at 53.7% with three quarters of the hold buffers removed, 54.7% with none removed and 53.3% with all removed.
 
 The macros keep their places by the data flow (sample RAMs in the south corners, coefficient banks back to back at the middle of the south edge, alignment buffer in the north-east corner), the signal pins stay on the north edge, and the M6 band keeps a third of the tracks. The placement density stays at 0.52, which held the lane array's M2 use at 46% of the global router's capacity in grt-3. With 7% less core, the free area between the macros shrinks by about 1,900 um2, and the lane array is judged by its congestion map at placement and at global route before any detailed route. A local density limit over the lane array is the fallback.
 
