@@ -203,6 +203,7 @@ include measure.mk
 include scan.mk
 include ci.mk
 include size.mk
+include release.mk
 
 # every level from its sources to GDS, then the sign-off of each level and the project's own
 # scripts; every part runs, and the target fails at the end if any part failed. The top is built
