@@ -74,7 +74,8 @@ module reset_tb;
             unknown_last += int'($isunknown(fft_tlast));
             unknown_user += int'($isunknown(fft_tuser));
             unknown_ack += int'($isunknown(pwr_off_ack));
-            if ($isunknown({fft_tvalid, fft_tlast, fft_tuser, pwr_off_ack})) begin
+            // Icarus 13.0 can report a known concatenation as unknown, so each port is tested alone
+            if ($isunknown(fft_tvalid) || $isunknown(fft_tlast) || $isunknown(fft_tuser) || $isunknown(pwr_off_ack)) begin
                 errors++;
                 if (errors <= MAX_REPORTS) begin
                     $display("error at %0.3f ns: fft_tvalid %b fft_tlast %b fft_tuser %b pwr_off_ack %b", $realtime,
