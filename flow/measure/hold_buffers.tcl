@@ -9,7 +9,7 @@ open_report [input_value REPORT build/measure/holds_$level.txt]
 note "hold buffers of $level from $database, by the path they sit on"
 
 proc is_hold_buffer {inst} {
-    return [regexp {^hold\d+$} [$inst getName]]
+    return [regexp {(^|/)hold\d+$} [$inst getName]]
 }
 
 proc driven_loads {net} {

@@ -4,10 +4,10 @@
 import argparse
 
 # outline of the top as its floorplan makes it
-DIE_WIDTH = 707.616
-DIE_HEIGHT = 339.660
+DIE_WIDTH = 682.560
+DIE_HEIGHT = 326.700
 CORE_MARGIN = 1.08
-PARTITION_HEIGHT = 157.68
+PARTITION_HEIGHT = 151.2
 
 # M9 mesh of pdn.tcl: VDD, VSS and VDD_SW side by side, one group every mesh pitch
 MESH_OFFSET = 5.0
@@ -35,13 +35,14 @@ def bump_map():
     covers one strap of every net and feeds only its own."""
     north_bottom = DIE_HEIGHT - CORE_MARGIN - PARTITION_HEIGHT
     first_row = DIE_HEIGHT / 2 - (ROWS - 1) * BUMP_PITCH / 2
+    first_column = DIE_WIDTH / 2 - (COLUMNS - 1) * BUMP_PITCH / 2
     bumps = []
     for row in range(ROWS):
         y = first_row + row * BUMP_PITCH
         north = y - BUMP_SIZE / 2 >= north_bottom
         power = "VDD_SW" if north else "VDD"
         for column in range(COLUMNS):
-            group = round((2 * column + 1) * BUMP_PITCH / 2 / MESH_PITCH)
+            group = round((first_column + column * BUMP_PITCH - CORE_MARGIN - MESH_OFFSET) / MESH_PITCH)
             net = "VSS" if (row + column) % 2 == 0 else power
             bumps.append((net, strap_centre(net, group), y))
     return bumps

@@ -2,7 +2,7 @@
 # endpoint, for hold_buffers to reject
 read_db $::env(IN)
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^hold\d+$} [$inst getName]]} {
+    if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
         [$inst findITerm Y] disconnect
         puts "cut the output of [$inst getName]"
         break
