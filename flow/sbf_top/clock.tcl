@@ -1,6 +1,9 @@
 source flow/lib/kit.tcl
 source flow/lib/checks.tcl
 source flow/lib/report.tcl
+source flow/lib/scan.tcl
+source flow/lib/scan_order.tcl
+source flow/lib/trunk.tcl
 source flow/sbf_top/setup.tcl
 source flow/sbf_top/isolation.tcl
 
@@ -11,181 +14,139 @@ set_wire_parasitics
 restrict_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set report_dir $::env(REPORT_DIR)
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set segment [dbu $trunk_segment]
 
-# tree
-# the partitions' clock pins get a macro tree of their own, which the tree builder drives ahead of
-# the flops' tree by the insertion delay that their views give on clk (max_clock_tree_path). Views
-# of the placed partition have ideal clocks and give none.
+# clock gates
+set moved [place_clock_gates [[$block findBTerm clk] getNet]]
+incr moved [place_clock_gates [[$block findBTerm dfe_clk] getNet]]
+puts "clock: $moved gates moved to their registers"
+
+# taps on the spine
+# one a column, midway between the clock pins of its two partitions
+set taps {}
+foreach south $south_partitions north $north_partitions {
+    lassign [iterm_centre [[$block findInst $south] findITerm clk]] south_x south_y
+    lassign [iterm_centre [[$block findInst $north] findITerm clk]] north_x north_y
+    lappend taps [list [expr {($south_x + $north_x) / 2}] [expr {($south_y + $north_y) / 2}]]
+}
+set taps [lsort -integer -index 0 $taps]
+set spine_y [lindex $taps 0 1]
+set middle_x [expr {([lindex $taps 0 0] + [lindex $taps end 0]) / 2}]
+
+# clk trunk to the middle of the taps, and equal branches from there
+set clk_net [[$block findBTerm clk] getNet]
+set loads [take_loads $clk_net]
+lassign [bterm_centre [$block findBTerm clk]] pin_x pin_y
+# the first buffer stands a few um inside the core, beside the pin
+set pin_x [expr {max($pin_x, [$core xMin] + $segment / 20)}]
+set trunk [place_clock_buffer $trunk_buffer clk_trunk_0 $clk_net $pin_x $pin_y]
+set trunk [buffer_path $trunk_buffer clk_trunk $trunk \
+    [list [list $pin_x $pin_y] [list $pin_x $spine_y] [list $middle_x $spine_y]] $segment]
+set tap_nets [build_htree $trunk_buffer clk_htree $trunk [lmap tap $taps {lindex $tap 0}] $spine_y $segment]
+
+# the partitions' pins hang on the taps themselves, and the top's gates and registers on local
+# roots beside each tap, since on a tap net that the tree builder sees the pins share one macro tree
+# with the gates, two or three buffers behind the tap. The ungated registers hang one root further
+# down, which brings them level with the gated ones and nearer the partitions' own insertion.
+set local_nets {}
+set free_nets {}
+foreach net $tap_nets tap $taps {
+    set column [llength $local_nets]
+    [[lindex [net_drivers $net] 0] getInst] rename clk_tap_$column
+    $net rename clk_tap_$column
+    set local [place_clock_buffer $trunk_buffer clk_local_$column $net {*}$tap]
+    lappend local_nets $local
+    lappend free_nets [place_clock_buffer $trunk_buffer clk_free_$column $local {*}$tap]
+}
+foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lassign [iterm_centre $iterm] x y
+        $iterm connect [lindex $tap_nets [nearest_point $x $y $taps]]
+    } elseif {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lassign [[$iterm getInst] getLocation] x y
+        $iterm connect [lindex $local_nets [nearest_point $x $y $taps]]
+    } else {
+        lassign [[$iterm getInst] getLocation] x y
+        $iterm connect [lindex $free_nets [nearest_point $x $y $taps]]
+    }
+}
+foreach net $tap_nets local $local_nets free $free_nets tap $taps {
+    puts [format "clock: %s at (%.2f, %.2f) um, %d gates, %d registers" [$net getName] \
+        [microns [lindex $tap 0]] [microns [lindex $tap 1]] [expr {[llength [$local getITerms]] - 2}] \
+        [expr {[llength [$free getITerms]] - 1}]]
+}
+
+# dfe_clk trunk to the middle of its sinks
+# there is no partition to wait for, so the crossing's gates hang on the trunk's end and the free
+# registers on a local root beside it, which puts the gated registers level with the free ones
+set dfe_net [[$block findBTerm dfe_clk] getNet]
+set loads [take_loads $dfe_net]
+set sum_x 0
+set sum_y 0
+foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+set centre_x [expr {$sum_x / [llength $loads]}]
+set centre_y [expr {$sum_y / [llength $loads]}]
+lassign [bterm_centre [$block findBTerm dfe_clk]] pin_x pin_y
+set pin_x [expr {max($pin_x, [$core xMin] + $segment / 20)}]
+set pin_y [expr {max($pin_y, [$core yMin] + $segment / 20)}]
+set dfe_tap [place_clock_buffer $trunk_buffer dfe_clk_trunk_0 $dfe_net $pin_x $pin_y]
+set dfe_tap [buffer_path $trunk_buffer dfe_clk_trunk $dfe_tap \
+    [list [list $pin_x $pin_y] [list $pin_x $centre_y] [list $centre_x $centre_y]] $segment]
+set dfe_local [place_clock_buffer $trunk_buffer dfe_clk_local_0 $dfe_tap $centre_x $centre_y]
+foreach iterm $loads {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        $iterm connect $dfe_tap
+    } else {
+        $iterm connect $dfe_local
+    }
+}
+puts [format "clock: %s at (%.2f, %.2f) um, %d gates, %d registers" [$dfe_tap getName] \
+    [microns $centre_x] [microns $centre_y] [expr {[llength [$dfe_tap getITerms]] - 2}] \
+    [expr {[llength [$dfe_local getITerms]] - 1}]]
+
+# the trunk stays where it was put, and repair leaves it alone. Its supplies are joined first,
+# since global_connect skips cells that are dont_touch. The local roots stay free for the tree
+# builder, which moves their loads.
+detailed_placement -max_displacement $legal_displacement
+global_connect
+set root_nets [concat $local_nets $free_nets [list $dfe_local]]
+set trunk_cells 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(clk|dfe_clk)_(trunk|htree|tap|local|free)_} [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        set net [[$inst findITerm Y] getNet]
+        if {$net ni $root_nets} {
+            $inst setDoNotTouch 1
+            $net setDoNotTouch 1
+        }
+        incr trunk_cells
+    }
+}
+puts "clock: $trunk_cells trunk buffers and local roots"
+
+# local trees
+# only the local roots and the nets behind their gates are listed: the tree builder would buffer
+# the trunk again, and builds no tree behind a gate whose net is left out
+set tree_nets [concat $root_nets [gated_nets [concat $local_nets [list $dfe_tap]]]]
 # no dummy loads, for which the tree builder finds no layout with two corners loaded (CTS-0118)
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffers -sink_clustering_enable -dont_use_dummy_load
-
-# long clock wires
-# the tree builder can hang a leaf cluster of an end block on a driver hundreds of um away in the spine
-repair_clock_nets -max_wire_length $clock_wire_length
+# no insertion delay: the listed nets hold no partition, and the tree builder would otherwise
+# balance the gates against the registers with delay buffers
+# no long-wire repair: the command for all clock nets buffers the trunk's segments again, and the
+# tree builder's own leaves the resizer with drivers that the scan order's cleanup then destroys
+# (repair_design stopped on signal 11)
+clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] -root_buf $clock_buffer \
+    -buf_list $clock_buffers -sink_clustering_enable -dont_use_dummy_load -no_insertion_delay
 detailed_placement -max_displacement $legal_displacement
 
-# sink groups
-# the clock gates sit on the macro tree with the partitions' clock pins, so the registers behind
-# a gate come a gate and a subtree after the others, about 150 ps at SS. The sinks are grouped
-# (behind each gate, the other registers, each partition) and delay buffers ahead of each group
-# bring its mean late arrival to the latest group's, a partition counting with its view's insertion.
-proc clock_chain {iterm} {
-    set chain {}
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
-        if {$driver eq ""} {
-            break
-        }
-        set inst [$driver getInst]
-        lappend chain $inst
-        set input [$inst findITerm A]
-        if {$input eq "NULL"} {
-            set input [$inst findITerm CLK]
-        }
-        if {$input eq "NULL"} {
-            break
-        }
-        set net [$input getNet]
-    }
-    return $chain
-}
-
-# {group {point pins}}: the pin ahead of which a group is delayed, and its sinks
-proc clock_groups {clock} {
-    global south_partitions north_partitions
-    set partitions [concat $south_partitions $north_partitions]
-    set points {}
-    set sinks {}
-    set chains {}
-    set member {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set iterm [sta::sta_to_db_pin $pin]
-        set name [[$iterm getInst] getName]
-        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-            continue
-        }
-        set chain [clock_chain $iterm]
-        if {$name in $partitions} {
-            set group $name
-            dict set points $group $iterm
-        } else {
-            set group free
-            foreach inst $chain {
-                if {[string match ICG* [[$inst getMaster] getName]]} {
-                    set group [$inst getName]
-                    dict set points $group [$inst findITerm CLK]
-                    break
-                }
-            }
-        }
-        dict lappend sinks $group $pin
-        dict set chains $pin $chain
-        dict set member $pin $group
-    }
-
-    # the free registers are delayed at their deepest common buffer that no other group passes
-    if {[dict exists $sinks free]} {
-        set users {}
-        dict for {pin chain} $chains {
-            foreach inst $chain {
-                dict set users $inst [dict get $member $pin] 1
-            }
-        }
-        set free [dict get $sinks free]
-        foreach inst [dict get $chains [lindex $free 0]] {
-            set common 1
-            foreach pin $free {
-                if {[lsearch -exact [dict get $chains $pin] $inst] < 0} {
-                    set common 0
-                    break
-                }
-            }
-            if {$common && [dict keys [dict get $users $inst]] eq "free"} {
-                dict set points free [$inst findITerm A]
-                break
-            }
-        }
-        if {![dict exists $points free]} {
-            error "clocks: the free registers of $clock share no buffer of their own"
-        }
-    }
-    set groups {}
-    dict for {group pins} $sinks {
-        dict set groups $group [list point [dict get $points $group] pins $pins]
-    }
-    return $groups
-}
-
-proc group_means {clock groups} {
-    global south_partitions north_partitions
-    sta::worst_slack_cmd max
-    set insertion [view_insertion slow]
-    set means {}
-    dict for {group fields} $groups {
-        set sum 0.0
-        foreach pin [dict get $fields pins] {
-            set sum [expr {$sum + [pin_arrival $pin max]}]
-        }
-        set mean [expr {$sum / [llength [dict get $fields pins]]}]
-        if {$group in [concat $south_partitions $north_partitions]} {
-            set mean [expr {$mean + $insertion}]
-        }
-        dict set means $group $mean
-    }
-    return $means
-}
-
-proc balance_clock_groups {clock} {
-    global clock_delay_buffer clock_group_tolerance
-    set groups [clock_groups $clock]
-    set means [group_means $clock $groups]
-    set before $means
-    set step 30.0
-    set inserted 0
-    for {set round 0} {$round < 8} {incr round} {
-        set target [tcl::mathfunc::max {*}[dict values $means]]
-        set changed 0
-        dict for {group mean} $means {
-            set count [expr {int(($target - $mean) / $step)}]
-            if {$target - $mean <= $clock_group_tolerance || $count < 1} {
-                continue
-            }
-            set point [dict get $groups $group point]
-            set pin [get_pins [[$point getInst] getName]/[[$point getMTerm] getName]]
-            for {set index 0} {$index < $count} {incr index} {
-                insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pin \
-                    -buffer_name clock_delay_${clock}_$inserted -net_name clock_delay_${clock}_$inserted
-                incr inserted
-            }
-            set changed 1
-        }
-        if {!$changed} {
-            if {$step <= 15.0} {
-                break
-            }
-            set step [expr {$step / 2}]
-        }
-        estimate_parasitics -placement
-        set means [group_means $clock $groups]
-    }
-    dict for {group mean} $means {
-        puts [format "clocks: %s %-50s %4d sinks  mean %.1f ps, was %.1f" $clock $group \
-            [llength [dict get $groups $group pins]] $mean [dict get $before $group]]
-    }
-    puts "clocks: $inserted delay buffers on $clock"
-}
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-foreach clock {clk dfe_clk} {
-    balance_clock_groups $clock
-}
+# chains in the order of the tree, so that neighbours share a leaf and shift needs no hold buffers
+restitch_by_clock_tree $scan_chains $synchronizer_first_stages
+puts "scan: [remove_unloaded_buffers] buffers without loads removed"
 detailed_placement -max_displacement $legal_displacement
 
 # port budgets follow the built tree, so the constraints are read again with the tree marked built.

@@ -12,13 +12,19 @@ set keep_modules {sbf_clamp sbf_power_control}
 set partition_master sbf_antenna
 set view_dir build/sbf_antenna/views
 set top_view_dir build/sbf_top/views
+# up to the route, the views of the partition at its clock-tree stage
+if {[info exists ::env(PARTITION_VIEWS)]} {
+    set view_dir $::env(PARTITION_VIEWS)
+    set top_view_dir $::env(TOP_VIEWS)
+}
 set hardened_views [list lef $view_dir/sbf_antenna.lef \
     slow $top_view_dir/sbf_antenna_slow.lib typical $top_view_dir/sbf_antenna_typical.lib fast $top_view_dir/sbf_antenna_fast.lib]
 
 # floorplan
 set core_margin 1.08
 set channel_width 12.0
-set widest_channel 12.0
+# place_macro puts each copy on the routing tracks, which can widen a channel by up to a track
+set widest_channel 12.048
 set spine_height 22.0
 set end_block_width 20.0
 set partition_halo 1.08
@@ -38,6 +44,9 @@ set clock_layers M4-M7
 set partition_band_share 3
 set partition_pin_strip 2.16
 set strap_pitch 5.4
+# M5 at half the M6 pitch, as in the partition, since the followpin rails between the straps set the
+# drop of the top's own cells
+set m5_pitch 2.7
 set m7_pitch 5.4
 set m8_pitch 9.0
 set m9_pitch 12.5
@@ -59,14 +68,15 @@ set scan_chains {
     dfe_clk {{scan_in[34] scan_out[34]}}
 }
 set scan_exclude {}
-set synchronizer_first_stages {*_sync*stage1_reg*}
+set synchronizer_first_stages {*_sync.stage1*}
 
 # clock tree and repair
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_wire_length 100
-set clock_delay_buffer BUFx4_ASAP7_75t_L
-set clock_group_tolerance 10
+# buffers of the clock trunk and its distribution along the spine, at most this far apart in um.
+# BUFx16f every 130 um reached the partitions' pins 58 ps sooner at SS than BUFx12 every 90 um.
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_segment 130
 set setup_margin 0
 set hold_margin 10
 # hold uncertainty at the partitions' clock pins, the constraints' 10 ps and 10 ps more: flat
