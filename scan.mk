@@ -7,9 +7,11 @@ SCAN_ANTENNA_DB ?= build/sbf_antenna/$(SCAN_STAGE).odb
 SCAN_TOP_DB ?= build/sbf_top/$(SCAN_STAGE).odb
 SCAN_ANTENNA_NETLIST ?= build/scan/sbf_antenna_$(basename $(notdir $(SCAN_ANTENNA_DB))).v
 SCAN_TOP_NETLIST ?= build/scan/sbf_top_$(basename $(notdir $(SCAN_TOP_DB))).v
-# the chains are stitched at placement, whose log lists their lengths
-SCAN_ANTENNA_LOG ?= build/sbf_antenna/logs/4_place.log
-SCAN_TOP_LOG ?= build/sbf_top/logs/4_place.log
+# the chains are stitched by location at placement and again in the tree's order at the clock
+# stage, whose logs list their lengths
+SCAN_LOG = $(if $(filter 4_place,$(SCAN_STAGE)),4_place,5_clock).log
+SCAN_ANTENNA_LOG ?= build/sbf_antenna/logs/$(SCAN_LOG)
+SCAN_TOP_LOG ?= build/sbf_top/logs/$(SCAN_LOG)
 
 SCAN_OPENROAD = openroad -exit -no_splash -threads $(SCAN_THREADS)
 scan_env = ANTENNA_NETLIST=$(SCAN_ANTENNA_NETLIST) ANTENNA_LOG=$(SCAN_ANTENNA_LOG) \

@@ -39,7 +39,7 @@ mkdir -p "$OUT"
 
 # chain lengths as the flow stitched them
 chains_of() {
-    sed -n 's/^scan: chain scan_in\[\([0-9]*\)\] to scan_out\[\([0-9]*\)\] on [a-z_]*, \([0-9]*\) flops$/\1 \2 \3/p' "$1"
+    sed -n 's/^scan: chain scan_in\[\([0-9]*\)\] to scan_out\[\([0-9]*\)\] on [a-z_]*, \([0-9]*\) flops\(, .*\)\{0,1\}$/\1 \2 \3/p' "$1"
 }
 chains_of "$ANTENNA_LOG" > "$OUT/antenna_chains.txt"
 [ "$(wc -l < "$OUT/antenna_chains.txt")" -eq 4 ] || fail "$ANTENNA_LOG does not list four chains"
