@@ -150,9 +150,9 @@ eco-route-sbf_antenna: extract-sbf_antenna
 	$(call openroad_stage,sbf_antenna,eco_route,5_2_route.odb,5_3_eco.odb,\
 		$(sbf_antenna_CONSTRAINTS) build/sbf_antenna/5_2_extract.spef,SPEF=build/sbf_antenna/5_2_extract.spef)
 
-# fill, the final database with its DEF, netlist and extracted parasitics, from the routed database.
-# FINAL_SOURCE=5_3_eco.odb finishes the ECO's database instead.
-FINAL_SOURCE ?= 5_2_route.odb
+# fill, the final database with its DEF, netlist and extracted parasitics, from the ECO's database.
+# FINAL_SOURCE=5_2_route.odb finishes the routed database without the ECO.
+FINAL_SOURCE ?= 5_3_eco.odb
 final-sbf_antenna: $(if $(filter 5_3_eco.odb,$(FINAL_SOURCE)),eco-route-sbf_antenna,route-sbf_antenna)
 	$(call openroad_stage,sbf_antenna,final,$(FINAL_SOURCE),6_final.odb,$(sbf_antenna_CONSTRAINTS))
 

@@ -1,0 +1,39 @@
+Open items
+==========
+
+Each item is listed with one line in the README. Runs are named as in the table of runs.
+
+Sign-off in one command
+-----------------------
+
+``make signoff`` rebuilds both levels to GDS and runs the sign-off, the measurements, the scan shift simulation, the four-state benches and the mutant proofs, and writes the time of each part to ``build/signoff/duration.txt``. It builds the partition through its tree first, and then the partition's routing, ECO and sign-off beside the top's stages up to its detailed route, which read the partition's views at its clock-tree stage. It has not yet run to its end in one command. Its parts were measured on the rebuild (Closure rebuild record), and the top's DRC alone took 6,592 s at thirteen jobs in so_top_6, which sets a floor under the whole target.
+
+Top DRC by sample
+-----------------
+
+The sign-off DRC of the top judges the 483 of 2,414 windows that the check draws with its seed. so_top_6 (default seed) and so_top_6_drc2 (seed 2) passed on two such draws of eco-4, so roughly two thirds of the die have not been judged by the deck.
+
+Crossing FIFO and short resets
+------------------------------
+
+A pulse of ``dfe_rst_n`` shorter than a cycle of ``clk``, while the crossing is still leaving an earlier reset, lets its read side leave its wait on the held flag of the earlier reset and replay up to 15 stale slots (the control of ``crossing_full`` in ``tests/formal/``). The interface therefore sets a minimum assertion width of 8 cycles of ``clk`` for ``rst_n`` and ``dfe_rst_n`` (Interface, section Resets, and Integration notes, section Resets), under which ``crossing_replay`` proves that no slot is replayed or written over, with a control that replays without it. A read side that waits for the flag of the current reset would need no minimum width. That is an RTL change after the freeze and was not made.
+
+Mutant survivors
+----------------
+
+The partition passes the mutant check with 28 of 30 and 17 of 20 in control logic (so_ant_6), and the top with 26 of 30 and 18 of 20 (mut_top_1). Three of the partition's five survivors and five of the top's six are proved by ``make formal`` to change no output of their module in the environment that their level gives it, the crossing's for resets of at least 8 cycles of ``clk``. The partition's survivors 94 (``sbf_output``) and 100 (``sbf_packer``) only move the cycle in which a beat leaves, and the top's survivor 21, in the merge node of column 0, only changes the order of beats of antennas 0 and 4. The specification and the interface leave both free, so no test written from them catches these survivors (``tests/formal/README.md``).
+
+Views against flat timing
+-------------------------
+
+Flat timing of eco-4 with final-4 passed at every corner with 3.5 ps of hold slack between the levels at FF, against the 13 ps or more that sign-off gives the same outputs through the partition's fast view. The views read the partitions' pins more kindly than the flat netlist, so the top's repairs keep extra hold uncertainty at the partitions' pins (20 ps at global route and in the ECO).
+
+Four-state simulation of routed partitions
+------------------------------------------
+
+The four-state benches run the routed top netlist with the partitions as RTL. With the routed partition netlist in all eight copies (fs_net_4, fs_net_5) the run is about 14 times slower, and unknowns appear that gate-level four-state simulation makes and hardware does not: scan chains that end on flip-flops without reset, and a bit of the scheduler's decimation counter that is loaded through logic which ANDs it with its own complement (``tests/fourstate/README.md``).
+
+Size
+----
+
+The whole design has 451,420 synthesized and 506,217 routed cells (8 x 60,077 + 25,601, final-4 and eco-4), about 2.3 times the requirements' estimate of 222,000. The table of the specification (Array schedule, section Lane array, run size_1) puts the largest share in the lane array's eight multipliers and the packers. Three lanes would save 2,645 cells a partition with packers of three full words.
