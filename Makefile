@@ -212,16 +212,22 @@ include release.mk
 # the two branches add up to the machine's 15 cores.
 SIGNOFF_DIR = build/signoff
 SIGNOFF_PARTITION_JOBS ?= 8
+# the machine but for the simulations and proofs that run beside it
+SIGNOFF_TOP_JOBS ?= 13
+# the release bars, under which an open item fails, and the figures written to runs/signoff.csv
+SIGNOFF_FLAGS ?= --release --record
 .PHONY: signoff
 signoff:
-	@failed=0; start=$$(date +%s); mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/partition.status; \
+	@failed=0; start=$$(date +%s); mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/partition.status $(SIGNOFF_DIR)/own.status; \
 	mark() { echo "$$1: $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_DIR)/duration.txt; }; \
 	: > $(SIGNOFF_DIR)/duration.txt; \
+	$(MAKE) --no-print-directory synth-sbf_top > $(SIGNOFF_DIR)/top_synth.log 2>&1 & top_synth=$$!; \
 	$(MAKE) --no-print-directory clock-views-sbf_antenna || failed=$$((failed + 1)); mark "partition tree and views"; \
+	wait $$top_synth || failed=$$((failed + 1)); cat $(SIGNOFF_DIR)/top_synth.log; \
 	{ partition_failed=0; \
 		$(MAKE) --no-print-directory gds-sbf_antenna views-sbf_antenna || partition_failed=$$((partition_failed + 1)); \
 		mark "partition GDS and views"; \
-		signoff run signoff/sbf_antenna.toml --out $(SIGNOFF_DIR)/sbf_antenna -j $(SIGNOFF_PARTITION_JOBS) \
+		signoff run signoff/sbf_antenna.toml --out $(SIGNOFF_DIR)/sbf_antenna -j $(SIGNOFF_PARTITION_JOBS) $(SIGNOFF_FLAGS) \
 			|| partition_failed=$$((partition_failed + 1)); \
 		mark "partition sign-off"; echo $$partition_failed > $(SIGNOFF_DIR)/partition.status; \
 	} > $(SIGNOFF_DIR)/partition.log 2>&1 & partition=$$!; \
@@ -230,15 +236,22 @@ signoff:
 	failed=$$((failed + $$(cat $(SIGNOFF_DIR)/partition.status 2>/dev/null || echo 1))); \
 	$(MAKE) --no-print-directory gds-sbf_top release-sbf_top || failed=$$((failed + 1)); \
 	mark "top GDS and views"; \
-	signoff run signoff/sbf_top.toml --out $(SIGNOFF_DIR)/sbf_top -j $(SIGNOFF_RUN_JOBS) || failed=$$((failed + 1)); \
+	{ own_failed=0; \
+		$(MAKE) --no-print-directory scan-sim SCAN_STAGE=6_final || own_failed=$$((own_failed + 1)); \
+		$(MAKE) --no-print-directory check-upf UPF_TOP_DB=build/sbf_top/6_final.odb \
+			UPF_ANT_DB=build/sbf_antenna/6_final.odb || own_failed=$$((own_failed + 1)); \
+		tests/fourstate/run.sh || own_failed=$$((own_failed + 1)); \
+		tests/formal/run.sh || own_failed=$$((own_failed + 1)); \
+		mark "own scripts on the netlists"; echo $$own_failed > $(SIGNOFF_DIR)/own.status; \
+	} > $(SIGNOFF_DIR)/own.log 2>&1 & own=$$!; \
+	signoff run signoff/sbf_top.toml --out $(SIGNOFF_DIR)/sbf_top -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) \
+		|| failed=$$((failed + 1)); \
 	mark "top sign-off"; \
+	wait $$own; cat $(SIGNOFF_DIR)/own.log; \
+	failed=$$((failed + $$(cat $(SIGNOFF_DIR)/own.status 2>/dev/null || echo 1))); \
+	$(MAKE) --no-print-directory release release-check || failed=$$((failed + 1)); mark "release folder"; \
 	$(MAKE) --no-print-directory measure ANT_SIGNOFF=$(SIGNOFF_DIR)/sbf_antenna \
 		TOP_SIGNOFF=$(SIGNOFF_DIR)/sbf_top || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=6_final || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory check-upf UPF_TOP_DB=build/sbf_top/6_final.odb \
-		UPF_ANT_DB=build/sbf_antenna/6_final.odb || failed=$$((failed + 1)); \
-	tests/fourstate/run.sh || failed=$$((failed + 1)); \
-	tests/formal/run.sh || failed=$$((failed + 1)); \
-	mark "own scripts"; \
+	mark "measurements"; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s, $$failed part(s) failed" | tee -a $(SIGNOFF_DIR)/duration.txt; \
 	test $$failed -eq 0

@@ -61,6 +61,20 @@ proc eco_round {setup_margin hold_margin {displacement {}}} {
     check_placement -verbose
 }
 
+# the end of an ECO before routing: supplies of the new cells, reports at both corners and the
+# database
+proc close_placed_eco {out report_dir corner_note} {
+    global_connect
+    check_supplies
+    check_macros
+
+    load_parasitics {slow fast}
+    report_timing_summary $report_dir/eco_timing.txt $corner_note
+    report_checks -path_delay min -group_path_count 5 -digits 1 >> $report_dir/eco_timing.txt
+    report_cell_usage $report_dir/eco_cells.txt
+    write_db $out
+}
+
 # the memories' clock pins as timing pins
 proc macro_clock_timing_pins {} {
     set pins {}

@@ -16,13 +16,43 @@ proc upsize_clock_drivers {path} {
     upsize_named_clock_drivers $names
 }
 
-# detailed routing of an ECO. On a routed block the router can stop with DRT-1231 (a pin without
-# access point), in eco-2 to eco-4 of the partition on pins of routed flip-flops.
-# Cells that the ECO placed or resized within reach of a named pin's cell then get a site of padding
-# on each side and are legalized again with every other cell locked (in eco-4 there was none); the
-# wires of their nets and of the named nets are removed, and the routing runs again, up to the given
-# number of rounds, until a round has nothing left to change.
-proc route_eco {drc_report rounds before {reach 0.3}} {
+# the extraction stage of a routed level, a session of its own since extraction drops the router's
+# patches from the database in memory, and the clock drivers that the ECO upsizes
+proc extract_for_eco {in spef read_constraints} {
+    read_db $in
+    extract_routed_parasitics $spef {}
+    read_libraries typical
+    read_spef $spef
+    read_built_constraints $read_constraints
+    write_slow_clock_drivers [file rootname $spef].clock_drivers 55
+}
+
+proc set_eco_repair_options {} {
+    global signal_layers clock_layers
+    restrict_cells 1
+    set_wire_parasitics
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# repair on the extracted parasitics, inside an incremental global route, with the new and resized
+# cells legalized and the others locked
+proc repair_routed_level {before design_options hold_options displacement} {
+    global setup_margin
+    upsize_clock_drivers [file rootname $::env(SPEF)].clock_drivers
+    repair_design {*}$design_options
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold {*}$hold_options
+    legalize_changes $before $displacement
+}
+
+# detailed routing of an ECO. The router splits a wire where it crosses a worker's edge, on a gcell
+# line. Where such a split lies on a pin and the pin's access points lie across the line, a later
+# pass whose worker edge falls on the same line finds the pin by the wire's end but no access point
+# in its own box, and stops with DRT-1231 (in eco-2 to eco-4 of the partition on the D and SI pins of
+# two flip-flops, with splits left there by the routing stage). After such a stop, the wires of the
+# named nets and of every net split on a pin are removed, and the routing runs again, up to the
+# given number of rounds.
+proc route_eco {drc_report rounds} {
     set block [ord::get_db_block]
     for {set round 1} {$round <= $rounds} {incr round} {
         utl::teeStringBegin
@@ -36,8 +66,8 @@ proc route_eco {drc_report rounds before {reach 0.3}} {
         if {![llength $pins]} {
             error "eco: detailed routing failed without DRT-1231: $message"
         }
-        set nets {}
-        set movers {}
+        global_route -start_incremental
+        set removed 0
         foreach {- pin} $pins {
             set split [string last / $pin]
             set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
@@ -45,77 +75,76 @@ proc route_eco {drc_report rounds before {reach 0.3}} {
                 error "eco: no instance for pin $pin"
             }
             set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-            dict set nets [$net getName] $net
-            foreach mover [changed_neighbours $inst $before $reach] {
-                dict set movers [$mover getName] $mover
-            }
-        }
-        global_route -start_incremental
-        if {[dict size $movers]} {
-            move_apart [dict values $movers]
-            foreach mover [dict values $movers] {
-                foreach iterm [$mover getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial]} {
-                        dict set nets [$net getName] $net
-                    }
-                }
-            }
-        }
-        set removed 0
-        foreach net [dict values $nets] {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
                 incr removed
             }
         }
+        set split_nets [unroute_split_pin_nets]
         global_route -end_incremental
         puts "eco: round $round stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins;\
-            [dict size $movers] cells moved apart ([dict keys $movers]), wires of $removed nets removed"
-        if {![dict size $movers] && !$removed} {
-            error "eco: DRT-1231 again with no cell to move and no wire to remove"
+            wires of $removed named nets and [llength $split_nets] nets split on a pin removed"
+        if {!$removed && ![llength $split_nets]} {
+            error "eco: DRT-1231 again with no wire left to remove"
         }
     }
     error "eco: detailed routing still stopped with DRT-1231 after $rounds rounds"
 }
 
-# cells in the rows of inst, within reach of it, that are new or resized since before
-proc changed_neighbours {inst before reach} {
-    set box [$inst getBBox]
-    set margin [dbu $reach]
-    set found {}
-    foreach other [[ord::get_db_block] getInsts] {
-        set name [$other getName]
-        if {$other eq $inst || [dict exists $before $name] && [dict get $before $name] eq [[$other getMaster] getName]} {
+# nets whose wire has a vertex on a gcell line inside one of the net's own pins
+proc unroute_split_pin_nets {} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set lines_x {}
+    foreach x [$grid getGridX] {
+        dict set lines_x $x 1
+    }
+    set lines_y {}
+    foreach y [$grid getGridY] {
+        dict set lines_y $y 1
+    }
+    set decoder [odb::dbWireDecoder]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
             continue
         }
-        set other_box [$other getBBox]
-        if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]
-            && [$other_box xMax] >= [$box xMin] - $margin && [$other_box xMin] <= [$box xMax] + $margin} {
-            lappend found $other
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        $decoder begin [$net getWire]
+        set split 0
+        while {!$split} {
+            set opcode [$decoder next]
+            if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+                break
+            }
+            if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} {
+                continue
+            }
+            lassign [$decoder getPoint] x y
+            if {![dict exists $lines_x $x] && ![dict exists $lines_y $y]} {
+                continue
+            }
+            foreach pin $pins {
+                lassign $pin x0 y0 x1 y1
+                if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                    set split 1
+                    break
+                }
+            }
+        }
+        if {$split} {
+            lappend nets $net
         }
     }
-    return $found
+    foreach net $nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    return $nets
 }
-
-# the given cells take a site of padding on each side and are legalized with the rest locked
-proc move_apart {cells} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $cells $inst] < 0} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    foreach cell $cells {
-        dpl::set_padding_inst $cell 1 1
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-}
-
 
 # the end of an ECO stage: the changed nets routed again, supplies of the new cells, the database,
 # and reports at both corners on the ECO's own extraction
@@ -123,7 +152,7 @@ proc close_eco {before out report_dir corner_note} {
     set touched [unroute_changed_nets $before]
     puts "eco: [llength $touched] nets rerouted"
     global_route -end_incremental
-    route_eco $report_dir/eco_route_drc.rpt 4 $before
+    route_eco $report_dir/eco_route_drc.rpt 4
 
     global_connect
     check_supplies

@@ -1,17 +1,27 @@
+# constraints with the tree built, so that the port budgets follow its latency
+proc read_built_constraints {read_constraints} {
+    set ::clock_tree_built 1
+    uplevel #0 $read_constraints
+    set_propagated_clock [all_clocks]
+}
+
 # extraction with the kit's rules, read once for each corner
 proc extract_routed_parasitics {spef corners} {
     global kit_dir
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
     write_spef $spef
+    read_corner_parasitics $spef $corners
+}
+
+proc read_corner_parasitics {spef corners} {
     foreach corner $corners {
         read_spef -corner $corner $spef
     }
 }
 
-# wires of every net on a new or resized cell, and on the cells beside it, are removed, so the
-# router connects the new pins. A neighbour's pin can lose its access point to a new cell, which
-# stops the detailed router (DRT-1231) on a net that was not touched.
+# wires of every net on a new or resized cell, and on the cells within reach of it, are removed, so
+# that the router connects the new pins
 proc unroute_changed_nets {before {reach 0.3}} {
     set block [ord::get_db_block]
     set margin [dbu $reach]

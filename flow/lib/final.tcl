@@ -1,6 +1,6 @@
-# the closing stage of a routed level: area and flavours, fill, the database, DEF and netlist, and
-# extracted parasitics read for each corner
-proc finish_routed_level {out report_dir} {
+# the closing stage of a routed level: area and flavours, fill, the database, DEF and netlist,
+# extracted parasitics read for each corner, and timing at both corners
+proc finish_routed_level {out report_dir corner_note} {
     # area and flavours before fill
     report_outline $report_dir/final_outline.txt
     report_cell_usage $report_dir/final_cells.txt
@@ -21,4 +21,6 @@ proc finish_routed_level {out report_dir} {
 
     # extracted parasitics, one rule set for every corner
     extract_routed_parasitics $base.spef {slow fast}
+    report_timing_summary $report_dir/final_timing.txt $corner_note
+    report_checks -path_delay min -group_path_count 5 -digits 1 >> $report_dir/final_timing.txt
 }

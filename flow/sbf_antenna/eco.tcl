@@ -15,13 +15,4 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 load_parasitics {slow fast}
 
 eco_round $setup_margin $hold_margin
-global_connect
-check_supplies
-check_macros
-
-set report_dir $::env(REPORT_DIR)
-load_parasitics {slow fast}
-report_timing_summary $report_dir/eco_timing.txt "slow and fast, 5% OCV, 10% on memories"
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $report_dir/eco_timing.txt
-report_cell_usage $report_dir/eco_cells.txt
-write_db $::env(OUT)
+close_placed_eco $::env(OUT) $::env(REPORT_DIR) "slow and fast, 5% OCV, 10% on memories"

@@ -7,15 +7,9 @@ source flow/sbf_antenna/setup.tcl
 
 read_db $::env(IN)
 read_libraries {slow fast}
-set ::clock_tree_built 1
-read_flow_constraints constraints/sbf_antenna/func.sdc
-set_propagated_clock [all_clocks]
+read_built_constraints {read_flow_constraints constraints/sbf_antenna/func.sdc}
 set report_dir $::env(REPORT_DIR)
 
-finish_routed_level $::env(OUT) $report_dir
-
-# reports at both corners
-report_timing_summary $report_dir/final_timing.txt "slow and fast, extracted"
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $report_dir/final_timing.txt
+finish_routed_level $::env(OUT) $report_dir "slow and fast, extracted"
 report_clock_skew -digits 1 >> $report_dir/final_timing.txt
 report_clock_latency -digits 1 >> $report_dir/final_timing.txt

@@ -18,13 +18,4 @@ load_parasitics {slow fast}
 
 keep_isolated_outputs $north_partitions
 eco_round $setup_margin $hold_margin [list -max_displacement $legal_displacement]
-global_connect
-check_supplies
-check_macros
-
-set report_dir $::env(REPORT_DIR)
-load_parasitics {slow fast}
-report_timing_summary $report_dir/eco_timing.txt "slow and fast, 5% OCV, partitions by their views"
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $report_dir/eco_timing.txt
-report_cell_usage $report_dir/eco_cells.txt
-write_db $::env(OUT)
+close_placed_eco $::env(OUT) $::env(REPORT_DIR) "slow and fast, 5% OCV, partitions by their views"

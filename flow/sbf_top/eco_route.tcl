@@ -16,15 +16,9 @@ read_libraries {slow fast}
 # hold at the ports and slew on the spine's long nets move from global-route estimates to
 # extraction, so the last repair runs on extracted parasitics. The constraints are read after them,
 # so that the port budgets take the register nearest the mean clock arrival as sign-off finds it.
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(SPEF)
-}
-set ::clock_tree_built 1
-read_top_constraints
-set_propagated_clock [all_clocks]
-restrict_cells 1
-set_wire_parasitics
-set_routing_layers -signal $signal_layers -clock $clock_layers
+read_corner_parasitics $::env(SPEF) {slow fast}
+read_built_constraints read_top_constraints
+set_eco_repair_options
 set report_dir $::env(REPORT_DIR)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -58,11 +52,8 @@ puts "eco: hold uncertainty $partition_output_hold_uncertainty ps at [dict size 
 set before [cell_masters]
 global_route -start_incremental
 keep_isolated_outputs $north_partitions
-upsize_clock_drivers [file rootname $::env(SPEF)].clock_drivers
 # slew was repaired with a 20% margin before routing, and extraction of route-3 left no pin over
 # the limit, so the ECO repairs slew without a margin
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
-legalize_changes $before [list -max_displacement $legal_displacement]
+repair_routed_level $before {} [list -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent] \
+    [list -max_displacement $legal_displacement]
 close_eco $before $::env(OUT) $report_dir "slow and fast, extracted after the ECO, partitions by their views"

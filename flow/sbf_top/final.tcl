@@ -9,16 +9,10 @@ source flow/sbf_top/abstract.tcl
 read_db $::env(IN)
 take_abstract $::env(PARTITION_LEF) sbf_antenna [file rootname $::env(OUT)]_sbf_antenna.lef
 read_libraries {slow fast}
-set ::clock_tree_built 1
-read_top_constraints
-set_propagated_clock [all_clocks]
+read_built_constraints read_top_constraints
 set report_dir $::env(REPORT_DIR)
 
-finish_routed_level $::env(OUT) $report_dir
-
-# reports at both corners
-report_timing_summary $report_dir/final_timing.txt "slow and fast, extracted, partitions by their views"
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $report_dir/final_timing.txt
+finish_routed_level $::env(OUT) $report_dir "slow and fast, extracted, partitions by their views"
 report_clock_skew -digits 1 >> $report_dir/final_timing.txt
 report_clock_skew -include_internal_latency -digits 1 >> $report_dir/final_timing.txt
 report_partition_clocks $report_dir/final_timing.txt
