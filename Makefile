@@ -4,11 +4,10 @@
 NUM_CORES ?= 8
 sbf_antenna_CORES ?= 8
 sbf_top_CORES ?= 7
-# the top's ECO runs alone, once the partition is signed off
-sbf_top_eco_route_CORES ?= 14
+# the top's ECO runs beside the partition's sign-off (SIGNOFF_PARTITION_JOBS), the two filling the
+# machine
+sbf_top_eco_route_CORES ?= 8
 SIGNOFF_JOBS ?= 4
-# the top's sign-off runs alone, and DRC is most of it: 110 minutes at thirteen jobs in so_top_6
-SIGNOFF_RUN_JOBS ?= 12
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -208,17 +207,17 @@ include release.mk
 # every level from its sources to GDS, then the sign-off of each level and the project's own
 # scripts; every part runs, and the target fails at the end if any part failed. The top is built
 # up to its detailed route on the partition's views at its clock-tree stage, beside the partition's
-# routing and sign-off, and takes the routed partition's views from its ECO on. Thread counts of
-# the two branches add up to the machine's 15 cores.
+# routing, and takes the routed partition's views from its ECO on, beside the partition's sign-off.
+# Thread counts of the two branches add up to the machine's 15 cores.
 SIGNOFF_DIR = build/signoff
-SIGNOFF_PARTITION_JOBS ?= 8
+SIGNOFF_PARTITION_JOBS ?= 7
 # the machine but for the simulations and proofs that run beside it
 SIGNOFF_TOP_JOBS ?= 13
 # the release bars, under which an open item fails, and the figures written to runs/signoff.csv
 SIGNOFF_FLAGS ?= --release --record
 .PHONY: signoff
 signoff:
-	@failed=0; start=$$(date +%s); mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/partition.status $(SIGNOFF_DIR)/own.status; \
+	@failed=0; start=$$(date +%s); mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/*.status; \
 	mark() { echo "$$1: $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_DIR)/duration.txt; }; \
 	: > $(SIGNOFF_DIR)/duration.txt; \
 	$(MAKE) --no-print-directory synth-sbf_top > $(SIGNOFF_DIR)/top_synth.log 2>&1 & top_synth=$$!; \
@@ -226,16 +225,17 @@ signoff:
 	wait $$top_synth || failed=$$((failed + 1)); cat $(SIGNOFF_DIR)/top_synth.log; \
 	{ partition_failed=0; \
 		$(MAKE) --no-print-directory gds-sbf_antenna views-sbf_antenna || partition_failed=$$((partition_failed + 1)); \
-		mark "partition GDS and views"; \
+		mark "partition GDS and views"; echo $$partition_failed > $(SIGNOFF_DIR)/partition_views.status; \
 		signoff run signoff/sbf_antenna.toml --out $(SIGNOFF_DIR)/sbf_antenna -j $(SIGNOFF_PARTITION_JOBS) $(SIGNOFF_FLAGS) \
 			|| partition_failed=$$((partition_failed + 1)); \
 		mark "partition sign-off"; echo $$partition_failed > $(SIGNOFF_DIR)/partition.status; \
 	} > $(SIGNOFF_DIR)/partition.log 2>&1 & partition=$$!; \
 	$(MAKE) --no-print-directory route-sbf_top || failed=$$((failed + 1)); mark "top routed"; \
-	wait $$partition; cat $(SIGNOFF_DIR)/partition.log; \
-	failed=$$((failed + $$(cat $(SIGNOFF_DIR)/partition.status 2>/dev/null || echo 1))); \
+	while [ ! -f $(SIGNOFF_DIR)/partition_views.status ] && kill -0 $$partition 2>/dev/null; do sleep 20; done; \
 	$(MAKE) --no-print-directory gds-sbf_top release-sbf_top || failed=$$((failed + 1)); \
 	mark "top GDS and views"; \
+	wait $$partition; cat $(SIGNOFF_DIR)/partition.log; \
+	failed=$$((failed + $$(cat $(SIGNOFF_DIR)/partition.status 2>/dev/null || echo 1))); \
 	{ own_failed=0; \
 		$(MAKE) --no-print-directory scan-sim SCAN_STAGE=6_final || own_failed=$$((own_failed + 1)); \
 		$(MAKE) --no-print-directory check-upf UPF_TOP_DB=build/sbf_top/6_final.odb \
