@@ -213,8 +213,10 @@ SIGNOFF_DIR = build/signoff
 SIGNOFF_PARTITION_JOBS ?= 7
 # the machine but for the simulations and proofs that run beside it
 SIGNOFF_TOP_JOBS ?= 13
-# the release bars, under which an open item fails, and the figures written to runs/signoff.csv
-SIGNOFF_FLAGS ?= --release --record
+# the release bars, under which an open item fails and the main figures must lie within 2% of
+# runs/signoff.csv. The command writes that record only in a run without them, so after a change
+# that moves the figures: make signoff SIGNOFF_FLAGS=--record, and commit the record.
+SIGNOFF_FLAGS ?= --release
 .PHONY: signoff
 signoff:
 	@failed=0; start=$$(date +%s); mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/*.status; \

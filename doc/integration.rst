@@ -73,7 +73,7 @@ Clocks
 
 ``clk`` and ``dfe_clk`` are asynchronous. Every path between them is bounded by a maximum delay of 1,000 ps without clock latency and has no hold check, because each is a Gray pointer or a reset into a two-stage synchronizer, or a FIFO word that the synchronized pointer qualifies. The registers take the rising edge, and every clock gate is an ``ICGx2`` with its test enable on ``scan_en``.
 
-Each Liberty view gives the insertion delay of its level's tree as the ``min_clock_tree_path`` and ``max_clock_tree_path`` entries of the clock pin, for a rising and a falling edge at the pin. The tables give them as the views of final-4 (``build/sbf_antenna/views/``, kept as ``build/keep_final4/views/``) and eco-4 (``build/sbf_top/release/``) state them, in ps. The top's entries end at its own registers and at the partitions' clock pins. The partitions' trees add their own entries behind those pins, as a probe of ``write_timing_model`` showed, where one partition behind a buffer gave the buffer's delay alone (run view_probe_1). Flat timing of eco-4 with final-4 places every register of both levels 1,038.6 to 1,283.3 ps after the ``clk`` pin at SS (``make measure-flat`` on so_top_5 and so_ant_6).
+Each Liberty view gives the insertion delay of its level's tree as the ``min_clock_tree_path`` and ``max_clock_tree_path`` entries of the clock pin, for a rising and a falling edge at the pin. The tables give them as the views of final-4 (``build/sbf_antenna/views/``, kept as ``build/keep_final4/views/``) and eco-4 (``build/sbf_top/release/``) state them, in ps. The top's entries end at its own registers and at the partitions' clock pins. The partitions' trees add their own entries behind those pins. In a probe of ``write_timing_model`` (run view_probe_1), one partition behind a buffer gave the buffer's delay alone. Flat timing of eco-4 with final-4 places every register of both levels 1,038.6 to 1,283.3 ps after the ``clk`` pin at SS (``make measure-flat`` on so_top_5 and so_ant_6).
 
 .. list-table:: SS, 0.63 V, 100 C
    :header-rows: 1
@@ -243,11 +243,11 @@ Every port of the partition gets 500 ps outside and 500 ps inside the cycle, for
 Resets
 ------
 
-``rst_n`` and ``dfe_rst_n`` are low active and asynchronous to both clocks, and may be asserted at any time and independently. Each is asserted asynchronously and released through a two-stage reset synchronizer in each clock domain: ``u_main_reset_sync`` (``clk``) and ``u_main_reset_sync_dfe`` (``dfe_clk``) for ``rst_n``, ``u_dfe_reset_sync`` (``dfe_clk``) and ``u_dfe_reset_sync_clk`` (``clk``) for ``dfe_rst_n``. Which logic each reset reaches is given in the Interface chapter, section Resets. Both clocks must run while a reset is asserted, because every other flip-flop takes its reset synchronously.
+``rst_n`` and ``dfe_rst_n`` are low active and asynchronous to both clocks, and may be asserted at any time and independently. Each is asserted asynchronously and released through a two-stage reset synchronizer in each clock domain. ``rst_n`` is released through ``u_main_reset_sync`` (``clk``) and ``u_main_reset_sync_dfe`` (``dfe_clk``), and ``dfe_rst_n`` through ``u_dfe_reset_sync`` (``dfe_clk``) and ``u_dfe_reset_sync_clk`` (``clk``). Which logic each reset reaches is given in the Interface chapter, section Resets. Both clocks must run while a reset is asserted, because every other flip-flop takes its reset synchronously.
 
 Once asserted, each reset must stay low for at least 8 cycles of ``clk`` (8 ns). The crossing FIFO relies on this width, because a shorter pulse that arrives while the crossing is still leaving an earlier reset can let its read side replay stale slots. The constraints time each reset port from its clock's source and bound the path to the synchronizers to 1,000 ps without clock latency, which brings an assertion to all of them within one cycle of ``clk``.
 
-After either reset the host must configure every antenna and issue a swap: ``START_CONFIG``, the registers of each partition with ``SWAP_EN``, then ``SWAP`` (Interface, sections Top registers and Swap). A partition discards its samples until its first swap. Power control starts in ``OFF`` after ``rst_n`` and wakes partitions 4 to 7 only as described under Power, and their configuration must follow that sequence.
+After either reset the host must configure every antenna and issue a swap, by writing ``START_CONFIG``, then the registers of each partition with ``SWAP_EN``, then ``SWAP`` (Interface, sections Top registers and Swap). A partition discards its samples until its first swap. Power control starts in ``OFF`` after ``rst_n`` and wakes partitions 4 to 7 only as described under Power, and their configuration must follow that sequence.
 
 Power
 -----
@@ -331,7 +331,7 @@ The drop limit of 3% per rail at 1.25 times full load is 2.4% at the workload, w
 Test
 ----
 
-The top has 35 scan chains built from ``SDFH`` scan flip-flops, whose ``QN`` drives the next stage. A chain of N flip-flops therefore returns its input N shift cycles later, inverted when N is odd. The lengths are those of final-4 and eco-4, whose routed netlists shift every chain (``make scan-sim-sbf_top SCAN_STAGE=6_final``, 71 checks, Routing of the top, section ECO on route-4 (eco-4) and its sign-off (so_top_5)). The shift sequence is given in Scan shift simulation.
+The top has 35 scan chains built from ``SDFH`` scan flip-flops, whose ``QN`` drives the next stage. A chain of N flip-flops therefore returns its input N shift cycles later, inverted when N is odd. The lengths are those of final-4 and eco-4, whose routed netlists shift every chain in the 71 checks of ``make scan-sim-sbf_top SCAN_STAGE=6_final`` (Routing of the top, section ECO on route-4 (eco-4) and its sign-off (so_top_5)). The shift sequence is given in Scan shift simulation.
 
 .. list-table::
    :header-rows: 1

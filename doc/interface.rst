@@ -1,7 +1,7 @@
 Interface
 =========
 
-Tacana-SBF receives the time-multiplexed I/Q stream of eight antennas from the digital front end (DFE), separates up to four subbands per antenna and delivers them to the FFT cluster as one AXI4-Stream. This chapter gives every port and register of the top level ``sbf_top`` and of the partition ``sbf_antenna``, the configuration packet, and the outcome wherever two requests meet on one address or resource. The arithmetic behind the data path is in the specification chapter.
+Tacana-SBF receives the time-multiplexed I/Q stream of eight antennas from the digital front end (DFE), separates up to four subbands per antenna and delivers them to the FFT cluster as one AXI4-Stream. The top level ``sbf_top`` holds one partition ``sbf_antenna`` per antenna, and every case in which two requests meet on one address or resource has a defined outcome (section Where requests meet). The arithmetic behind the data path is given in the Specification.
 
 Top-level ports
 ---------------
@@ -32,7 +32,7 @@ Top-level ports
    * - ``dfe_iq[23:0]``
      - in
      - ``dfe_clk``
-     - slot word: a sample (I in bits 23 to 12, Q in bits 11 to 0, two's complement) or a configuration word
+     - slot word, either a sample (I in bits 23 to 12, Q in bits 11 to 0, two's complement) or a configuration word
    * - ``dfe_tag[3:0]``
      - in
      - ``dfe_clk``
@@ -94,7 +94,7 @@ Time is counted in slots and rounds. ``dfe_clk`` carries one slot per cycle, and
    * - ``dfe_tag``
      - slot kind
    * - 0 to 7
-     - sample of the antenna with that number, the sample of antenna 0 opens a round
+     - sample of the antenna with that number (the sample of antenna 0 opens a round)
    * - 8
      - configuration header word
    * - 9
@@ -196,7 +196,7 @@ Each beat carries two consecutive output samples of one antenna and subband.
    * - 63:48
      - Q of the later sample
 
-``fft_tuser[0]`` is set on the first beat of a symbol and ``fft_tlast`` on its last. The beats of one antenna and subband come in order. Beats of different antennas and subbands interleave, and their order is free. The stream keeps the AXI4-Stream rules: once ``fft_tvalid`` is high, the beat and ``fft_tvalid`` hold until ``fft_tready`` is high. ``fft_tready`` may be low for any time, but each partition buffers 32 beats per subband, and a beat that finds its buffer full is discarded. At the array limit with four subbands of D = 2 in all eight antennas, the stream needs about half of the cycles.
+``fft_tuser[0]`` is set on the first beat of a symbol and ``fft_tlast`` on its last. The beats of one antenna and subband come in order. Beats of different antennas and subbands interleave, and their order is free. The stream keeps the AXI4-Stream rules. Once ``fft_tvalid`` is high, the beat and ``fft_tvalid`` hold until ``fft_tready`` is high. ``fft_tready`` may be low for any time, but each partition buffers 32 beats per subband, and a beat that finds its buffer full is discarded. At the array limit with four subbands of D = 2 in all eight antennas, the stream needs about half of the cycles.
 
 Power handshake
 ---------------
@@ -341,7 +341,7 @@ Where requests meet
    * - case
      - outcome
    * - a configuration write to a partition in the 256 cycles after an admitted ``tim_swap``
-     - the order is free: the write may or may not be part of the new configuration
+     - the order is free, and the write may or may not be part of the new configuration
    * - a coefficient write in the same cycle as ``tim_swap``
      - as the row above
    * - a write to a register of a subband that is running

@@ -1,7 +1,7 @@
 Specification
 =============
 
-Tacana-SBF is the subband receive separator of an 8T8R 5G radio unit. Each of the eight receive antennas has its own partition, ``sbf_antenna``, which takes the antenna's 12-bit I/Q samples at 61.44 Msps, mixes each of up to four subbands to baseband with its own NCO, filters and decimates it with a symmetric FIR filter of up to 512 taps, aligns the result to the subband's OFDM symbols and removes the cyclic prefix. The top level, ``sbf_top``, holds the crossing from the DFE clock, the configuration decoder, the broadcast to the partitions, the symbol timing generator, the merge into one AXI4-Stream for the FFT cluster, and the power control of the switched row. Ports, registers and the packet format are given in the interface chapter.
+Tacana-SBF is the subband receive separator of an 8T8R 5G radio unit. Each of the eight receive antennas has its own partition, ``sbf_antenna``, which takes the antenna's 12-bit I/Q samples at 61.44 Msps, mixes each of up to four subbands to baseband with its own NCO, filters and decimates it with a symmetric FIR filter of up to 512 taps, aligns the result to the subband's OFDM symbols and removes the cyclic prefix. The top level, ``sbf_top``, holds the crossing from the DFE clock, the configuration decoder, the broadcast to the partitions, the symbol timing generator, the merge into one AXI4-Stream for the FFT cluster, and the power control of the switched row. Ports, registers and the packet format are given in the Interface chapter.
 
 The design is built in the ASAP7 kit and closed at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
@@ -16,7 +16,7 @@ All samples and coefficients are two's complement integers. An input sample has 
 Sample index
 ~~~~~~~~~~~~
 
-Within a partition, the samples of a configuration are numbered n = 0, 1, 2 and so on, from the sample at which the swap took effect (the interface chapter, section Swap). Every subband of the partition uses the same index.
+Within a partition, the samples of a configuration are numbered n = 0, 1, 2 and so on, from the sample at which the swap took effect (Interface, section Swap). Every subband of the partition uses the same index.
 
 NCO and mixer
 ~~~~~~~~~~~~~
@@ -70,7 +70,7 @@ where sat16 limits to the range -32768 to 32767. Subband s gives an output at ev
 Symbols
 ~~~~~~~
 
-A strobe ``tim_symbol[s]`` marks the partition's sample t0 of its round. The symbol's first output is the first output of subband s at a sample n of at least t0 + N/2, which compensates the filter's group delay of (N - 1)/2 samples. From that output on, ``CP_LEN`` outputs are removed as the cyclic prefix, and the next ``FFT_LEN`` outputs are delivered in pairs, as ``FFT_LEN``/2 beats, the first beat with symbol start and the last with ``out_last``. Outputs outside a symbol are discarded. Each subband holds one strobe that waits for its first output, so a strobe replaces an earlier one whose symbol has not started. The outputs of a sample are taken before the strobe that the sample carries, so a symbol whose first output falls on the sample of the next strobe still starts. Because outputs begin only at n = N - 1, this can happen to strobes in the first N samples after a swap. The host keeps the symbol period at least (``CP_LEN`` + ``FFT_LEN``) times D rounds and at least N/2 + D rounds, and the interface chapter gives the outcome otherwise.
+A strobe ``tim_symbol[s]`` marks the partition's sample t0 of its round. The symbol's first output is the first output of subband s at a sample n of at least t0 + N/2, which compensates the filter's group delay of (N - 1)/2 samples. From that output on, ``CP_LEN`` outputs are removed as the cyclic prefix, and the next ``FFT_LEN`` outputs are delivered in pairs, as ``FFT_LEN``/2 beats, the first beat with symbol start and the last with ``out_last``. Outputs outside a symbol are discarded. Each subband holds one strobe that waits for its first output, so a strobe replaces an earlier one whose symbol has not started. The outputs of a sample are taken before the strobe that the sample carries, so a symbol whose first output falls on the sample of the next strobe still starts. Because outputs begin only at n = N - 1, this can happen to strobes in the first N samples after a swap. The host keeps the symbol period at least (``CP_LEN`` + ``FFT_LEN``) times D rounds and at least N/2 + D rounds. The outcome of a shorter period is given in the Interface chapter.
 
 Coefficient sets
 ~~~~~~~~~~~~~~~~
@@ -335,9 +335,9 @@ The table gives the synthesized standard cells of every unit of both levels in r
 
 The lane array (``sbf_lane_array``, four ``sbf_lane`` and their eight ``sbf_multiplier``) holds 20,517 cells, 37.4% of the partition, and the four packers hold 8,164 (14.9%). In the top, the eight merge buffers and five stream slices hold 8,508 cells (59.2%).
 
-Three lanes cannot be synthesized from the RTL, so their size is derived. They need packers of three full words (schedule chapter, section Three lanes). With ``FULL_WORDS`` set to 3 in ``sbf_filter``, the partition has 57,226 cells in run ``size_1``, of which 2,412 more are in the packers and 23 elsewhere. Without the last lane and its two multipliers (5,080 cells) it would have 52,146 cells, 2,645 fewer than with four lanes. An operand select for three lanes, a sum of three lanes in post-processing and the reads of three coefficients per array cycle were neither written nor synthesized, and the three-word packers were synthesized but not simulated. Three lanes would also restrict N to multiples of 24, so the four lanes are kept.
+Three lanes cannot be synthesized from the RTL, so their size is derived. They need packers of three full words (Array schedule results, section Three lanes). With ``FULL_WORDS`` set to 3 in ``sbf_filter``, the partition has 57,226 cells in run ``size_1``, of which 2,412 more are in the packers and 23 elsewhere. Without the last lane and its two multipliers (5,080 cells) it would have 52,146 cells, 2,645 fewer than with four lanes. An operand select for three lanes, a sum of three lanes in post-processing and the reads of three coefficients per array cycle were neither written nor synthesized, and the three-word packers were synthesized but not simulated. Three lanes would also restrict N to multiples of 24, so the four lanes are kept.
 
-The plan estimated about 26,000 cells for the partition and 14,000 for the top's own logic, about 222,000 placed cells in all. The design as built has 8 x 54,575 + 14,820 = 451,420 synthesized cells and 8 x 60,077 + 25,601 = 506,217 routed cells (final-4 and eco-4 of the top), 2.28 times the estimate. Routing adds 10% to the partition and 73% to the top, mostly hold buffers on the scan shift paths. With three lanes the design would have 8 x 52,146 + 14,380 = 431,548 synthesized cells with every boundary kept, against 452,708 for four lanes, still about twice the estimate.
+The first estimate was about 26,000 cells for the partition and 14,000 for the top's own logic, about 222,000 placed cells in all. The design as built has 8 x 54,575 + 14,820 = 451,420 synthesized cells and 8 x 60,077 + 25,601 = 506,217 routed cells (final-4 and eco-4 of the top), 2.28 times the estimate. Routing adds 10% to the partition and 73% to the top, mostly hold buffers on the scan shift paths. With three lanes the design would have 8 x 52,146 + 14,380 = 431,548 synthesized cells with every boundary kept, against 452,708 for four lanes, still about twice the estimate.
 
 Memories
 ~~~~~~~~
@@ -369,7 +369,7 @@ The input gives one sample every 16.276 cycles. Each enabled subband costs (N/8)
 Admission
 ~~~~~~~~~
 
-The admission rule is given in the interface chapter, section Swap. The sum of N/D is checked as the sum of (N/8) times ceil(2^32/D), which must be at most 15 times 2^32 plus 127. The rounding error of this sum is below 128 units, and a configuration above the limit exceeds it by at least 2^32/720720 units (720720 is the least common multiple of 2 to 16), so the check is exact.
+The admission rule is given in the Interface chapter, section Swap. The sum of N/D is checked as the sum of (N/8) times ceil(2^32/D), which must be at most 15 times 2^32 plus 127. The rounding error of this sum is below 128 units, and a configuration above the limit exceeds it by at least 2^32/720720 units (720720 is the least common multiple of 2 to 16), so the check is exact.
 
 Swap and reset
 ~~~~~~~~~~~~~~
@@ -389,7 +389,7 @@ Crossing and slot router
 Decoder
 ~~~~~~~
 
-The decoder collects the three words of a packet, computes the CRC over them as they arrive, and on a match issues one write: to the top's registers or, with its antenna mask, to the partitions. The CRC error flag and its effect are given in the interface chapter.
+The decoder collects the three words of a packet, computes the CRC over them as they arrive, and on a match issues one write, either to the top's registers or, with its antenna mask, to the partitions. The CRC error flag and its effect are given in the Interface chapter.
 
 Broadcast and strobes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -404,7 +404,7 @@ The spine holds one merge node per column, which takes the beats of its south an
 Power and reset
 ~~~~~~~~~~~~~~~
 
-Power control and the clamps follow the interface chapter, section Power handshake. Each reset is synchronized into the other clock domain. All flip-flops but those of the reset synchronizers use synchronous reset or none, because the ASAP7 scan flip-flop has no asynchronous reset.
+Power control and the clamps follow the Interface chapter, section Power handshake. Each reset is synchronized into the other clock domain. All flip-flops but those of the reset synchronizers use synchronous reset or none, because the ASAP7 scan flip-flop has no asynchronous reset.
 
 Floorplan and clocking
 ----------------------
@@ -412,7 +412,7 @@ Floorplan and clocking
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The partition's outline is derived from its scan netlist by ``flow/sbf_antenna/floorplan.tcl``. The netlist of the first full synthesis holds 7,421 um2 of standard cells after the swap to scan flip-flops. The 708 macro inputs get an allowance of five ``BUFx2`` hold buffers each (258 um2), and the sum gets 15% for the clock tree and repair, which gives 8,831 um2. With 3,652 um2 of macros and about 76 um2 of taps at the planned 54% utilization, the core needs 23,260 um2. It is made square, rounded up to the 2.16 um period at which rows and M4 tracks coincide (so that macros flush with an edge have their pins on track), and surrounded by a 2.16 um margin.
+The partition's outline is derived from the routed cell area of final-4 by ``flow/sbf_antenna/floorplan.tcl`` (``routed_cell_area`` in ``flow/sbf_antenna/setup.tcl``). final-4 routed 8,068.0 um2 of standard cells, of which its 4,020 ``BUFx2`` hold buffers took 293 um2. Scan chains stitched in the order of the clock tree remove about three quarters of those buffers, which leaves a planned routed cell area of 7,848 um2. With 3,651.6 um2 of macros and the taps at 54% utilization, the core needs about 21,550 um2. It is made square, rounded up to the 2.16 um period at which rows and M4 tracks coincide (so that macros flush with an edge have their pins on track) and to the 0.054 um site in x, and surrounded by a 2.16 um margin.
 
 .. list-table::
    :header-rows: 1
@@ -420,17 +420,19 @@ The partition's outline is derived from its scan netlist by ``flow/sbf_antenna/f
    * - item
      - value
    * - core
-     - 153.036 x 153.360 um
+     - 146.772 x 146.880 um (21,557.9 um2)
    * - partition
-     - 157.356 x 157.680 um
-   * - placed utilization (cells, taps, macros over the core)
-     - 47.4%
+     - 151.092 x 151.200 um (22,845.1 um2, goal at most 23,200 um2)
+   * - routed utilization, planned (cells, taps, macros over the core)
+     - 53.7%, or 54.7% with no hold buffer removed and 53.3% with all removed
 
-The plan's first estimate of 119 x 119 um assumed 4,000 um2 of cells. The synthesized partition is 1.86 times that, mostly in the eight 17 by 16 bit multipliers of the lanes, the packers and the 16-entry input FIFO.
+The outline of final-4 (core 153.036 x 153.360 um, partition 157.356 x 157.680 um) was derived from a synthesis estimate with a 15% allowance for the clock tree and repair (8,831 um2), and routed at 50.3%.
+
+The first estimate of 119 x 119 um assumed 4,000 um2 of cells. The synthesized partition is 1.86 times that, mostly in the eight 17 by 16 bit multipliers of the lanes, the packers and the 16-entry input FIFO.
 
 The sample RAMs stand flush with the south corners with their pins turned inward (``u_sample_ram_b`` at the west edge, mirrored), the coefficient banks stand back to back at the middle of the south edge between the lane pairs, and the alignment buffer sits in the north-east corner by the output pins. Every signal pin is on the north edge on M5, in the order of the data flow from west to east: scan inputs, control and samples, configuration, output, scan outputs. The third of the M6 signal tracks nearest the north edge is blocked to the partition's own routing, counted over the tracks between the M6 supply straps, which run through the band at their normal pitch of 5.4 um.
 
-The outline above is the one frozen with the RTL (see RTL freeze). The first full synthesis of the frozen RTL gives the same 54,580 cells as the synthesis it was derived from, so the derivation stands.
+The RTL was frozen before this derivation, and the outline follows from the routed figures of the frozen RTL (section RTL freeze).
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -440,7 +442,7 @@ Every partition port is registered inside the partition, and the top drives and 
 Top outline
 ~~~~~~~~~~~
 
-The top places the partitions in two rows of four with 12 um channels between them and a 22 um spine between the rows. Partitions 0 to 3 form the south row, and partitions 4 to 7 the north row, mirrored about the x axis so that both rows face the spine. The west and east blocks are 20 um wide. This gives a die of 707.616 x 339.660 um, larger than the plan's 552 x 260 um because the partition is larger.
+The top places the partitions in two rows of four with 12 um channels between them and a 22 um spine between the rows. Partitions 0 to 3 form the south row, and partitions 4 to 7 the north row, mirrored about the x axis so that both rows face the spine. The west and east blocks are 20 um wide. A channel may widen by one M4 track (to at most 12.048 um) so that the columns stay on the track grid. With the partition above, this gives a die of 682.560 x 326.700 um (222,993 um2, goal at most 228,000 um2), larger than the first estimate of 552 x 260 um because the partition is larger. The die of eco-4 was 707.616 x 339.660 um, on final-4's outline.
 
 Clocks
 ~~~~~~
@@ -450,4 +452,4 @@ Clocks
 RTL freeze
 ----------
 
-The RTL of both levels is frozen. Coverage at both levels is part of every landing check (100% of lines and branches at the partition, 100% of lines and 99.5% of branches at the top, run ``cov_ant`` and ``cov_top``), and the outline and die above are derived from the frozen RTL's scan netlist. After the freeze an RTL change needs a reason from a report, a review or a failing test, and the change and its reason are recorded in the design review table.
+The RTL of both levels is frozen, and the outline and die above are derived from the frozen RTL's scan netlist. Coverage at both levels is part of every landing check. It is 100% of lines and branches at the partition (run ``cov_ant``) and 100% of lines and 99.5% of branches at the top (run ``cov_top``). After the freeze an RTL change needs a reason from a report, a review or a failing test, and the change and its reason are recorded in a table of the Design review.

@@ -33,4 +33,4 @@ The functional constraints now hold ``scan_en`` and ``test_mode`` where the mode
 
 The top's placement (place-1) with the eight partitions by their placed slow view missed by 1,076 ps. Its failing endpoints are test paths only: ``test_mode`` through the clamp enable to the scan outputs of partitions 4 to 7 at the east edge, the partitions' scan outputs through the clamps, and ``scan_en`` into the scan inputs of the crossing's synchronizer flip-flops, all timed against the functional 500 ps port budgets across a 700 um die. The functional paths of the top met. The top's functional constraints now give the scan ports false paths with their reasons (they carry shift data only, which the shift mode times) and hold ``test_mode`` by case analysis, and the second placement (place-2, in a clean copy) met with 9.7 ps to spare. Its worst path is ``scan_en`` into a ``dfe_clk`` register of the crossing, which falls under the 1 ns crossing bound and needs a budget of its own. The worst ``clk`` path has 69.8 ps (``pwr_off_ack``) and the worst ``dfe_clk`` path 691.9 ps.
 
-Not run: routing of either level, hold at the fast corner after routing, and the sign-off of layout, timing and decks.
+Routing of either level, hold at the fast corner after routing, and the sign-off of layout, timing and decks were not run.

@@ -45,7 +45,7 @@ Each variant was tried by rebuilding the grid on the signed-off layout of so_ant
 
 The grid stage now puts the M5 straps at half the M6 pitch (2.7 um). The global route had used 5% of M5, so the straps cost no routing room, and the grid keeps a single pattern. The denser grid over the banks was left out, because it needs a macro grid without a halo beside the core's straps, which the trial did not check for spacing. The same stage now rounds the top's M6 band up, to 706 of 2,116 tracks.
 
-The rebuilt partition's own sign-off figure is in the partition's record of the third routing run.
+The rebuilt partition's own sign-off figure is given in Routing of the partition, section Third routing run.
 
 Top
 ---
@@ -85,4 +85,4 @@ M8 and M9 have 0.4 ohm a square, and every bump of a rail carries about 13 mA, s
 Not checked
 -----------
 
-The trials solved the grid only; none was routed or run through DRC. The estimate of the top loads its own cells at default activity, not at the workload's, and feeds each bump as a square where sign-off feeds five points along the strap.
+The trials solved the grid only. None was routed or run through DRC. The estimate of the top loads its own cells at default activity, not at the workload's, and feeds each bump as a square where sign-off feeds five points along the strap.

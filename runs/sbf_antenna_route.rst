@@ -369,3 +369,10 @@ Rebuild of final-4 on a new machine
 -----------------------------------
 
 The machine that held the build was replaced, and ``make gds-sbf_antenna views-sbf_antenna image-final-sbf_antenna`` rebuilt the partition from the committed files on eight threads: synthesis to placement in 17 minutes (placement 657 s), clock tree 319 s, global route 496 s, detailed route 5,992 s alone on the machine (peak 21.9 GB), fill and extraction 126 s, GDS 15 s and the three timing views 44 to 47 s each. Global route gave the figures of grt-4 to the digit (three clock drivers upsized, 882 hold buffers, setup +26.2 ps, 60,077 cells of 8,068.0 um2), and the final stage those of final-4 (setup +51.3 ps at SS, hold +4.4 ps at FF, 50.3% utilization). The detailed route's pass counts were 9,843, 1,726, then 3, 3 and 0 in its last passes, where route-4's record gives 14,490 and 1,974 after its first two passes; why the counts differ was not looked into, and the figures after extraction are the same.
+
+Cause of DRT-1231
+-----------------
+
+The routed database of route-4 was read again around the two pins that stopped eco-2 to eco-4 (``held[8]_reg/SI`` and ``cp_length[42]_reg/D``). In both, the routing stage's wire ends exactly on a gcell line inside the pin's M2 bar, so the net's wire is split there, and the pin's access points lie on the far side of that line. The detailed router works in boxes whose edges fall on gcell lines. In a later pass whose box edge lies on the same line, the router finds the pin by the wire's end in its box but no access point of the pin inside it, and stops with DRT-1231. The routing stage itself ends with the split in place and no marker, which is why route-3 and route-4 routed these pins without complaint and each ECO stopped on the same two, whatever the ECO changed around them.
+
+The ECO stage therefore removes, before its detailed route, the wires of every net that has a wire vertex on a gcell line inside one of its own pins (``unroute_split_pin_nets`` in ``flow/lib/eco_route.tcl``). On route-4 this found 132 nets, the two above among them. Should DRT-1231 still occur, ``route_eco`` removes the wires of the named nets and of any split net again and routes once more, up to four rounds. A trial of the whole stage on a copy of final-4 was stopped by the machine's memory limit beside two routes before its detailed route ended, so the first complete run of the stage is that of the closure rebuild (Closure rebuild record).

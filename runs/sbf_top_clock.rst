@@ -165,10 +165,13 @@ Each step costs about 50 ps at SS, most of it the buffer's own delay. The distri
 Runs that were not kept
 -----------------------
 
-- tclk_1: the tap nets themselves given to the tree builder. It put each tap's two partition pins on one macro tree with the clock gates, two or three buffers behind the tap, and the pins spread from 482.8 to 585.5 ps.
-- tclk_3: the clock gates within 130 um of a tap hung on the tap net. The gated registers came earlier (mean 552.2 ps) but further from the partitions, and the repair inserted 1,211 hold buffers. Its ``dfe_clk`` arrangement was kept. With the crossing's gates behind the root, the ``dfe_clk`` registers spread over 88.2 ps (173.3 to 261.5 ps), and with the gates at the trunk's end over 15.5 ps.
-- The tree builder's own long-wire repair (``-repair_clock_nets``) left the resizer with drivers that the scan order's removal of unloaded buffers then destroyed, and ``repair_design`` stopped on signal 11. The command for all clock nets (``repair_clock_nets``) buffers the trunk again, and stops with RSZ-3006 on its dont_touch nets. Neither is used.
-- ``global_connect`` skips dont_touch cells, so the trunk's supplies are joined before the cells are marked.
+In tclk_1 the tap nets themselves were given to the tree builder. It put each tap's two partition pins on one macro tree with the clock gates, two or three buffers behind the tap, and the pins spread from 482.8 to 585.5 ps.
+
+In tclk_3 the clock gates within 130 um of a tap were hung on the tap net. The gated registers came earlier (mean 552.2 ps) but further from the partitions, and the repair inserted 1,211 hold buffers. Its ``dfe_clk`` arrangement was kept. With the crossing's gates behind the root, the ``dfe_clk`` registers spread over 88.2 ps (173.3 to 261.5 ps), and with the gates at the trunk's end over 15.5 ps.
+
+The tree builder's own long-wire repair (``-repair_clock_nets``) left the resizer with drivers that the scan order's removal of unloaded buffers then destroyed, and ``repair_design`` stopped on signal 11. The command for all clock nets (``repair_clock_nets``) buffers the trunk again, and stops with RSZ-3006 on its dont_touch nets. Neither is used.
+
+``global_connect`` skips dont_touch cells, so the trunk's supplies are joined before the cells are marked.
 
 Scan order
 ----------

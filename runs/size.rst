@@ -1,7 +1,7 @@
 Size per unit (size_1)
 ======================
 
-The flow's synthesis flattens every module worth less than 1,000 two-input NAND gates into its parent, apart from a few that it keeps by name. Its report therefore has no count for five of the partition's 21 units and ten of the top's 16, and the count of a kept module holds the units flattened into it. Run ``size_1`` repeats the flow's synthesis steps with every module boundary kept (``flow/measure/unit_synth.tcl``) for both levels, and once more for the partition with packers of three full words. ``make size`` runs the three syntheses and ``flow/measure/size_table.py``, which writes the table from the reports. The table below is copied into the specification (Array schedule, section Lane array).
+The flow's synthesis flattens every module worth less than 1,000 two-input NAND gates into its parent, apart from a few that it keeps by name. Its report therefore has no count for five of the partition's 21 units and ten of the top's 16, and the count of a kept module holds the units flattened into it. Run ``size_1`` repeats the flow's synthesis steps with every module boundary kept (``flow/measure/unit_synth.tcl``) for both levels, and once more for the partition with packers of three full words. ``make size`` runs the three syntheses and ``flow/measure/size_table.py``, which writes the table from the reports. The table below is copied into the Specification, section Lane array.
 
 .. code-block:: none
 
@@ -298,4 +298,4 @@ The generator fails when a report line does not parse, when the module counts do
    FAIL size: build/h_size/cases/missing_unit.txt: unit sbf_output of sbf_antenna missing
    size-fault: both planted faults failed the size table
 
-Not checked: the three-lane operand select, the three-lane sum in post-processing and the reads of three coefficients per array cycle do not exist in the RTL and are not in the derived figure. The three-word packers were synthesized but not simulated, and no placement or routing was run on either variant, so the derived count has no routed counterpart. The netlists of ``size_1`` were not timed.
+The three-lane operand select, the three-lane sum in post-processing and the reads of three coefficients per array cycle were not checked, because they do not exist in the RTL and are not in the derived figure. The three-word packers were synthesized but not simulated, and no placement or routing was run on either variant, so the derived count has no routed counterpart. The netlists of ``size_1`` were not timed.

@@ -55,11 +55,16 @@ proc repair_routed_level {before design_options hold_options displacement} {
 proc route_eco {drc_report rounds} {
     set block [ord::get_db_block]
     for {set round 1} {$round <= $rounds} {incr round} {
+        file delete -force $drc_report
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
         set output [utl::teeStringEnd]
         if {!$failed} {
-            puts "eco: detailed routing ended in round $round"
+            set markers [drc_markers $drc_report]
+            if {$markers} {
+                error "eco: detailed routing ended in round $round with $markers markers left ($drc_report)"
+            }
+            puts "eco: detailed routing ended in round $round with no marker"
             return
         }
         set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} "$output\n$message"]
@@ -89,6 +94,16 @@ proc route_eco {drc_report rounds} {
         }
     }
     error "eco: detailed routing still stopped with DRT-1231 after $rounds rounds"
+}
+
+proc drc_markers {drc_report} {
+    if {![file exists $drc_report]} {
+        return 0
+    }
+    set channel [open $drc_report]
+    set markers [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $markers
 }
 
 # nets whose wire has a vertex on a gcell line inside one of the net's own pins

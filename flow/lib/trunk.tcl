@@ -8,7 +8,8 @@ proc bterm_centre {bterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# a clock buffer centred on a point in dbu, on the nearest row and site, driving a net of its own name
+# a clock buffer centred on a point in dbu, on the nearest row and site, driving the named net. The
+# instance takes the suffix _buf, since a Verilog netlist cannot hold a net and an instance of one name.
 proc place_clock_buffer {master_name name input_net x y} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
@@ -25,7 +26,7 @@ proc place_clock_buffer {master_name name input_net x y} {
     set y [expr {[$core yMin] + round(double($y - [$core yMin]) / $row_height) * $row_height}]
     set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
     set y [expr {max([$core yMin], min($y, [$core yMax] - $row_height))}]
-    set inst [odb::dbInst_create $block $master $name]
+    set inst [odb::dbInst_create $block $master ${name}_buf]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input_net

@@ -54,7 +54,7 @@ set local_nets {}
 set free_nets {}
 foreach net $tap_nets tap $taps {
     set column [llength $local_nets]
-    [[lindex [net_drivers $net] 0] getInst] rename clk_tap_$column
+    [[lindex [net_drivers $net] 0] getInst] rename clk_tap_${column}_buf
     $net rename clk_tap_$column
     set local [place_clock_buffer $trunk_buffer clk_local_$column $net {*}$tap]
     lappend local_nets $local
