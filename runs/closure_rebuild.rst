@@ -63,3 +63,110 @@ The global route (grt-5) had no overflow, with M2 at 46.8% of its capacity (46% 
      - 51.7%
      - 53.2%
      - 53.4%
+
+Routing, ECO and sign-off of the partition
+------------------------------------------
+
+The rebuild's partition was routed, repaired and signed off inside ``make signoff`` (run make_signoff_2, on a clean clone of commit ff2fa63 with an empty build folder). Synthesis to global route gave the figures of place-6, clock-5 and grt-5 to the digit. The detailed route (route-5) took 2,023 s on eight threads beside the top's route, with 14,576, 1,848, 1,206, 50 and 0 markers after its passes, 293,831 um of wire and a peak of 19.9 GB.
+
+The post-route ECO (eco-5) ran for the first time to its end. On the extracted parasitics it found setup at +77.5 ps and hold at +3.1 ps with the flow's margins, inserted 41 hold buffers for 100 endpoints under the 10 ps margin and 5 buffers on 4 slew misses, and upsized no clock driver. Before its route it removed the wires of the 124 nets split on a pin (Routing of the partition, section Cause of DRT-1231), and with the 580 nets of the changed cells it rerouted 704. The route ended in its first round with 2,097, 552, 520 and 0 markers, so no pin was left without access. The stage took 1,645 s, and the final stage 74 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final-4
+     - final-5 (rebuild)
+   * - die (um)
+     - 157.356 x 157.680
+     - 151.092 x 151.200
+   * - die area (um2), goal at most 23,200
+     - 24,811.9
+     - 22,845.1
+   * - routed utilization (``make measure-outline``)
+     - 50.3%
+     - 53.4%
+   * - cells, cell area (um2)
+     - 60,077, 8,068.0
+     - 56,436, 7,799.6
+   * - setup WNS at SS (ps)
+     - +51.3
+     - +77.0
+   * - hold WNS at FF (ps)
+     - +4.4
+     - +9.1
+   * - clock-pin slew at TT (ps, limit 60)
+     - 49.1
+     - 43.6
+   * - insertion at SS, min / mean / max (ps)
+     - 274.5 / 297.1 / 333.2
+     - 252.7 / 297.2 / 337.9
+   * - drop VDD, VSS (limit 0.6%)
+     - 0.34%, 0.33%
+     - 0.34%, 0.34%
+   * - power (mW)
+     - 47.9
+     - 47.7
+   * - post-route ECO
+     - not run (DRT-1231)
+     - 41 hold and 5 slew buffers, 704 nets, no marker
+
+The sign-off of final-5 (``signoff run signoff/sbf_antenna.toml --record``, run so_ant_8, seven jobs, 16 minutes) passed, with the new outline goal:
+
+.. code-block:: none
+
+   PASS  slack        36 of 36 items passed, 114 s
+   PASS  clocks       10 of 10 items passed, 228 s
+   PASS  drc          3 of 3 items passed, 841 s
+   PASS  mutants      2 of 2 items passed, 963 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS sbf_antenna: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+On final-5, ``make measure-outline measure-band measure-clock ANT_SIGNOFF=build/so_ant_8`` gave 53.4% routed utilization at an aspect of 1.00:1, 1,697 of 2,027 M6 signal tracks free with none of the 676 northmost used, and a skew of 85.2 ps from the earliest to the latest sink at SS.
+
+The top in make_signoff_2
+-------------------------
+
+The top's stages through its detailed route ran on the partition's clock-stage views beside the partition's route. Global route had no overflow and 16,387 cells (84.1% with the partitions' area), and its repair inserted 362 hold buffers (eco-4's global route: 1,105) for setup at +39.9 ps. The detailed route (route-5 of the top) took 2,077 s on seven threads, with 6,920, 906, 589, 26, 6, 6 and 0 markers and 203,648 um of wire (route-4: 4,559 s on fourteen threads, 258,241 um).
+
+The top's ECO (eco-5 of the top) read the routed partition's views. On its extraction it found setup at +41.5 ps and hold at +7.9 ps before its margins, upsized six clock drivers of the local trees, inserted 123 hold buffers and rerouted 2,094 nets (eco-4: 886 buffers, 8,110 nets). The first round of its route stopped in its third pass with DRT-1231 on one pin, after 3,911 and 931 markers. The second round removed the wires of that net and of 620 nets split on a pin, and stalled at 925 markers for its remaining passes (444 shorts and 319 spacing markers, among them clock nets against the ``VSS`` and ``VDD`` rails on M1 and M2 beside the local roots, and wires against the partitions' obstructions on M4 and M5). The stage then ended without an error, and the final stage, GDS and views were built on that database. The ECO's route now fails while markers remain (``route_eco``), a check that reads 925 markers on this report and 0 on the partition's. The cause of the stall was not found.
+
+The top's routed netlist of make_signoff_2 could not be simulated. The clock buffers that the top's clock stage places by script had the names of the nets they drive, which a Verilog netlist cannot hold (Verilator: "Instance has the same name as variable: 'clk_free_0'", Icarus: "'clk_free_0' has already been declared in this scope"), so the top's scan shift simulation and both four-state benches failed to compile. Those buffers now take the suffix ``_buf``, and the top was routed again from its tree (2,117 s, 0 markers). The top's sign-off was not run on the rebuild, because the ECO's database was not clean and the build with the new names was not finished before the end of the working window.
+
+make signoff
+------------
+
+``make signoff`` (make_signoff_2) ran from 08:41 to 11:09 on commit ff2fa63 and ended with six failed parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time from the start (s)
+     - result
+   * - partition through its tree and clock-stage views, top synthesis beside it
+     - 601
+     - built
+   * - top through its detailed route (seven threads)
+     - 3,063
+     - built
+   * - partition route, ECO, final, GDS and views (eight threads)
+     - 4,692
+     - built
+   * - partition sign-off
+     - 4,693
+     - error at once: ``--release`` and ``--record`` cannot be given together
+   * - top ECO, final, GDS and views
+     - 8,433
+     - built, ECO left 925 markers
+   * - top sign-off
+     - 8,434
+     - error at once, as for the partition
+   * - scan shift simulation, UPF check, four-state benches, proofs (beside the top's sign-off)
+     - 8,882
+     - partition chains pass, top netlist does not compile, proofs 9 of 9 pass
+   * - release folder, measurements
+     - 8,882
+     - failed without the sign-off folders
+
+The build of both levels to GDS took 2 h 21 min. With the sign-off runs measured since (so_ant_8, 16 minutes at seven jobs) and so_top_6's 110 minutes for the top, one pass of ``make signoff`` comes to about 4 h 30 min. ``make signoff`` now gives ``--release`` alone, against the figures of a run with ``--record`` committed in ``runs/signoff.csv``.

@@ -6,7 +6,12 @@ Each item is listed with one line in the README. Runs are named as in the table 
 Sign-off in one command
 -----------------------
 
-``make signoff`` rebuilds both levels to GDS and runs the sign-off, the measurements, the scan shift simulation, the four-state benches and the mutant proofs, and writes the time of each part to ``build/signoff/duration.txt``. It builds the partition through its tree first, and then the partition's routing, ECO and sign-off beside the top's stages up to its detailed route, which read the partition's views at its clock-tree stage. It has not yet run to its end in one command. Its parts were measured on the rebuild (Closure rebuild record), and the top's DRC alone took 6,592 s at thirteen jobs in so_top_6, which sets a floor under the whole target.
+``make signoff`` built both levels to GDS from a clean checkout in 2 h 21 min (make_signoff_2), and its partition was signed off on that build (so_ant_8). It did not end with SIGNOFF PASS. Its sign-off runs stopped at once, since the command does not take ``--release`` and ``--record`` together, and the top's routed netlist did not compile in the simulators (Closure rebuild record, section make signoff). Both causes are fixed, and the whole target has not run again.
+
+Top of the rebuild
+------------------
+
+The rebuild's top is routed with no marker (route-5 of the top), but its post-route ECO stalled at 925 markers (eco-5 of the top), and the top has not been signed off on the rebuild. Its last sign-off is so_top_6 on eco-4, with final-4 in the partitions and the old outline of 707.616 x 339.660 um. The top's ECO needs the cause of the stall (clock nets against the rails beside the local roots, wires against the partitions' obstructions) before the top can be signed off, or the top's final stage can read the routed database (``TOP_FINAL_SOURCE=5_2_route.odb``), whose extracted hold was +7.9 ps before the ECO's margins.
 
 Top DRC by sample
 -----------------

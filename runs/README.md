@@ -28,6 +28,15 @@ Each row is one run of the flow that decided something. Times are at the slow co
 | grt-4 | sbf_antenna | global route from clock-4 with margins: 25 ps hold uncertainty at the memories' clock pins, 20% slew margin, three clock drivers upsized | +26.2 | 0 | +10 (with the margins) | 0 | not run | 8,068 | sbf_antenna_route.rst |
 | route-4 | sbf_antenna | detailed route, seven passes, 7,943 s beside the top's route | not timed | not timed | not timed | 0 | 0 router markers | 8,068 | sbf_antenna_route.rst |
 | final-4 | sbf_antenna | fill with SLVT fillers, extraction, GDS, views, from route-4 | +51.3 | 0 | +4.4 | 0 | 0 (signoff drc, routing) | 8,068 | sbf_antenna_route.rst |
+| place-6 | sbf_antenna | placement on the rebuild's outline (151.092 x 151.200 um) | not timed | not timed | not timed | not routed | not run | 7,414.6 | closure_rebuild.rst |
+| clock-5 | sbf_antenna | clock tree, chains stitched in tree order, repair: 1,187 hold buffers | +79.0 | 0 | +10 | not routed | not run | 7,739.3 | closure_rebuild.rst |
+| grt-5 | sbf_antenna | global route, repair: 754 hold buffers, M2 46.8% | +51.4 | 0 | +10 (with the margins) | 0 | not run | 7,795.2 | closure_rebuild.rst |
+| route-5 | sbf_antenna | detailed route in make_signoff_2, five passes, 2,023 s on eight threads | not timed | not timed | not timed | 0 | 0 router markers | 7,795.2 | closure_rebuild.rst |
+| eco-5 | sbf_antenna | post-route ECO: 41 hold and 5 slew buffers, 124 split nets and 704 nets rerouted, one round, 1,645 s | +77.5 before | 0 | +3.1 before, with the margins | 0 | 0 router markers | 7,799.6 | closure_rebuild.rst |
+| final-5 | sbf_antenna | fill, extraction, GDS, views from eco-5 | +77.0 | 0 | +9.1 | 0 | 0 (signoff drc, routing) | 7,799.6 | closure_rebuild.rst |
+| tclk_4 | sbf_top | designed clock tree on eco-4's placement | +13.4 | 0 | not routed | not routed | not run | 2,804.4 | sbf_top_clock.rst |
+| route-5 | sbf_top | rebuild in make_signoff_2 on the partition's clock-stage views, seven passes, 2,077 s on seven threads | +39.9 (global route) | 0 | not timed | 0 | 0 router markers | 2,826.3 at global route | closure_rebuild.rst |
+| eco-5 | sbf_top | post-route ECO on route-5 with final-5's views: 123 hold buffers, 6 clock drivers upsized, 2,094 nets, then 620 split nets; stalled at 925 markers | +41.5 before | 0 | +7.9 before | 0 | 925 router markers | not judged | closure_rebuild.rst |
 | route-2 | sbf_top | from synthesis on the views of final-2, new grid and reset constraints; route in four passes, fill without the ECO | +7.5 | 0 | -17.6 | 0 | 0 router markers | 3,405 | sbf_top_route.rst |
 | eco-1 | sbf_top | post-route ECO on route-2 with final-3's abstract and views, outputs of the switched row unbuffered; fill, GDS | +23.1 | 0 | -0.4 | 0 | 0 router markers | 3,447 | sbf_top_route.rst |
 | route-3 | sbf_top | from synthesis on final-3's abstract and views, 20 ps hold uncertainty at the partitions' clock pins and 20% slew margin; route in five passes, 8,900 s; fill on final-4's abstract and views | +48.6 | 0 | -25.5 (SS, fft_tready to fft_tvalid_reg) | 0 | 0 router markers | 3,465 | sbf_top_route.rst |
@@ -71,3 +80,5 @@ Sign-off runs of the RTL and bench:
 | so_top_6_drc2 | sbf_top | drc on eco-4 with the seed 2, six jobs, 159 minutes | pass: another draw of 483 of 2,414 windows, 0 judged markers (722,329 in the 18 rules that stock blocks break too) |
 | make_signoff_clean | both | `make signoff` on a clean checkout of the views commit, sign-off at four jobs, beside so_top_6 | partition to GDS and views in 2 h 35 min, byte-identical to final-4 but for the dates in SPEF and GDS; its sign-off SIGNOFF PASS with so_ant_6's figures (54 minutes); the top identical to eco-4's stages through global routing; its make killed 34 minutes into the top's detailed route with another run; the route stage ran on to the landing and left no database |
 | so_ant_7 | sbf_antenna | every check, on final-4, twelve jobs, with --record, into a folder of its own after so_ant_6's folder was emptied by an unintended start of `make signoff` in the working build, which was stopped after 30 minutes | SIGNOFF PASS: 27 passed, the figures of so_ant_6 to the digit (runs/signoff.csv unchanged); 44 minutes beside a CI run; `build/signoff/sbf_antenna`, which the top's power, ir and levels read, now points here |
+| make_signoff_2 | both | `make signoff` on a clean clone of ff2fa63 | both levels to GDS in 2 h 21 min; sign-off runs stopped at once (`--release` with `--record`); top netlist did not compile (net and instance of one name); top ECO left 925 markers; partition scan chains and proofs pass; see closure_rebuild.rst |
+| so_ant_8 | sbf_antenna | every check, on final-5 of make_signoff_2, seven jobs, with --record | SIGNOFF PASS: 27 passed; setup +77.0 ps, hold +9.1 ps, die 22,845 um2 within the 23,200 um2 goal, clock slew 43.6 ps, IR 0.34% and 0.34%; 16 minutes |
