@@ -170,3 +170,12 @@ make signoff
      - failed without the sign-off folders
 
 The build of both levels to GDS took 2 h 21 min. With the sign-off runs measured since (so_ant_8, 16 minutes at seven jobs) and so_top_6's 110 minutes for the top, one pass of ``make signoff`` comes to about 4 h 30 min. ``make signoff`` now gives ``--release`` alone, against the figures of a run with ``--record`` committed in ``runs/signoff.csv``.
+
+Top netlist with the renamed clock buffers
+------------------------------------------
+
+The top routed again from its tree with the renamed buffers (2,117 s, 0 markers) was finished without the ECO (``make final-sbf_top TOP_FINAL_SOURCE=5_2_route.odb``, run final-5b of the top), on the views of final-5. On its netlist, with the routed partition netlist of final-5 inside:
+
+- the scan shift simulation passed all 71 checks of the 35 top chains (``make scan-sim SCAN_STAGE=6_final``);
+- the four-state reset bench passed, with no unknown on 320 edges of the control outputs (``tests/fourstate/run.sh``);
+- the four-state clamp bench failed. After 59 cycles of ``clk`` it stopped with 51 errors, all of them unknown bits on ``scan_out`` (``x1x000...``), while ``fft_tdata``, ``fft_tuser``, ``fft_tlast``, ``fft_tvalid`` and ``pwr_off_ack`` had no unknown, and no beat had been delivered yet. The same bench passed on eco-4 (fs_net_1). The cause was not looked into. The bench stays as it is, as a listed miss.

@@ -64,6 +64,7 @@ Each item has a record in `runs/open_items.rst`.
 
 - `make signoff` has not ended with SIGNOFF PASS at both levels in one run.
 - The rebuilt top's post-route ECO stalled at 925 router markers, and the rebuilt top is not signed off.
+- The four-state clamp bench fails on the rebuilt top's netlist (unknown `scan_out` bits), where the reset bench and the scan shift simulation pass.
 - `signoff run --release` has not run at either level.
 - The top's DRC judges a sample of its windows.
 - Resets need a minimum assertion width of 8 cycles of `clk` (crossing FIFO).

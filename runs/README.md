@@ -82,3 +82,4 @@ Sign-off runs of the RTL and bench:
 | so_ant_7 | sbf_antenna | every check, on final-4, twelve jobs, with --record, into a folder of its own after so_ant_6's folder was emptied by an unintended start of `make signoff` in the working build, which was stopped after 30 minutes | SIGNOFF PASS: 27 passed, the figures of so_ant_6 to the digit (runs/signoff.csv unchanged); 44 minutes beside a CI run; `build/signoff/sbf_antenna`, which the top's power, ir and levels read, now points here |
 | make_signoff_2 | both | `make signoff` on a clean clone of ff2fa63 | both levels to GDS in 2 h 21 min; sign-off runs stopped at once (`--release` with `--record`); top netlist did not compile (net and instance of one name); top ECO left 925 markers; partition scan chains and proofs pass; see closure_rebuild.rst |
 | so_ant_8 | sbf_antenna | every check, on final-5 of make_signoff_2, seven jobs, with --record | SIGNOFF PASS: 27 passed; setup +77.0 ps, hold +9.1 ps, die 22,845 um2 within the 23,200 um2 goal, clock slew 43.6 ps, IR 0.34% and 0.34%; 16 minutes |
+| final-5b (top) | sbf_top | route with renamed clock buffers (2,117 s, 0 markers), final stage without the ECO, on final-5 | scan shift 71 of 71 checks pass; four-state reset pass; four-state clamp FAIL, 51 unknown `scan_out` bits in 59 cycles; sign-off not run; see closure_rebuild.rst |
