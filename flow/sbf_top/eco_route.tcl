@@ -99,4 +99,8 @@ keep_isolated_outputs $north_partitions
 # the limit, so the ECO repairs slew without a margin
 repair_routed_level $before {} [list -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent] \
     [list -max_displacement $legal_displacement]
+# wires that the routing stage split on a pin stop the ECO's route with DRT-1231 (see route_eco), so
+# they go before the first route, as in the partition's ECO. eco-6 removed them only after its first
+# round had stopped on one such pin, after two passes of 20 and 24 minutes.
+puts "eco: wires of [llength [unroute_split_pin_nets]] nets split on a pin removed"
 close_eco $before $::env(OUT) $report_dir "slow and fast, extracted after the ECO, partitions by their views"

@@ -46,7 +46,25 @@ add_pdn_stripe -grid north -layer M7 -width 0.544 -spacing 0.096 -pitch $m7_pitc
 add_pdn_connect -grid north -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid north -layers {M7 M8}
 
+# the partitions own M1 to M6 inside their outlines, so the core grid's M5 and M6 straps stop at
+# their edges: pdngen trims its straps at routing obstructions, which are put over each partition on
+# M5 and M6 for the grid alone. pdngen trims only at the obstructions of an abstract, and the
+# clock-stage abstract that this stage reads has few of the routed partition's: on make_signoff_3 the
+# M6 straps crossed every partition and the M5 straps from the spine ended 0.5 um inside the north
+# row, and sign-off's routing check on the routed abstract found 20 supply shorts (sbf_top_6b). The
+# M7 macro grids still land on the partitions' M6 pins.
+set keepouts {}
+foreach name [concat $south_partitions $north_partitions] {
+    set box [[$block findInst $name] getBBox]
+    foreach layer {M5 M6} {
+        lappend keepouts [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
 pdngen
+foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+}
 
 # bumps
 # each bump is a pin on its own net's M9 strap under the pad, so that the grid check, the drop
