@@ -296,6 +296,8 @@ Every output of partitions 4 to 7 (``out_data``, ``out_subband``, ``out_symbol_s
 
 ``upf/sbf_top.upf`` puts the top and partitions 0 to 3 in ``PD_TOP`` on ``VDD`` and partitions 4 to 7 in ``PD_SW`` on ``VDD_SW``, both on ``VSS``. Its power states are ``all_on`` and ``north_off``. The isolation strategy ``iso_north`` names the existing AND gates (clamp value 0, ``clamp_enable`` active high, in the parent on ``VDD``) so that no tool inserts more, and no level shifter is allowed. ``upf/sbf_antenna.upf`` has one domain on the partition's own ``VDD`` and ``VSS`` pins, whose ``VDD`` may be off. ``make check-upf`` reads each file into OpenROAD with a database and holds it against the layout. It passed on eco-4's final database with 292 isolated outputs (Routing of the top, section ECO on route-4 (eco-4) and its sign-off (so_top_5)), and ``make check-upf-fault`` rejects a partition of the north row left out of ``PD_SW`` and an isolation enable of the wrong sense.
 
+Each partition's supply pins are its own M6 straps, ``VDD`` and ``VSS`` every 5.4 um across its full width. The top lands its M7 straps (every 5.4 um, a macro grid per row) on them with M6-M7 vias, and feeds M7 from its M8 and M9 meshes. The top's own rails and its M5 and M6 straps stop at the partitions' outlines, so the top puts no supply shape on M1 to M6 inside a partition (``flow/sbf_top/pdn.tcl``, from the top of run top_7 on). A partition may therefore use every track of M1 to M6 inside its outline but the M6 band it leaves to the top.
+
 The bumps are 16 um pads at a 50 um pitch in 14 columns by 6 rows, centred on the die. In every row ``VSS`` alternates with the row's supply, which is ``VDD`` in the three south rows and ``VDD_SW`` in the three north rows. The ``VDD_SW`` bumps therefore stand over the north row only. Each pad stands over one group of the M9 mesh, where ``VDD``, ``VSS`` and ``VDD_SW`` straps run side by side every 12.5 um, and feeds only its own net's strap. ``flow/sbf_top/bumps.py`` (``make bumps-sbf_top``) generates the list for the power grid (``flow/sbf_top/bumps.tcl``) and sign-off's feed points (``signoff/sbf_top.power.toml``, five points 4 um apart along each bump's strap). The counts above are read from that file. The committed map is that of the rebuilt top's outline (682.56 x 326.70 um), while eco-4 and so_top_6 used the map of eco-4's 707.616 x 339.660 um die, which has the same rows, rails and counts.
 
 The drop limit of 3% per rail at 1.25 times full load is 2.4% at the workload, which sign-off shares as 0.6% for the partition and 1.8% for the top (``signoff/sbf_antenna.limits.toml`` and ``signoff/sbf_top.limits.toml``). ``make ir-rails`` adds the worst drop of both levels on each rail and scales the sum, since static drop is linear in the load currents. The top loads each partition at its supply pin with the partition's own 47.9 mW. All figures are estimates, because 29.3 mW of that power is the memories' Liberty power (so_ant_7).
