@@ -302,7 +302,7 @@ The bumps are 16 um pads at a 50 um pitch in 14 columns by 6 rows, centred on th
 
 The drop limit of 3% per rail at 1.25 times full load is 2.4% at the workload, which sign-off shares as 0.6% for the partition and 1.8% for the top (``signoff/sbf_antenna.limits.toml`` and ``signoff/sbf_top.limits.toml``). ``make ir-rails`` adds the worst drop of both levels on each rail and scales the sum, since static drop is linear in the load currents. The top loads each partition at its supply pin with the partition's own 47.9 mW. All figures are estimates, because 29.3 mW of that power is the memories' Liberty power (so_ant_7).
 
-On the rebuild, run ir_rails_2 (top final-6b without its ECO, run sbf_top_6b, with the partition's so_ant_10) gives ``VDD`` 1.727%, ``VDD_SW`` 1.690% and ``VSS`` 1.763% at 1.25 times full load, from top drops of 1.039%, 1.009% and 1.074% at the workload (Drop per rail at 1.25 times full load, run ir_rails_2). The table below is the old outline's.
+On the rebuild, run ir_rails_3 (top final-7, run so_top_7, with the partition's so_ant_10) gives ``VDD`` 1.819%, ``VDD_SW`` 1.773% and ``VSS`` 1.847% at 1.25 times full load, from top drops of 1.113%, 1.076% and 1.142% at the workload (Drop per rail at 1.25 times full load, run ir_rails_3). The table below is the old outline's.
 
 .. list-table:: Static drop at the workload, run ir_rails_1 on so_top_6 and so_ant_7 (estimates)
    :header-rows: 1

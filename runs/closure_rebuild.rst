@@ -300,3 +300,70 @@ The layout of final-6b is committed as ``runs/images/sbf_top_final6b.png`` and t
 The hold, clock and slew misses are those that the ECO repairs (its extraction found hold at -2.7 ps, 4 slew violations and 5 clock drivers over 55 ps). The shorts are new: the supply straps of the top meet obstructions of the final partition's abstract at the partitions' pin edges on M5 and in the M6 band, which the top's route on the abstract of the partition's route stage did not see. One of them was read in the final database: the top's ``VDD_SW`` stripe on M5 at x = 28.704 to 28.824 um runs from y = 153.4 um up to 175.305 um, 0.9 um into ``u_ant4`` (whose box starts at y = 174.42 um, mirrored), and ends there in a via. The top's grid is built on the partition's clock-stage abstract, whose margin on M5 is free, and the routed partition then put its own wires there, which its final abstract shows. The top's grid needs to keep out of the partitions' margins, or the partitions' routing needs a keep-out where the top's grid meets them; neither was built before the landing. The other 19 shorts were not read.
 
 On the netlist of final-6b, with the partitions as RTL, the four-state clamp bench passed (run fs_net_6): 1,319 cycles of ``clk``, 32 beats of antennas 0 to 3, no unknown at any top output on 1,311 edges, ``scan_out`` included (beat signature 4a625977). The reset bench passed with no unknown on 320 edges. The scan shift simulation passed 71 of 71 checks of the top's chains, and the partition's four chains passed on final-6 (``make scan-sim SCAN_STAGE=6_final``, run scan_6). The UPF check and the proofs were not run on this build.
+
+Top rebuilt from its grid (top_7)
+---------------------------------
+
+The supply shorts of sbf_top_6b had one cause. The top's core grid put M5 and M6 straps over the partitions: its M6 straps (``VDD`` and ``VSS`` every 5.4 um, at 1.833 and 1.449 um plus multiples of 5.4 um) crossed every partition between the partition's own M6 straps, and its M5 straps from the spine ended 0.5 um inside the north row on a ``VDD_SW`` M6 strap there. pdngen trims its straps only at the obstructions of an instance's abstract, and the clock-stage abstract that the grid stage reads has 28 rectangles on M6 and 165 on M5 where the routed partition's has 235 and 2,238. Read on make_signoff_3's grid database (``3_pdn.odb``), 56 ``VDD`` M6 straps, 138 ``VDD`` M5 pieces and 6,272 ``VDD`` M6-M7 vias stood inside the partitions' outlines, half of those vias on the top's own straps and half on the partitions' pins.
+
+The grid stage now puts a routing obstruction on M5 and M6 over each partition for pdngen alone and removes it once the grid is built (commit cf468fe). A trial on make_signoff_3's floorplan, then the rebuilt grid stage, left no M5 or M6 supply shape inside a partition and kept all 3,136 ``VDD``, 3,136 ``VDD_SW`` and 6,272 ``VSS`` M6-M7 vias of the macro grids on the partitions' pins; the grid check found every shape connected on all three nets. The same commit makes the top's ECO remove the wires that the routing stage split on a pin before its first route, as the partition's ECO does.
+
+The top was then built again from its grid stage in the make_signoff_3 folder (run top_7, commit cf468fe), with the partition of make_signoff_3 (final-6) unchanged. The detailed route and the ECO ran on 14 threads, against 7 and 12 in the Makefile, since nothing ran beside them; both counts enter the stages' hashes.
+
+.. list-table:: Stages of top_7 (started 22:22, seconds from the start)
+   :header-rows: 1
+
+   * - stage
+     - ended at
+     - result
+   * - grid, placement, tree and global route
+     - 845
+     - grid 284 s, tree 107 s with 377 hold buffers, global route 216 s with no overflow and 240,164 um; setup +37.8 ps and hold -7.8 ps before repair, 28 slew and 362 hold buffers
+   * - detailed route (14 threads, on the routed partition's abstract)
+     - 4,141
+     - 3,292 s; 7,013, 891, 539, 28, 5, 5 and 0 markers; 205,172 um
+   * - extraction and ECO (eco-7 of the top, 14 threads)
+     - 6,904
+     - extraction: setup +28.1 ps, hold -0.2 ps before margins; 5 clock drivers over 55 ps at TT upsized, 1 slew buffer, 191 hold buffers; 704 nets split on a pin removed and 2,772 nets rerouted; route clean in round 1 (4,252, 432, 339, 6 and 0 markers); setup +35.0 ps in the flow's report after the ECO
+   * - final stage, GDS and the top's views
+     - 7,172
+     - the flow's final report gives -12.4 ps at SS from ``fft_tready`` to the clock gate ``u_stream.u_skid_gate`` through two hold buffers of the ECO, against the budget's reference register that the final stage picks after the ECO's upsized drivers; sign-off's slack check met setup there
+
+The ECO's route ended with no marker in its first round, where eco-5 and eco-6 had stopped on DRT-1231. Its log was later overwritten by an unintended start of the ECO stage, which a change to the ECO script had made stale, and which was stopped by its process group 35 minutes in; the figures above were read from that log before, and the ECO's reports (``eco_route_timing.txt``, ``eco_route_cells.txt``) remain. The ECO's database went with that start, so the next build runs the ECO stage again.
+
+The layout of final-7 is committed as ``runs/images/sbf_top_final7.png``.
+
+Sign-off of top_7 (so_top_7)
+----------------------------
+
+``signoff run signoff/sbf_top.toml --record`` ran every check on final-7 with the partition's so_ant_10, thirteen jobs, 5,134 s of which the DRC took nearly all, beside the project's own scripts. Its verdict is SIGNOFF FAIL: 26 checks passed and drc, clocks and electrical failed. The record in ``runs/signoff.csv`` now holds so_top_7's 15 figures, as the command writes them on a run with ``--record`` whatever its verdict.
+
+.. list-table:: Sign-off so_top_7 on final-7 of the top
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - pass, every mode and corner: setup +20.7 ps, hold +0.6 ps
+   * - routing
+     - pass: 0 shorts, 0 opens, 0 rule violations (sbf_top_6b: 20 supply shorts)
+   * - lvs
+     - pass: 0 shorts, 0 opens (sbf_top_6b: one short joining ``VDD``, ``VDD_SW``, ``VSS`` and ``column_in_iq[18]``)
+   * - grid, ir, power
+     - pass; 386.56 mW for the whole design
+   * - lock, size, structure, equiv, design, bench, coverage, gatesim, crossings, placement, rtl, parasitics, corners, constrained, exceptions, sdc, macros, mutants, levels, goals
+     - pass; workload 30 taps per lane, 0 dropped samples
+   * - clocks
+     - fail: ``fft_tvalid_reg/CLK`` at 64.8 ps of slew at TT (limit 60), and 52.6 ps of port skew at SS (limit 50, the register at 587.6 ps against a mean of 535.0 ps); every other clock pin and port register within the limits
+   * - electrical
+     - fail at FF only: 20 pins over 320 ps, worst ``g_column[0].u_merge/_2485_/A`` at 330.8 ps, all on the 93-pin net ``g_column[0].u_merge/net2581``; none at SS or TT
+   * - drc
+     - fail: 48 markers of M4.S.2 (M4 spacing 40 nm) on 456 of 2,277 windows, at x = 316.40 and 316.44 um and y = 283.09, 280.78, 278.47 um and on down in steps of 2.304 um
+
+The three misses were read as follows.
+
+- ``fft_tvalid_reg`` stands by its port at the east edge, 137 um from its leaf buffer ``clkbuf_4_10__f_clk_free_3`` (a BUFx16f with four sinks). Its slew comes from the wire: on the flow's extraction a BUFx16f in SLVT gives 63.9 ps, a BUFx24 63.0 ps. A trial on the tree stage (clk_clone_1) copied the leaf buffer of each sink farther than 80 um from it (three sinks) beside that sink, fed from the same net. At global route the register's slew fell from 109.3 to 17.2 ps at SS, but its clock came 40 ps later (682.2 to 722.3 ps) against 14 ps for the mean of the registers on the ports, and hold before repair fell from -7.8 to -21.0 ps (559 hold buffers against 362). The port skew would grow, so the trial was not kept. A leaf near the east edge fed earlier in the tree, or a wider rule for that net, remains to be tried.
+- The net ``g_column[0].u_merge/net2581`` (93 pins, driven by a BUFx10) had 307.4 ps at ``_2485_/A`` on the routed database at FF and 330.8 ps after the ECO, which routed it again. The ECO had repaired slew without a margin and found one violation. The top's ECO now repairs slew with a 20% margin, as the partition's does (commit 0ed243e); it was not run again.
+- The DRC markers lie in ``u_ant5`` at the partition's x = 132.2 um, the west edge of the sample memory ``u_filter.u_sample_ram_a``, at the pitch of that memory's pins. The memories are empty cells in the GDS, because the kit has no layout for them, so the partition's wires end at pins that have no shape in the GDS. The same spot lies in every copy of the partition, and the partition's own sign-off (so_ant_10) did not draw a window there. Not read further; streaming the memories' pin shapes from their LEF into the GDS is the fix to try.
+
+On final-7's netlist the project's scripts passed (run own_7): the scan shift of the partition's 4 chains and 71 of 71 checks of the top's chains, the UPF check of both levels (292 isolated outputs at the top), the four-state clamp bench (1,319 cycles, 32 beats of antennas 0 to 3, no unknown on 1,311 edges, beat signature 4a625977) and the reset bench (0 of 320 edges), and the 9 proofs of ``make formal``. The drop per rail (``make ir-rails``), the release folder and the measurements were not run on final-7, since a start of the final stage would have rebuilt the ECO that the ECO script's change had made stale.

@@ -137,3 +137,16 @@ The report of ``VDD`` as the script wrote it:
    same activity. No drop run was made at 1.25 x.
    
    PASS ir VDD: 1.727 % at 1.25 x full load (at most 3), top 1.0387 % and partition 0.34257 % at 1 x
+
+Run ir_rails_3 (top_7)
+----------------------
+
+``make ir-rails TOP_SIGNOFF=build/signoff/sbf_top ANT_SIGNOFF=build/signoff/sbf_antenna IR_RAILS_RUN=ir_rails_3`` on so_top_7 (final-7) and so_ant_10 (final-6), drops scaled from sign-off's static analysis at the workload:
+
+.. code-block:: text
+
+   PASS ir VDD: 1.819 % at 1.25 x full load (at most 3), top 1.1127 % and partition 0.34257 % at 1 x
+   PASS ir VDD_SW: 1.773 % at 1.25 x full load (at most 3), top 1.0756 % and partition 0.34257 % at 1 x
+   PASS ir VSS: 1.847 % at 1.25 x full load (at most 3), top 1.1416 % and partition 0.33614 % at 1 x
+
+The top's drops are 0.07 points above ir_rails_2's on final-6b, whose M6 straps still crossed the partitions and carried current between the channels; since top_7 the top's own M5 and M6 straps stop at the partitions' outlines.

@@ -11,7 +11,7 @@ Sign-off in one command
 Top of the rebuild
 ------------------
 
-The rebuilt top is not signed off. In make_signoff_3 it routed on the partition's routed abstract with no marker (4,766 s), a likely cause of eco-5's stall (Closure rebuild record, section Causes found after make_signoff_2). Its ECO (eco-6 of the top) found hold at -2.7 ps before margins, inserted 235 hold buffers, upsized 5 clock drivers and rerouted 2,913 nets; the first round of its route stopped on DRT-1231 on one pin after 3,027 and 471 markers, as eco-5's had. The second round removed 660 nets' wires, reopened 5,406 markers in its first pass, and was stopped there to free the machine. The removal of every net split on a pin serves the partition (124 nets) but reopens a large share of the top, whose ECO already reroutes thousands of nets. Not tried: removing only the named net at the top, or removing every wire and routing again on the kept guides. The checks of sign-off on the top finished without its ECO (sbf_top_6b) found 20 supply shorts against the partitions' final abstract: the top's grid, built on the partition's clock-stage abstract, reaches into the partitions' margins where the routed partitions have wires (one read, at ``u_ant4``). The same checks found hold at -2.7 ps at FF, 70.9 ps of clock slew at TT on ``fft_tvalid_reg`` and 19 pins over the slew limit, the misses that the ECO repairs, so the ECO is needed. The last signed-off top is so_top_6 on eco-4 and the old outline.
+The rebuilt top is not signed off. Built again from its grid stage with the core grid kept out of the partitions (top_7), it routed to no marker, its ECO ended clean in its first round, and its routing and LVS checks are clean (Closure rebuild record, sections Top rebuilt from its grid and Sign-off of top_7). Sign-off so_top_7 failed three checks. ``fft_tvalid_reg`` stands 137 um from its leaf buffer, with 64.8 ps of clock slew at TT and 52.6 ps of port skew at SS; a copy of the leaf buffer beside it mended the slew but made its clock later (trial clk_clone_1). A 93-pin merge net had 20 pins over 320 ps at FF after the ECO routed it again; the ECO now repairs slew with a 20% margin, not yet run. The DRC found 48 M4.S.2 markers where the partition's wires meet the pins of a sample memory, whose cell is empty in the GDS. The last signed-off top is so_top_6 on eco-4 and the old outline.
 
 Top DRC by sample
 -----------------

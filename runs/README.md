@@ -95,3 +95,9 @@ Sign-off runs of the RTL and bench:
 | ir_rails_2 | both | `make ir-rails` on sbf_top_6b and so_ant_10 | pass: VDD 1.727%, VDD_SW 1.690%, VSS 1.763% at 1.25 x (limit 3%) |
 | ci_rehearsal_2 | both | `.ci/run` on a fresh clone of 94cbf15 with an empty HOME, beside the checks of final-6b | pass: "ci: every check passed", 29 min 10 s |
 | so_ant_10_release | sbf_antenna | `signoff run --release` on final-6, three jobs, after so_ant_10's record | SIGNOFF PASS: 28 passed, record 16 of 16 figures within 2% of runs/signoff.csv; 65 minutes |
+| pdn_keepout_1 | sbf_top | the grid stage with an obstruction on M5 and M6 over each partition, on make_signoff_3's floorplan | no M5 or M6 supply shape inside a partition; all 12,544 M6-M7 vias of the macro grids kept on the partitions' pins; every shape connected on all three nets |
+| top_7 | sbf_top | grid to views again from the grid stage (commit cf468fe), with final-6; route and ECO on 14 threads | global route: no overflow, 362 hold buffers; route 3,292 s to 0 markers; ECO (eco-7): 191 hold buffers, 704 split nets removed, 2,772 nets rerouted, clean in round 1; 7,172 s to the views |
+| so_top_7 | sbf_top | every check, on final-7 with so_ant_10, thirteen jobs, with --record | SIGNOFF FAIL: 26 passed; setup +20.7 ps, hold +0.6 ps; routing and LVS clean; clock slew 64.8 ps and port skew 52.6 ps on `fft_tvalid_reg`; 20 pins over 320 ps at FF; 48 M4.S.2 markers at a memory's pins in `u_ant5`; 5,134 s |
+| own_7 | both | scan shift, UPF check, four-state benches and `make formal` on final-7 and final-6 | pass: 4 and 71 of 71 scan checks; UPF both levels; clamp 1,319 cycles, 32 beats, 0 unknown; reset 0 of 320 edges; 9 proofs |
+| clk_clone_1 | sbf_top | trial: the tree stage copying the leaf buffer of each clock sink over 80 um from it, then global route | `fft_tvalid_reg` slew 109.3 to 17.2 ps at SS, but its clock 40 ps later and hold -21.0 ps before repair (559 buffers); not kept |
+| ir_rails_3 | both | `make ir-rails` on so_top_7 and so_ant_10 | pass: VDD 1.819%, VDD_SW 1.773%, VSS 1.847% at 1.25 x (limit 3%); top 1.113%, 1.076%, 1.142% |
