@@ -101,3 +101,4 @@ Sign-off runs of the RTL and bench:
 | own_7 | both | scan shift, UPF check, four-state benches and `make formal` on final-7 and final-6 | pass: 4 and 71 of 71 scan checks; UPF both levels; clamp 1,319 cycles, 32 beats, 0 unknown; reset 0 of 320 edges; 9 proofs |
 | clk_clone_1 | sbf_top | trial: the tree stage copying the leaf buffer of each clock sink over 80 um from it, then global route | `fft_tvalid_reg` slew 109.3 to 17.2 ps at SS, but its clock 40 ps later and hold -21.0 ps before repair (559 buffers); not kept |
 | ir_rails_3 | both | `make ir-rails` on so_top_7 and so_ant_10 | pass: VDD 1.819%, VDD_SW 1.773%, VSS 1.847% at 1.25 x (limit 3%); top 1.113%, 1.076%, 1.142% |
+| ci_rehearsal_3 | both | `.ci/run` on a fresh clone of 0ed243e with an empty HOME | pass: "ci: every check passed", 18 min 29 s |
