@@ -163,3 +163,68 @@ proc net_drivers {net} {
     }
     return $drivers
 }
+
+# the driver of a net, or "" for a port
+proc net_driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# The tree builder's H-tree over a local root spans the region of most of its sinks and gives a
+# register far outside it the nearest leaf, which then drives a long wire to it. Each register
+# whose clock pin lies further than the distance (um) from its leaf driver gets a buffer of its own
+# instead, fed from the net that the leaf's parent hangs on: the one buffer takes the place of the
+# leaf and its parent, and with the wire before it, arrives about level with the leaf's other
+# sinks. It stands at the share of the way from that net's driver to the register. Clock gates
+# stay on their local roots. Returns the number of registers so served.
+proc isolate_far_registers {master_name distance share} {
+    set block [ord::get_db_block]
+    set limit [dbu $distance]
+    set far {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+            continue
+        }
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+            continue
+        }
+        set leaf [net_driver_inst [$clock getNet]]
+        if {$leaf eq ""} {
+            continue
+        }
+        lassign [iterm_centre $clock] x y
+        lassign [iterm_centre [$leaf findITerm Y]] leaf_x leaf_y
+        set length [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$length > $limit} {
+            lappend far [list $clock $leaf $length]
+        }
+    }
+    foreach entry $far {
+        lassign $entry clock leaf length
+        set parent [net_driver_inst [[$leaf findITerm A] getNet]]
+        if {$parent eq "" || [$parent findITerm A] eq "NULL"} {
+            error "clock: [[$clock getInst] getName] is far from its leaf [$leaf getName], which has no buffer before it"
+        }
+        set source [[$parent findITerm A] getNet]
+        set from [net_driver_inst $source]
+        if {$from eq ""} {
+            error "clock: the net $source before [$parent getName] has no driving cell"
+        }
+        lassign [iterm_centre [$from findITerm Y]] from_x from_y
+        lassign [iterm_centre $clock] x y
+        set name "[[$clock getInst] getName]_clock"
+        regsub -all {[^A-Za-z0-9_]} $name _ name
+        $clock disconnect
+        $clock connect [place_clock_buffer $master_name $name $source \
+            [expr {round($from_x + $share * ($x - $from_x))}] [expr {round($from_y + $share * ($y - $from_y))}]]
+        puts [format "clock: %s was %.1f um from its leaf %s, now on a buffer of its own from %s" \
+            [[$clock getInst] getName] [microns $length] [$leaf getName] [$from getName]]
+    }
+    return [llength $far]
+}

@@ -142,6 +142,13 @@ set tree_nets [concat $root_nets [gated_nets [concat $local_nets [list $dfe_tap]
 # (repair_design stopped on signal 11)
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] -root_buf $clock_buffer \
     -buf_list $clock_buffers -sink_clustering_enable -dont_use_dummy_load -no_insertion_delay
+# a register far from its leaf: on make_signoff_3's top_7 the tree builder left fft_tvalid_reg 137 um
+# from its leaf (64.8 ps clock slew at TT, 52.6 ps after the port registers' mean at SS). A trial on
+# that clock-stage database put a BUFx12 fed from the leaf's parent's net 0.7 of the way to it:
+# 22 ps slew, 27 ps after the mean of the gated port registers at SS by placement estimate (58 ps before)
+# Only registers over 100 um away are served: the next furthest register sink on that database was
+# 57 um from its leaf.
+puts "clock: [isolate_far_registers $clock_buffer 100 0.7] far registers on a buffer of their own"
 detailed_placement -max_displacement $legal_displacement
 
 # chains in the order of the tree, so that neighbours share a leaf and shift needs no hold buffers
