@@ -367,3 +367,36 @@ The three misses were read as follows.
 - The DRC markers lie in ``u_ant5`` at the partition's x = 132.2 um, the west edge of the sample memory ``u_filter.u_sample_ram_a``, at the pitch of that memory's pins. The memories are empty cells in the GDS, because the kit has no layout for them, so the partition's wires end at pins that have no shape in the GDS. The same spot lies in every copy of the partition, and the partition's own sign-off (so_ant_10) did not draw a window there. Not read further; streaming the memories' pin shapes from their LEF into the GDS is the fix to try.
 
 On final-7's netlist the project's scripts passed (run own_7): the scan shift of the partition's 4 chains and 71 of 71 checks of the top's chains, the UPF check of both levels (292 isolated outputs at the top), the four-state clamp bench (1,319 cycles, 32 beats of antennas 0 to 3, no unknown on 1,311 edges, beat signature 4a625977) and the reset bench (0 of 320 edges), and the 9 proofs of ``make formal``. The drop per rail (``make ir-rails``), the release folder and the measurements were not run on final-7, since a start of the final stage would have rebuilt the ECO that the ECO script's change had made stale.
+
+The misses of so_top_7 taken up (top_9)
+---------------------------------------
+
+**Clock of ``fft_tvalid_reg``.** The tree builder's log for the local root ``clk_free_3`` gives the region of its 130 sinks as x 472.3 to 664.7 um and y 144.9 to 167.0 um: the H-tree is laid over that band by the spine, and ``fft_tvalid_reg`` at (672.3, 72.4) um, the one register of that root at the east edge, is left out of the region and hangs on the nearest leaf. Three trials on the clock-stage database of top_7 (``4_place.odb`` of commit cf468fe) were judged by placement estimate at SS, against the mean clock arrival of the 71 gated port registers of the stream (631.6 ps) and the register's own (689.9 ps, 136.7 ps slew):
+
+.. list-table:: Trials on the clock of ``fft_tvalid_reg`` (placement estimate, SS)
+   :header-rows: 1
+
+   * - trial
+     - arrival (ps)
+     - slew (ps)
+     - outcome
+   * - clk_d50: the tree builder's sink clustering limited to 50 um across (``-sink_clustering_max_diameter 50``)
+     - 689.9
+     - 136.7
+     - no change on ``clk_free_3``, whose H-tree has no leaf clusters; the registers of ``clk_free_0`` came out at 37 to 55 ps of slew against 18 to 21 ps. Not kept
+   * - clk_far_1: a BUFx4 or BUFx12 on the leaf's own net, 0.5 or 0.8 of the way to the register
+     - 716.1 to 730.7
+     - 20.7 to 44.1
+     - slew mended, but 26 to 41 ps later than before. Not kept
+   * - clk_far_2: a BUFx12 fed from the net of the leaf's parent (``clkbuf_3_5_0``), 0.4 or 0.7 of the way
+     - 679.8 and 684.4
+     - 38.2 and 22.4
+     - 48 to 53 ps after the mean
+   * - clk_far_3: a BUFx12 fed from the net of the leaf's grandparent (``clkbuf_1_1_0``), 0.4 or 0.7 of the way
+     - 653.4 and 658.6
+     - 35.8 and 22.2
+     - 22 and 27 ps after the mean; the register ``u_stream.skid_valid_reg`` on the old leaf went from 97.4 to 34.5 ps of slew. Kept at 0.7
+
+The clock stage now gives each register (clock gates excepted) whose clock pin lies over 100 um from its leaf driver a BUFx12 of its own, fed from the net before the leaf's parent, 0.7 of the way from that net's driver to the register (``isolate_far_registers`` in the trunk library, commit c06e02a). On top_7's placement it served ``fft_tvalid_reg`` alone; the next register sink was 57 um from its leaf. The stage's report gave setup -25.4 ps and 364 hold buffers against -26.0 ps and 377 on top_7.
+
+**DRC at the memories' pins.** A trial (gds_pins_1) streamed each memory's LEF pins into its cell of the partition's GDS, on the metal and the pin layer with their labels, and ran sign-off's drc and lvs on that GDS. LVS passed (the memories traced to their pins). DRC failed with 36 markers of M4.S.2 at the west edge of a ``fakeregfile_128x64``: in the kit's LEF each signal pin there (0 to 0.024 um from the edge) stands 24 nm from a power pin that starts at 0.048 um, against 40 nm. The top's 48 markers are the same places seen without the pins' shapes: the end of the partition's wire on the signal pin, 39 nm from the M4 of the grid's via on the power pin. With the memories empty, the partition's own run takes them as their LEF pins and reports neither. The stream was left as it was, and the top's configuration now names the memories' LEF and Liberty, as the sign-off command asks of a black box, so that the top's run can take them as their LEF pins too.

@@ -19,13 +19,19 @@ sdc = ["constraints/sbf_top/func_off.sdc"]
 name = "shift"
 sdc = ["constraints/sbf_top/shift.sdc"]
 
+# the memories inside the partitions, black boxes with no layout: their LEF and Liberty let the
+# checks take them as their LEF pins at this level too, as the partition's own run does
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 
 [[macro]]
 name = "sbf_antenna"
