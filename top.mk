@@ -1,6 +1,6 @@
 # routing, finishing and views of the top
 
-.PHONY: views-sbf_top clock-views-sbf_top grt-sbf_top route-sbf_top extract-sbf_top eco-route-sbf_top final-sbf_top gds-sbf_top image-final-sbf_top ir-sbf_top ir-sbf_top-fault \
+.PHONY: views-sbf_top clock-views-sbf_top grt-sbf_top route-sbf_top extract-sbf_top eco-route-sbf_top eco-slew-sbf_top final-sbf_top gds-sbf_top image-final-sbf_top ir-sbf_top ir-sbf_top-fault \
 	bumps-sbf_top check-upf check-upf-fault release-sbf_top
 
 # the top's stages read run-time copies of the partition's Liberty views (flow/sbf_top/views.py), and
@@ -59,11 +59,17 @@ eco-route-sbf_top: extract-sbf_top
 		$(sbf_top_CONSTRAINTS) $(sbf_top_ROUTED_VIEWS) build/sbf_top/5_2_extract.spef $(VIEWS)/sbf_antenna.lef,\
 		SPEF=build/sbf_top/5_2_extract.spef PARTITION_LEF=$(VIEWS)/sbf_antenna.lef)
 
+# slew repaired once more on the ECO's own extraction, with the touched nets routed again
+eco-slew-sbf_top: eco-route-sbf_top
+	$(call openroad_stage,sbf_top,eco_slew,5_3_eco.odb,5_4_eco.odb,\
+		$(sbf_top_CONSTRAINTS) $(sbf_top_ROUTED_VIEWS) build/sbf_top/5_3_eco.spef $(VIEWS)/sbf_antenna.lef,\
+		SPEF=build/sbf_top/5_3_eco.spef PARTITION_LEF=$(VIEWS)/sbf_antenna.lef)
+
 # fill, the final database with its DEF, netlist and extracted parasitics, on the partition's abstract
-# as it is now, from the ECO's database. TOP_FINAL_SOURCE=5_2_route.odb finishes the routed database
-# without the ECO.
-TOP_FINAL_SOURCE ?= 5_3_eco.odb
-final-sbf_top: $(if $(filter 5_3_eco.odb,$(TOP_FINAL_SOURCE)),eco-route-sbf_top,route-sbf_top views-sbf_top)
+# as it is now, from the ECO's database after its slew pass. TOP_FINAL_SOURCE=5_2_route.odb finishes
+# the routed database without the ECO.
+TOP_FINAL_SOURCE ?= 5_4_eco.odb
+final-sbf_top: $(if $(filter 5_4_eco.odb,$(TOP_FINAL_SOURCE)),eco-slew-sbf_top,route-sbf_top views-sbf_top)
 	$(call openroad_stage,sbf_top,final,$(TOP_FINAL_SOURCE),6_final.odb,\
 		$(sbf_top_CONSTRAINTS) $(sbf_top_ROUTED_VIEWS) $(VIEWS)/sbf_antenna.lef,PARTITION_LEF=$(VIEWS)/sbf_antenna.lef)
 
