@@ -261,8 +261,8 @@ signoff:
 	while [ ! -f $(SIGNOFF_DIR)/partition_route.status ] && kill -0 $$partition 2>/dev/null; do sleep 20; done; \
 	$(MAKE) --no-print-directory route-sbf_top || failed=$$((failed + 1)); mark "top routed"; \
 	while [ ! -f $(SIGNOFF_DIR)/partition.status ] && kill -0 $$partition 2>/dev/null; do sleep 20; done; \
-	top_final=5_4_eco.odb; \
-	$(MAKE) --no-print-directory eco-slew-sbf_top || { failed=$$((failed + 1)); top_final=5_2_route.odb; }; \
+	top_final=5_3_eco.odb; \
+	$(MAKE) --no-print-directory eco-route-sbf_top || { failed=$$((failed + 1)); top_final=5_2_route.odb; }; \
 	mark "top ECO"; \
 	$(MAKE) --no-print-directory gds-sbf_top release-sbf_top TOP_FINAL_SOURCE=$$top_final || failed=$$((failed + 1)); \
 	mark "top GDS and views from $$top_final"; \

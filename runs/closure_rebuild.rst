@@ -400,3 +400,28 @@ The misses of so_top_7 taken up (top_9)
 The clock stage now gives each register (clock gates excepted) whose clock pin lies over 100 um from its leaf driver a BUFx12 of its own, fed from the net before the leaf's parent, 0.7 of the way from that net's driver to the register (``isolate_far_registers`` in the trunk library, commit c06e02a). On top_7's placement it served ``fft_tvalid_reg`` alone; the next register sink was 57 um from its leaf. The stage's report gave setup -25.4 ps and 364 hold buffers against -26.0 ps and 377 on top_7.
 
 **DRC at the memories' pins.** A trial (gds_pins_1) streamed each memory's LEF pins into its cell of the partition's GDS, on the metal and the pin layer with their labels, and ran sign-off's drc and lvs on that GDS. LVS passed (the memories traced to their pins). DRC failed with 36 markers of M4.S.2 at the west edge of a ``fakeregfile_128x64``: in the kit's LEF each signal pin there (0 to 0.024 um from the edge) stands 24 nm from a power pin that starts at 0.048 um, against 40 nm. The top's 48 markers are the same places seen without the pins' shapes: the end of the partition's wire on the signal pin, 39 nm from the M4 of the grid's via on the power pin. With the memories empty, the partition's own run takes them as their LEF pins and reports neither. The stream was left as it was, and the top's configuration now names the memories' LEF and Liberty, as the sign-off command asks of a black box, so that the top's run can take them as their LEF pins too.
+
+The top was built again from its clock stage in the make_signoff_3 folder (run top_9, commit c06e02a), with the partition's final-6 unchanged; the detailed route and the ECO ran on 12 threads (the Makefile's 7 and 12), since nothing else ran beside them for most of the time.
+
+.. list-table:: Stages of top_9 (started 03:21, seconds from the start)
+   :header-rows: 1
+
+   * - stage
+     - ended at
+     - result
+   * - tree and global route
+     - 293
+     - ``fft_tvalid_reg`` 136.9 um from its leaf, now on a buffer of its own fed from ``clkbuf_1_1_0_clk_free_3``; global route with no overflow, 240,209 um; setup +38.0 ps and hold -7.8 ps before repair, 28 slew and 363 hold buffers
+   * - detailed route (12 threads, on the routed partition's abstract)
+     - 3,903
+     - 0 markers after the fifth pass (960, 617, 26, 0 in the last four); 205,163 um
+   * - extraction and ECO (eco-9, 12 threads)
+     - 7,922
+     - 4 clock drivers over 55 ps at TT upsized, 15 slew buffers (20% margin), 199 hold buffers; 700 nets split on a pin removed and 2,925 nets rerouted; route clean in round 1 (5,198, 515, 435, 15, 2, 2 and 0 markers); 205,169 um
+   * - final stage
+     - 8,031
+     - the flow's final report: setup -1.5 ps at SS from ``fft_tready`` to the clock gate ``u_stream.u_skid_gate``, against the budget's reference register that the final stage picks (as on final-7, where sign-off met setup there), and one pin over the slew limit, ``output2848/A`` at 368.6 ps at SS
+
+The one pin over the slew limit is the input of the output buffer of ``scan_out[28]``, at the east edge 157 um from the clamp gate ``g_column[3].u_clamp/g_bit[69].u_and`` that drives it. On the routed database's extraction it had 243.0 ps at SS; the ECO's route took the net again and left it at 368.6 ps. On the same extraction the merge net that failed at FF in so_top_7 (at ``g_column[0].u_merge/_2485_/A``) had 343.8 ps at SS before the ECO, which the ECO's 20% slew margin mended. The ECO repairs on the routed database's parasitics and cannot see what its own route does, so a last stage (``eco_slew``, ``5_4_eco.odb``, commit f71ac43) was written that reads the ECO's own extraction, repairs slew alone with the same margin, legalizes the new cells and routes the touched nets again, and passes the database through unchanged when no pin is over its limit. Its one run (eco_slew_1, 12 threads) found the one pin, added one buffer and routed 2 nets again, but its detailed route went from 318 markers after the first pass to 307 after the second and past 4,000 at 80% of the third (the ECO's own route had 372 at that point), 60 minutes in, and was stopped by its process group. The stage stays in the flow as ``make eco-slew-sbf_top`` and ``TOP_FINAL_SOURCE=5_4_eco.odb``, out of the chain to the final stage, which again starts from the ECO's database. Why a route of 2 nets on the clean ECO database begins with 318 markers was not found.
+
+The first sign-off run started on final-9 (with ``--release --record``, which the command refused, and then with ``--record``) was stopped by its process group a quarter of an hour in, once the slew miss was found, and wrote nothing to ``runs/signoff.csv``. When eco_slew_1 was stopped, final-9 was signed off as it is (run so_top_9, below).
