@@ -331,7 +331,7 @@ The top was then built again from its grid stage in the make_signoff_3 folder (r
 
 The ECO's route ended with no marker in its first round, where eco-5 and eco-6 had stopped on DRT-1231. Its log was later overwritten by an unintended start of the ECO stage, which a change to the ECO script had made stale, and which was stopped by its process group 35 minutes in; the figures above were read from that log before, and the ECO's reports (``eco_route_timing.txt``, ``eco_route_cells.txt``) remain. The ECO's database went with that start, so the next build runs the ECO stage again.
 
-The layout of final-7 is committed as ``runs/images/sbf_top_final7.png``.
+The layout of final-7 was committed as ``runs/images/sbf_top_final7.png`` until final-9 took its place.
 
 Sign-off of top_7 (so_top_7)
 ----------------------------
@@ -424,4 +424,35 @@ The top was built again from its clock stage in the make_signoff_3 folder (run t
 
 The one pin over the slew limit is the input of the output buffer of ``scan_out[28]``, at the east edge 157 um from the clamp gate ``g_column[3].u_clamp/g_bit[69].u_and`` that drives it. On the routed database's extraction it had 243.0 ps at SS; the ECO's route took the net again and left it at 368.6 ps. On the same extraction the merge net that failed at FF in so_top_7 (at ``g_column[0].u_merge/_2485_/A``) had 343.8 ps at SS before the ECO, which the ECO's 20% slew margin mended. The ECO repairs on the routed database's parasitics and cannot see what its own route does, so a last stage (``eco_slew``, ``5_4_eco.odb``, commit f71ac43) was written that reads the ECO's own extraction, repairs slew alone with the same margin, legalizes the new cells and routes the touched nets again, and passes the database through unchanged when no pin is over its limit. Its one run (eco_slew_1, 12 threads) found the one pin, added one buffer and routed 2 nets again, but its detailed route went from 318 markers after the first pass to 307 after the second and past 4,000 at 80% of the third (the ECO's own route had 372 at that point), 60 minutes in, and was stopped by its process group. The stage stays in the flow as ``make eco-slew-sbf_top`` and ``TOP_FINAL_SOURCE=5_4_eco.odb``, out of the chain to the final stage, which again starts from the ECO's database. Why a route of 2 nets on the clean ECO database begins with 318 markers was not found.
 
-The first sign-off run started on final-9 (with ``--release --record``, which the command refused, and then with ``--record``) was stopped by its process group a quarter of an hour in, once the slew miss was found, and wrote nothing to ``runs/signoff.csv``. When eco_slew_1 was stopped, final-9 was signed off as it is (run so_top_9, below).
+The first sign-off run started on final-9 (so_top_9a, with ``--release --record``, which the command refused, and then with ``--record``) was stopped by its process group a quarter of an hour in, once the slew miss was found, and wrote nothing to ``runs/signoff.csv``. When eco_slew_1 was stopped, final-9 was signed off as it is (run so_top_9, below).
+
+Sign-off of top_9 (so_top_9)
+----------------------------
+
+``signoff run signoff/sbf_top.toml --record`` ran every check on final-9 with the partition's so_ant_10, fourteen jobs, 4,497 s, beside the project's own scripts. Its verdict is SIGNOFF FAIL: 26 checks passed and drc, clocks and electrical failed. ``runs/signoff.csv`` now holds so_top_9's 15 figures.
+
+.. list-table:: Sign-off so_top_9 on final-9 of the top
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - pass, every mode and corner: setup +25.7 ps, hold +0.7 ps
+   * - routing, lvs, grid, ir, power
+     - pass; 386.56 mW for the whole design; 205,170 um of signal wire
+   * - lock, size, structure, equiv, design, bench, coverage, gatesim, crossings, placement, rtl, parasitics, corners, constrained, exceptions, sdc, macros, mutants, levels, goals
+     - pass; workload 30 taps per lane, 0 dropped samples
+   * - clocks
+     - fail: port skew at SS of ``u_stream.skid_valid_reg/CLK``, 58.0 ps in ``func`` and 51.9 ps in ``func_off`` (limit 50; the register at 592.7 ps against a mean of 534.6 ps); clock slew passes at every pin, ``fft_tvalid_reg`` included
+   * - electrical
+     - fail at SS and TT: ``output2848/A`` at 368.6 ps and 327.0 ps (limit 320), in every mode; FF passes, and the merge net of so_top_7 passes at every corner
+   * - drc
+     - fail: the same 48 markers of M4.S.2 as so_top_7, on the same 456 of 2,277 windows
+
+``u_stream.skid_valid_reg`` hangs on the leaf ``clkbuf_4_10__f_clk_free_3``, 57 um away, below four levels of the free tree of column 3 (the flow's extraction at SS: 631.0 ps at the register, against 606.8 ps at ``fft_tvalid_reg`` on its own buffer and 591.0 ps at the gated ``fft_tlast_reg``). On final-7 the same register was within the limit and ``fft_tvalid_reg`` was the latest; the new buffer on the net of ``clkbuf_1_1_0_clk_free_3`` adds to that net's load, and the register passed over the limit by 8 ps. The ungated port registers of the stream need a place in the tree level with the gated ones, not only the one far register.
+
+The DRC markers did not change with the memories' LEF and Liberty named in the top's configuration: the command at the top does not take the memories inside a partition as their LEF pins, as it does in the partition's own run, where the same places lie under the memories' pins and are not reported. The item stands in ``signoff/pending`` as a ``tool:`` row; an own check of the markers' places (each inside a memory's footprint, between its signal pin and its power pin) is not written yet.
+
+On final-9's netlist the project's scripts passed (run own_9): the scan shift of the partition's 4 chains and 71 of 71 checks of the top's chains (clamp register at 1 on all 2,577 cycles), the UPF check of both levels (292 isolated outputs at the top), the four-state clamp bench (1,319 cycles, 32 beats of antennas 0 to 3, no unknown on 1,311 edges, beat signature 4a625977) and the reset bench (0 of 320 edges), and the 9 proofs of ``make formal``. The drop per rail came out as in ir_rails_3 (run ir_rails_4). The release folder and the measurements were not run on final-9.
+
+A ``make image-final-sbf_top`` without the route's thread count of top_9 found the route stage's command changed and started it; it was stopped by its process group 20 seconds in, but the stage had already removed ``5_2_route.odb``, and its log now holds only that start. The figures of top_9's route above were read before. The ECO's and the final databases were untouched, and the layout picture of final-9 (``runs/images/sbf_top_final9.png``) was rendered from the final DEF with the flow's renderer directly.

@@ -150,3 +150,8 @@ Run ir_rails_3 (top_7)
    PASS ir VSS: 1.847 % at 1.25 x full load (at most 3), top 1.1416 % and partition 0.33614 % at 1 x
 
 The top's drops are 0.07 points above ir_rails_2's on final-6b, whose M6 straps still crossed the partitions and carried current between the channels; since top_7 the top's own M5 and M6 straps stop at the partitions' outlines.
+
+Run ir_rails_4 (top_9)
+----------------------
+
+``make ir-rails TOP_SIGNOFF=build/signoff/sbf_top ANT_SIGNOFF=build/signoff/sbf_antenna IR_RAILS_RUN=ir_rails_4`` on so_top_9 (final-9) and so_ant_10 (final-6) gave the figures of ir_rails_3 to the last digit: VDD 1.819%, VDD_SW 1.773% and VSS 1.847% at 1.25 times full load, top 1.1127%, 1.0756% and 1.1416% at 1 x. final-9 has the grid and the placement of final-7, and so_top_9 the same power (386.56 mW).

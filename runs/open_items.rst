@@ -11,12 +11,12 @@ Sign-off in one command
 Top of the rebuild
 ------------------
 
-The rebuilt top is not signed off. Built again from its grid stage with the core grid kept out of the partitions (top_7), it routed to no marker, its ECO ended clean in its first round, and its routing and LVS checks are clean (Closure rebuild record, sections Top rebuilt from its grid and Sign-off of top_7). Sign-off so_top_7 failed three checks. ``fft_tvalid_reg`` stands 137 um from its leaf buffer, with 64.8 ps of clock slew at TT and 52.6 ps of port skew at SS; a copy of the leaf buffer beside it mended the slew but made its clock later (trial clk_clone_1). A 93-pin merge net had 20 pins over 320 ps at FF after the ECO routed it again; the ECO now repairs slew with a 20% margin, not yet run. The DRC found 48 M4.S.2 markers where the partition's wires meet the pins of a sample memory, whose cell is empty in the GDS. The last signed-off top is so_top_6 on eco-4 and the old outline.
+The rebuilt top is not signed off. Built again from its clock stage with its one far register on a clock buffer of its own (top_9), it routed to no marker and its ECO ended clean in its first round (Closure rebuild record, sections The misses of so_top_7 taken up and Sign-off of top_9). Sign-off so_top_9 on final-9 passed the clock slew of ``fft_tvalid_reg`` and the slew at FF that failed on final-7, and failed three checks. The port register ``u_stream.skid_valid_reg`` arrives 58.0 ps after the mean of the 76 port registers at SS (limit 50): it hangs on a leaf of the free tree of column 3, 57 um away and four buffer levels below that tree's root, where the stream's gated port registers sit behind their clock gate; the far-register rule of the clock stage serves only registers over 100 um from their leaf. The input of the output buffer of ``scan_out[28]`` has 368.6 ps of slew at SS and 327.0 ps at TT (limit 320): the ECO's route took that 157 um net again (243.0 ps before), and the slew pass written for it (eco_slew_1) did not converge in its route and was stopped. The DRC reports the 48 M4.S.2 markers of final-7 again, at a memory's signal and power pins inside the partitions, which the partition's own run takes as the memory's LEF pins and does not report; naming the memories' LEF and Liberty in the top's configuration did not change that, so the item stands as a ``tool:`` row, with no own check of the markers' places written yet. The last signed-off top is so_top_6 on eco-4 and the old outline.
 
 Top DRC by sample
 -----------------
 
-The sign-off DRC of the top judges the 483 of 2,414 windows that the check draws with its seed. so_top_6 (default seed) and so_top_6_drc2 (seed 2) passed on two such draws of eco-4, so roughly two thirds of the die have not been judged by the deck.
+The sign-off DRC of the top judges the windows that the check draws with its seed: 483 of 2,414 on eco-4, 456 of 2,277 on the rebuilt outline (so_top_7, so_top_9). so_top_6 (default seed) and so_top_6_drc2 (seed 2) passed on two such draws of eco-4, so roughly two thirds of the die have not been judged by the deck.
 
 Crossing FIFO and short resets
 ------------------------------

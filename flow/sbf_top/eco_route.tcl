@@ -1,24 +1,6 @@
-source flow/lib/kit.tcl
-source flow/lib/checks.tcl
-source flow/lib/eco.tcl
-source flow/lib/extract.tcl
-source flow/lib/eco_route.tcl
-source flow/lib/report.tcl
-source flow/sbf_top/setup.tcl
-source flow/sbf_top/isolation.tcl
-source flow/sbf_top/abstract.tcl
+source flow/sbf_top/eco_open.tcl
 
-read_db $::env(IN)
-take_abstract $::env(PARTITION_LEF) sbf_antenna [file rootname $::env(OUT)]_sbf_antenna.lef
-read_libraries {slow fast}
-
-# parasitics of the routed layout
-# hold at the ports and slew on the spine's long nets move from global-route estimates to
-# extraction, so the last repair runs on extracted parasitics. The constraints are read after them,
-# so that the port budgets take the register nearest the mean clock arrival as sign-off finds it.
-read_corner_parasitics $::env(SPEF) {slow fast}
-read_built_constraints read_top_constraints
-set_eco_repair_options
+open_top_eco
 set report_dir $::env(REPORT_DIR)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -1,12 +1,4 @@
-source flow/lib/kit.tcl
-source flow/lib/checks.tcl
-source flow/lib/eco.tcl
-source flow/lib/extract.tcl
-source flow/lib/eco_route.tcl
-source flow/lib/report.tcl
-source flow/sbf_top/setup.tcl
-source flow/sbf_top/isolation.tcl
-source flow/sbf_top/abstract.tcl
+source flow/sbf_top/eco_open.tcl
 
 # A last slew repair on the ECO's own extraction. The ECO repairs on the routed database's
 # extraction and then routes the touched nets again, which lengthens some of them: on top_9 the net
@@ -14,12 +6,7 @@ source flow/sbf_top/abstract.tcl
 # to 369 ps at SS (limit 320) in the ECO's route. Slew alone is repaired here, with the ECO's 20%
 # margin, and the few touched nets are routed again; with no pin over the limit the database passes
 # through unchanged.
-read_db $::env(IN)
-take_abstract $::env(PARTITION_LEF) sbf_antenna [file rootname $::env(OUT)]_sbf_antenna.lef
-read_libraries {slow fast}
-read_corner_parasitics $::env(SPEF) {slow fast}
-read_built_constraints read_top_constraints
-set_eco_repair_options
+open_top_eco
 set report_dir $::env(REPORT_DIR)
 
 set over [sta::max_slew_violation_count]

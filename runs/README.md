@@ -102,3 +102,14 @@ Sign-off runs of the RTL and bench:
 | clk_clone_1 | sbf_top | trial: the tree stage copying the leaf buffer of each clock sink over 80 um from it, then global route | `fft_tvalid_reg` slew 109.3 to 17.2 ps at SS, but its clock 40 ps later and hold -21.0 ps before repair (559 buffers); not kept |
 | ir_rails_3 | both | `make ir-rails` on so_top_7 and so_ant_10 | pass: VDD 1.819%, VDD_SW 1.773%, VSS 1.847% at 1.25 x (limit 3%); top 1.113%, 1.076%, 1.142% |
 | ci_rehearsal_3 | both | `.ci/run` on a fresh clone of 0ed243e with an empty HOME | pass: "ci: every check passed", 18 min 29 s |
+| clk_d50 | sbf_top | trial: the tree stage with the tree builder's sink clusters limited to 50 um across, on top_7's placement | no change for `fft_tvalid_reg` (689.9 ps, 136.7 ps slew by placement estimate at SS); `clk_free_0`'s registers 37 to 55 ps of slew; not kept |
+| clk_far_1 to clk_far_3 | sbf_top | trials on top_7's clock-stage database: a BUFx4 or BUFx12 for `fft_tvalid_reg` fed from its leaf's net, its parent's or its grandparent's | from the grandparent's net, 0.7 of the way: 22.2 ps slew, 27 ps after the gated port registers' mean (58 ps before); kept as `isolate_far_registers` (commit c06e02a) |
+| gds_pins_1 | sbf_antenna | trial: the memories' LEF pins streamed into the partition's GDS, then sign-off's drc and lvs on it | lvs pass; drc 36 M4.S.2 markers between a memory's signal pins and its power pin 24 nm away in the kit's LEF; not kept |
+| so_top_bb | sbf_top | `signoff run --only lvs` on final-7 with the memories' LEF and Liberty named in the configuration | pass, 1,070 s; the note names only `sbf_antenna` as not checked inside, so this run says nothing of the DRC's handling of the memories |
+| ci_rehearsal_4 | both | `.ci/run` on a fresh clone of e90eed8 with an empty HOME | pass: "ci: every check passed", 26 min 12 s, beside the top's ECO on 12 threads |
+| top_9 | sbf_top | clock stage to final again (commit c06e02a), with final-6; route and ECO on 12 threads | `fft_tvalid_reg` on a buffer of its own; global route: no overflow, 363 hold buffers; route 3,610 s to 0 markers; ECO (eco-9): 15 slew and 199 hold buffers, 700 split nets removed, 2,925 nets rerouted, clean in round 1; 8,031 s to the final database; one pin over the slew limit after the ECO's route (`output2848/A`, 368.6 ps at SS) |
+| eco_slew_1 | sbf_top | trial stage: slew repaired on the ECO's own extraction of top_9 (commit f71ac43) | one buffer, 2 nets routed again; route from 318 to 307 markers, past 4,000 at 80% of its third pass after 60 minutes; stopped, not in the chain to the final stage |
+| so_top_9a | sbf_top | every check on final-9, `--release --record` (refused by the command), then `--record` | stopped by its process group a quarter of an hour in, once the slew miss was found; wrote no figure |
+| so_top_9 | sbf_top | every check, on final-9 with so_ant_10, fourteen jobs, with --record | SIGNOFF FAIL: 26 passed; setup +25.7 ps, hold +0.7 ps; routing and LVS clean; port skew 58.0 ps on `u_stream.skid_valid_reg` at SS; `output2848/A` 368.6 ps at SS and 327.0 ps at TT; the same 48 M4.S.2 markers as so_top_7; 4,497 s |
+| own_9 | both | scan shift, UPF check, four-state benches and `make formal` on final-9 and final-6 | pass: 4 and 71 of 71 scan checks; UPF both levels; clamp 1,319 cycles, 32 beats, 0 unknown; reset 0 of 320 edges; 9 proofs |
+| ir_rails_4 | both | `make ir-rails` on so_top_9 and so_ant_10 | pass: VDD 1.819%, VDD_SW 1.773%, VSS 1.847% at 1.25 x (limit 3%), as ir_rails_3 |
