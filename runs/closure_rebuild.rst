@@ -453,6 +453,6 @@ Sign-off of top_9 (so_top_9)
 
 The DRC markers did not change with the memories' LEF and Liberty named in the top's configuration: the command at the top does not take the memories inside a partition as their LEF pins, as it does in the partition's own run, where the same places lie under the memories' pins and are not reported. The item stands in ``signoff/pending`` as a ``tool:`` row; an own check of the markers' places (each inside a memory's footprint, between its signal pin and its power pin) is not written yet.
 
-On final-9's netlist the project's scripts passed (run own_9): the scan shift of the partition's 4 chains and 71 of 71 checks of the top's chains (clamp register at 1 on all 2,577 cycles), the UPF check of both levels (292 isolated outputs at the top), the four-state clamp bench (1,319 cycles, 32 beats of antennas 0 to 3, no unknown on 1,311 edges, beat signature 4a625977) and the reset bench (0 of 320 edges), and the 9 proofs of ``make formal``. The drop per rail came out as in ir_rails_3 (run ir_rails_4). The release folder and the measurements were not run on final-9.
+On final-9's netlist the project's scripts passed (run own_9): the scan shift of the partition's 4 chains and 71 of 71 checks of the top's chains (clamp register at 1 on all 2,577 cycles), the UPF check of both levels (292 isolated outputs at the top), the four-state clamp bench (1,319 cycles, 32 beats of antennas 0 to 3, no unknown on 1,311 edges, beat signature 4a625977) and the reset bench (0 of 320 edges); the 9 proofs of ``make formal`` passed in a run of their own beside the slew pass. The drop per rail came out as in ir_rails_3 (run ir_rails_4). The release folder and the measurements were not run on final-9.
 
 A ``make image-final-sbf_top`` without the route's thread count of top_9 found the route stage's command changed and started it; it was stopped by its process group 20 seconds in, but the stage had already removed ``5_2_route.odb``, and its log now holds only that start. The figures of top_9's route above were read before. The ECO's and the final databases were untouched, and the layout picture of final-9 (``runs/images/sbf_top_final9.png``) was rendered from the final DEF with the flow's renderer directly.

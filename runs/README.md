@@ -111,5 +111,5 @@ Sign-off runs of the RTL and bench:
 | eco_slew_1 | sbf_top | trial stage: slew repaired on the ECO's own extraction of top_9 (commit f71ac43) | one buffer, 2 nets routed again; route from 318 to 307 markers, past 4,000 at 80% of its third pass after 60 minutes; stopped, not in the chain to the final stage |
 | so_top_9a | sbf_top | every check on final-9, `--release --record` (refused by the command), then `--record` | stopped by its process group a quarter of an hour in, once the slew miss was found; wrote no figure |
 | so_top_9 | sbf_top | every check, on final-9 with so_ant_10, fourteen jobs, with --record | SIGNOFF FAIL: 26 passed; setup +25.7 ps, hold +0.7 ps; routing and LVS clean; port skew 58.0 ps on `u_stream.skid_valid_reg` at SS; `output2848/A` 368.6 ps at SS and 327.0 ps at TT; the same 48 M4.S.2 markers as so_top_7; 4,497 s |
-| own_9 | both | scan shift, UPF check, four-state benches and `make formal` on final-9 and final-6 | pass: 4 and 71 of 71 scan checks; UPF both levels; clamp 1,319 cycles, 32 beats, 0 unknown; reset 0 of 320 edges; 9 proofs |
+| own_9 | both | scan shift, UPF check and four-state benches on final-9 and final-6, and `make formal` beside eco_slew_1 | pass: 4 and 71 of 71 scan checks; UPF both levels; clamp 1,319 cycles, 32 beats, 0 unknown; reset 0 of 320 edges; 9 proofs |
 | ir_rails_4 | both | `make ir-rails` on so_top_9 and so_ant_10 | pass: VDD 1.819%, VDD_SW 1.773%, VSS 1.847% at 1.25 x (limit 3%), as ir_rails_3 |
