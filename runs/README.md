@@ -113,3 +113,4 @@ Sign-off runs of the RTL and bench:
 | so_top_9 | sbf_top | every check, on final-9 with so_ant_10, fourteen jobs, with --record | SIGNOFF FAIL: 26 passed; setup +25.7 ps, hold +0.7 ps; routing and LVS clean; port skew 58.0 ps on `u_stream.skid_valid_reg` at SS; `output2848/A` 368.6 ps at SS and 327.0 ps at TT; the same 48 M4.S.2 markers as so_top_7; 4,497 s |
 | own_9 | both | scan shift, UPF check and four-state benches on final-9 and final-6, and `make formal` beside eco_slew_1 | pass: 4 and 71 of 71 scan checks; UPF both levels; clamp 1,319 cycles, 32 beats, 0 unknown; reset 0 of 320 edges; 9 proofs |
 | ir_rails_4 | both | `make ir-rails` on so_top_9 and so_ant_10 | pass: VDD 1.819%, VDD_SW 1.773%, VSS 1.847% at 1.25 x (limit 3%), as ir_rails_3 |
+| ci_rehearsal_5 | both | `.ci/run` on a fresh clone of dce6d58 with an empty HOME | pass: "ci: every check passed", 20 min 54 s |
