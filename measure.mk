@@ -15,9 +15,9 @@ MEASURE_LINES = grep -E '^(PASS|FAIL|INFO) '
 
 .PHONY: measure measure-flat measure-clock measure-vt measure-band measure-views measure-outline measure-holds \
 	measure-fault measure-flat-fault measure-clock-fault measure-vt-fault measure-band-fault measure-views-fault \
-	measure-outline-fault measure-holds-fault
+	measure-outline-fault measure-holds-fault measure-drc-pins measure-drc-pins-fault
 
-measure: measure-flat measure-clock measure-vt measure-band measure-views measure-outline measure-holds
+measure: measure-flat measure-clock measure-vt measure-band measure-views measure-outline measure-holds measure-drc-pins
 
 # one session at a time, to stay within the measurements' three threads
 .NOTPARALLEL: measure measure-fault
@@ -85,6 +85,17 @@ measure-band:
 	$(call measure_run,$(MEASURE_DIR)/band.log,\
 		env DB=$(BAND_DB) REPORT=$(MEASURE_DIR)/band_sbf_antenna.txt $(MEASURE_OPENROAD) flow/measure/m6_band.tcl)
 
+# the top's M4.S.2 markers inside the partitions' memories, which sign-off judges on the memories'
+# GDS without their LEF pins at the top: each must lie between a memory's signal pin and its rail
+drc_pins_inputs = --top-def build/sbf_top/6_final.def --partition-def build/sbf_antenna/6_final.def \
+	--partition-lef build/sbf_antenna/views/sbf_antenna.lef \
+	$(foreach macro,$(sbf_antenna_MACROS),--memory-lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+measure-drc-pins:
+	$(call measure_run,$(MEASURE_DIR)/drc_pins.log,\
+		python3 flow/measure/drc_memory_pins.py $(drc_pins_inputs) --violations $(TOP_SIGNOFF)/drc/violations.txt \
+			--report $(MEASURE_DIR)/drc_pins.txt)
+
 # the views of both levels, each corner written in a session of its own
 VIEW_SETS = sbf_antenna:build/sbf_antenna/views sbf_top:build/sbf_top/release
 
@@ -97,7 +108,7 @@ measure-views:
 
 # each measurement must reject a planted fault
 measure-fault: measure-flat-fault measure-clock-fault measure-vt-fault measure-band-fault measure-views-fault \
-	measure-outline-fault measure-holds-fault
+	measure-outline-fault measure-holds-fault measure-drc-pins-fault
 
 measure-flat-fault:
 	$(call measure_fault,$(MEASURE_DIR)/cases/slow_port.log,\
@@ -145,6 +156,14 @@ measure-outline-fault:
 		env DB=$(ANT_DB) UTIL_MIN=60 UTIL_MAX=62 REPORT=$(MEASURE_DIR)/cases/outline.txt \
 			$(MEASURE_OPENROAD) flow/measure/outline.tcl,\
 		^FAIL outline sbf_antenna utilization)
+
+# the top's markers with one more M4.S.2 marker in a partition, away from any memory
+measure-drc-pins-fault:
+	$(call measure_fault,$(MEASURE_DIR)/cases/drc_pins.log,\
+		cat $(TOP_SIGNOFF)/drc/violations.txt tests/cases/drc_marker_off_memory.txt > $(MEASURE_DIR)/cases/drc_markers.txt && \
+		python3 flow/measure/drc_memory_pins.py $(drc_pins_inputs) --violations $(MEASURE_DIR)/cases/drc_markers.txt \
+			--report $(MEASURE_DIR)/cases/drc_pins.txt,\
+		^FAIL drc-pins M4.S.2: .* 1 elsewhere)
 
 measure-holds-fault:
 	$(call measure_fault,$(MEASURE_DIR)/cases/hold_cut.log,\

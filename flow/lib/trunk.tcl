@@ -176,14 +176,18 @@ proc net_driver_inst {net} {
 
 # The tree builder's H-tree over a local root spans the region of most of its sinks and gives a
 # register far outside it the nearest leaf, which then drives a long wire to it. Each register
-# whose clock pin lies further than the distance (um) from its leaf driver gets a buffer of its own
-# instead, fed from the net that the leaf's parent hangs on: the one buffer takes the place of the
-# leaf and its parent, and with the wire before it, arrives about level with the leaf's other
-# sinks. It stands at the share of the way from that net's driver to the register. Clock gates
-# stay on their local roots. Returns the number of registers so served.
-proc isolate_far_registers {master_name distance share} {
+# whose clock pin lies further than the distance (um) from its leaf driver gets buffers of its own
+# instead, fed from the tree's root: the first net above the leaf that is one of the tree nets
+# given. The buffers stand at the shares of the way from the root's driver to the register; one
+# beside the root's driver keeps the long wire off the root net, whose other sinks it would slow.
+# Clock gates stay on their local roots. Returns the number of registers so served.
+proc isolate_far_registers {master_name distance tree_nets shares} {
     set block [ord::get_db_block]
     set limit [dbu $distance]
+    set roots {}
+    foreach net $tree_nets {
+        dict set roots [$net getName] $net
+    }
     set far {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -207,24 +211,33 @@ proc isolate_far_registers {master_name distance share} {
     }
     foreach entry $far {
         lassign $entry clock leaf length
-        set parent [net_driver_inst [[$leaf findITerm A] getNet]]
-        if {$parent eq "" || [$parent findITerm A] eq "NULL"} {
-            error "clock: [[$clock getInst] getName] is far from its leaf [$leaf getName], which has no buffer before it"
+        # up through the tree's buffers to its root net
+        set source [$clock getNet]
+        while {![dict exists $roots [$source getName]]} {
+            set driver [net_driver_inst $source]
+            if {$driver eq "" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} {
+                error "clock: [[$clock getInst] getName] is far from its leaf [$leaf getName], and no tree root lies above [$source getName]"
+            }
+            set source [[$driver findITerm A] getNet]
         }
-        set source [[$parent findITerm A] getNet]
         set from [net_driver_inst $source]
         if {$from eq ""} {
-            error "clock: the net $source before [$parent getName] has no driving cell"
+            error "clock: the root net [$source getName] has no driving cell"
         }
         lassign [iterm_centre [$from findITerm Y]] from_x from_y
         lassign [iterm_centre $clock] x y
         set name "[[$clock getInst] getName]_clock"
         regsub -all {[^A-Za-z0-9_]} $name _ name
         $clock disconnect
-        $clock connect [place_clock_buffer $master_name $name $source \
-            [expr {round($from_x + $share * ($x - $from_x))}] [expr {round($from_y + $share * ($y - $from_y))}]]
-        puts [format "clock: %s was %.1f um from its leaf %s, now on a buffer of its own from %s" \
-            [[$clock getInst] getName] [microns $length] [$leaf getName] [$from getName]]
+        set net $source
+        set step 0
+        foreach share $shares {
+            set net [place_clock_buffer $master_name ${name}_[incr step] $net \
+                [expr {round($from_x + $share * ($x - $from_x))}] [expr {round($from_y + $share * ($y - $from_y))}]]
+        }
+        $clock connect $net
+        puts [format "clock: %s was %.1f um from its leaf %s, now on %d buffers of its own from %s" \
+            [[$clock getInst] getName] [microns $length] [$leaf getName] [llength $shares] [$source getName]]
     }
     return [llength $far]
 }

@@ -143,12 +143,17 @@ set tree_nets [concat $root_nets [gated_nets [concat $local_nets [list $dfe_tap]
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] -root_buf $clock_buffer \
     -buf_list $clock_buffers -sink_clustering_enable -dont_use_dummy_load -no_insertion_delay
 # a register far from its leaf: on make_signoff_3's top_7 the tree builder left fft_tvalid_reg 137 um
-# from its leaf (64.8 ps clock slew at TT, 52.6 ps after the port registers' mean at SS). A trial on
-# that clock-stage database put a BUFx12 fed from the leaf's parent's net 0.7 of the way to it:
-# 22 ps slew, 27 ps after the mean of the gated port registers at SS by placement estimate (58 ps before)
-# Only registers over 100 um away are served: the next furthest register sink on that database was
-# 57 um from its leaf.
-puts "clock: [isolate_far_registers $clock_buffer 100 0.7] far registers on a buffer of their own"
+# from its leaf (64.8 ps clock slew at TT, 52.6 ps after the port registers' mean at SS), and on
+# top_9 u_stream.skid_valid_reg 57 um (58.0 ps after the mean at SS in so_top_9, against 50), both on
+# the free tree of column 3, whose other sinks lie along the spine. The next furthest register was
+# 47 um from its leaf. Trials on top_9's clock-stage database (placement estimate, SS): a buffer from
+# the leaf's grandparent net 0.7 of the way, as before, put skid_valid_reg 54 ps after the mean of
+# all registers; one beside the root of the free tree 16 ps before it, but its 111 um wire gave
+# 87 ps of clock slew at TT (limit 60), and a single buffer further out loaded the root net and
+# delayed the column's merge registers by up to 11 ps. Two BUFx12 from the root, at 0.1 and 0.7 of
+# the way, put skid_valid_reg 3 ps and fft_tvalid_reg 43 ps after the mean (67 ps before), both at
+# 24 ps of clock slew at SS and 20 ps at TT, and moved the merge registers by 3 ps.
+puts "clock: [isolate_far_registers $clock_buffer 50 $tree_nets {0.1 0.7}] far registers on buffers of their own"
 detailed_placement -max_displacement $legal_displacement
 
 # chains in the order of the tree, so that neighbours share a leaf and shift needs no hold buffers

@@ -77,11 +77,15 @@ proc route_eco {drc_report rounds} {
 set before [cell_masters]
 global_route -start_incremental
 keep_isolated_outputs $north_partitions
-# slew is repaired with a 20% margin, as in the partition's ECO: the ECO's route lengthens nets that
-# it takes again, and sign-off found 20 pins over the 320 ps limit at FF after eco-7 of the top, where
-# repair without a margin had found one (so_top_7; the 93-pin net g_column[0].u_merge/net2581 went
-# from 307 ps on the routed database to 331 ps after the ECO's route)
-repair_routed_level $before {-slew_margin 20} [list -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent] \
+# slew is repaired with a 30% margin. The ECO's route lengthens nets that it takes again and lays
+# new wires beside old ones: sign-off found 20 pins over the 320 ps limit at FF after eco-7 of the
+# top, where repair without a margin had found one (so_top_7; the 93-pin net
+# g_column[0].u_merge/net2581 went from 307 ps on the routed database to 331 ps after the ECO's
+# route), and with a 20% margin the ECO of top_9 buffered the net to scan_out[21]'s output buffer,
+# whose new wire then ran beside the net to scan_out[28]'s and added 10 fF to its 22 fF: 243 ps on
+# the routed database, 369 ps after the ECO (so_top_9). The long scan outputs of column 3 run as
+# one bundle to the north-east corner; at 30% the repair takes every net above 224 ps.
+repair_routed_level $before {-slew_margin 30} [list -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent] \
     [list -max_displacement $legal_displacement]
 # wires that the routing stage split on a pin stop the ECO's route with DRT-1231 (see route_eco), so
 # they go before the first route, as in the partition's ECO. eco-6 removed them only after its first
