@@ -65,7 +65,7 @@ Each item has a record in `runs/open_items.rst`.
 - `make signoff` has not run to its end as one command from a clean checkout (make_signoff_3 was finished by hand).
 - The rebuilt top is not signed off: port skew of `u_stream.skid_valid_reg`, slew at the output buffer of `scan_out[28]` after the ECO's route, and DRC markers at a memory's pins inside the partitions, which the command reports only at the top (so_top_9).
 - `signoff run --release` has not run at the top.
-- At the top the command reports 48 DRC markers inside the memories' pins that the partition's own run excuses; it stands as a `tool:` item, and no own check of those places stands in yet.
+- At the top the command reports 48 DRC markers inside the memories' pins that the partition's own run excuses; it stands as a `tool:` item, and the project's own check `make measure-drc-pins` stands in for that rule: it places each M4.S.2 marker of the top's run between a memory's signal pin and its rail, which the kit's LEF sets 24 nm apart, and fails on any other (48 of 48 on so_top_9).
 - The top's DRC judges a sample of its windows.
 - Resets need a minimum assertion width of 8 cycles of `clk` (crossing FIFO).
 - Mutant survivors that the specification leaves free.
