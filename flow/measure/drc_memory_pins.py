@@ -15,6 +15,8 @@ import re
 import sys
 from pathlib import Path
 
+from inputs import Failure, need
+
 RULE = "M4.S.2"
 # the rule's spacing, um
 RULE_SPACING = 0.040
@@ -25,16 +27,6 @@ GRID = 0.0005
 MARKER = re.compile(r"^(\S+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+)$")
 COMPONENT = re.compile(r"^\s*- (\S+) (\S+) .*\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+) ;")
 UNITS = re.compile(r"^UNITS DISTANCE MICRONS (\d+) ;")
-
-
-class Failure(Exception):
-    pass
-
-
-def need(path):
-    if not path.is_file():
-        raise Failure(f"missing {path}")
-    return path
 
 
 def read_markers(path):

@@ -9,6 +9,8 @@ import textwrap
 import tomllib
 from pathlib import Path
 
+from inputs import Failure, need
+
 RAILS = ("VDD", "VDD_SW", "VSS")
 # the partition's own pin on each rail of the top
 PARTITION_PIN = {"VDD": "VDD", "VDD_SW": "VDD", "VSS": "VSS"}
@@ -27,16 +29,6 @@ BUMP_NOTE = re.compile(r"^(\w+) at the (\d+) points of power\.sources$")
 PIN_NOTE = re.compile(r"^(\w+) over its (\d+) pin shapes on (\w+)$")
 WATTS_LINE = "set ::so::watts [list "
 TCL_WORD = re.compile(r'"((?:[^"\\]|\\.)*)"')
-
-
-class Failure(Exception):
-    pass
-
-
-def need(path):
-    if not path.is_file():
-        raise Failure(f"missing {path}")
-    return path
 
 
 def half_step(text):
