@@ -34,6 +34,8 @@ define ir_fault
 	@grep -E '$(strip $(3))' $(IR_FAULT_DIR)/$(1).log || { echo "$@: $(1) failed for another reason"; exit 1; }
 endef
 
+# the last case is three times the full load: twice it put VSS at 2.955% on so_top_9 and so_ant_10,
+# under the limit
 ir-rails-fault:
 	@rm -rf $(IR_FAULT_DIR)
 	@$(call ir_case,partition_no_vss,$(RELEASE_ANT_SIGNOFF)) && rm $(IR_FAULT_DIR)/partition_no_vss/ir/VSS.log
@@ -47,8 +49,8 @@ ir-rails-fault:
 		sed 's|"drop/VDD_SW"|"drop/removed"|' $(RELEASE_TOP_SIGNOFF)/report.json > $(IR_FAULT_DIR)/top_no_vdd_sw/report.json
 	$(call ir_fault,top_no_vdd_sw,--top $(IR_FAULT_DIR)/top_no_vdd_sw --partition $(RELEASE_ANT_SIGNOFF),\
 		^FAIL ir VDD_SW: VDD_SW has no figures)
-	$(call ir_fault,double_load,--top $(RELEASE_TOP_SIGNOFF) --partition $(RELEASE_ANT_SIGNOFF) --load 2,\
-		^FAIL ir VSS: .* at 2 x full load)
+	$(call ir_fault,triple_load,--top $(RELEASE_TOP_SIGNOFF) --partition $(RELEASE_ANT_SIGNOFF) --load 3,\
+		^FAIL ir VSS: .* at 3 x full load)
 	@echo "$@: every planted fault failed the sum"
 
 # NAME=SOURCE of each file of a level: $(1) level, $(2) its sign-off folder, $(3) its GDS, $(4) the

@@ -155,3 +155,5 @@ Run ir_rails_4 (top_9)
 ----------------------
 
 ``make ir-rails TOP_SIGNOFF=build/signoff/sbf_top ANT_SIGNOFF=build/signoff/sbf_antenna IR_RAILS_RUN=ir_rails_4`` on so_top_9 (final-9) and so_ant_10 (final-6) gave the figures of ir_rails_3 to the last digit: VDD 1.819%, VDD_SW 1.773% and VSS 1.847% at 1.25 times full load, top 1.1127%, 1.0756% and 1.1416% at 1 x. final-9 has the grid and the placement of final-7, and so_top_9 the same power (386.56 mW).
+
+``make ir-rails-fault`` on so_top_9 and so_ant_10 (run ir_rails_fault_4) did not fail its last case: twice the full load gave VSS 2.955%, under the 3% limit, since the drop at 1 x fell from the build on which that case was written (3.043% at twice the load there). The case now takes three times the full load, and failed as planted (VSS 4.433%); the other three planted faults failed as before.
