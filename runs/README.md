@@ -116,3 +116,4 @@ Sign-off runs of the RTL and bench:
 | ci_rehearsal_5 | both | `.ci/run` on a fresh clone of dce6d58 with an empty HOME | pass: "ci: every check passed", 20 min 54 s |
 | clk_far_4 | sbf_top | trials on top_9's clock-stage database (placement estimate; mean of all registers 591.7 ps at SS): `u_stream.skid_valid_reg` (57 um from its leaf, 671.6 ps) on a buffer from its leaf's grandparent's net, beside its stream's clock gate, from the root of the free tree of column 3 at 0.15 to 0.7 of the way, and on two buffers from that root | grandparent's net 645.8 ps; beside the gate 537.3 ps; root at 0.15: 573.3 ps but 86.6 ps of clock slew at TT; root at 0.55: 567.0 ps, the column's merge registers 11 ps later; two BUFx12 at 0.1 and 0.7: 595.0 ps and 19.4 ps at TT, `fft_tvalid_reg` 634.8 ps (658.6 before); kept for registers over 50 um from their leaf (commit a2eda58) |
 | drc_pins_1 | sbf_top | `make measure-drc-pins` and `make measure-drc-pins-fault` on so_top_9's marker list, final-9 and final-6 | pass: 48 of 48 M4.S.2 markers between a memory's signal pin and its rail (24 nm apart in the kit's LEF), in `u_filter.u_sample_ram_a` of partitions 3 to 7; with one marker planted away from the memories: FAIL, 1 elsewhere |
+| ci_rehearsal_6 | both | `.ci/run` on a fresh clone of 337371b with an empty HOME, beside the top's global route and route | pass: "ci: every check passed", 21 min 41 s |
