@@ -9,7 +9,7 @@ sbf_top_CORES ?= 7
 # proofs
 sbf_top_route_CORES ?= 7
 sbf_top_eco_route_CORES ?= 12
-sbf_top_eco_slew_CORES ?= 12
+sbf_top_eco_fix_CORES ?= 12
 SIGNOFF_JOBS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME

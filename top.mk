@@ -1,6 +1,6 @@
 # routing, finishing and views of the top
 
-.PHONY: views-sbf_top clock-views-sbf_top grt-sbf_top route-sbf_top extract-sbf_top eco-route-sbf_top eco-slew-sbf_top final-sbf_top gds-sbf_top image-final-sbf_top ir-sbf_top ir-sbf_top-fault \
+.PHONY: views-sbf_top clock-views-sbf_top grt-sbf_top route-sbf_top extract-sbf_top eco-route-sbf_top eco-fix-sbf_top final-sbf_top gds-sbf_top image-final-sbf_top ir-sbf_top ir-sbf_top-fault \
 	bumps-sbf_top check-upf check-upf-fault release-sbf_top
 
 # the top's stages read run-time copies of the partition's Liberty views (flow/sbf_top/views.py), and
@@ -59,12 +59,12 @@ eco-route-sbf_top: extract-sbf_top
 		$(sbf_top_CONSTRAINTS) $(sbf_top_ROUTED_VIEWS) build/sbf_top/5_2_extract.spef $(VIEWS)/sbf_antenna.lef,\
 		SPEF=build/sbf_top/5_2_extract.spef PARTITION_LEF=$(VIEWS)/sbf_antenna.lef)
 
-# slew repaired once more on the ECO's own extraction, with the touched nets routed again. Not yet
-# in the chain to the final stage: its one trial (eco_slew_1 on top_9) routed 2 nets again and its
-# route went from 318 to 307 markers and then past 4,000 in its third pass, and was stopped.
-# TOP_FINAL_SOURCE=5_4_eco.odb finishes from it.
-eco-slew-sbf_top: eco-route-sbf_top
-	$(call openroad_stage,sbf_top,eco_slew,5_3_eco.odb,5_4_eco.odb,\
+# the last slew, hold and port-skew fixes on the ECO's own extraction, with the touched nets routed
+# again. TOP_FINAL_SOURCE=5_4_eco.odb finishes from it. Its slew-only first form (eco_slew_1 on
+# top_9) routed 2 nets again without removing the wires split on a pin, stalled at 307 markers and
+# diverged, and was stopped.
+eco-fix-sbf_top: eco-route-sbf_top
+	$(call openroad_stage,sbf_top,eco_fix,5_3_eco.odb,5_4_eco.odb,\
 		$(sbf_top_CONSTRAINTS) $(sbf_top_ROUTED_VIEWS) build/sbf_top/5_3_eco.spef $(VIEWS)/sbf_antenna.lef,\
 		SPEF=build/sbf_top/5_3_eco.spef PARTITION_LEF=$(VIEWS)/sbf_antenna.lef)
 
@@ -72,7 +72,7 @@ eco-slew-sbf_top: eco-route-sbf_top
 # as it is now, from the ECO's database. TOP_FINAL_SOURCE=5_2_route.odb finishes the routed database
 # without the ECO.
 TOP_FINAL_SOURCE ?= 5_3_eco.odb
-final-sbf_top: $(if $(filter 5_3_eco.odb,$(TOP_FINAL_SOURCE)),eco-route-sbf_top,$(if $(filter 5_4_eco.odb,$(TOP_FINAL_SOURCE)),eco-slew-sbf_top,route-sbf_top views-sbf_top))
+final-sbf_top: $(if $(filter 5_3_eco.odb,$(TOP_FINAL_SOURCE)),eco-route-sbf_top,$(if $(filter 5_4_eco.odb,$(TOP_FINAL_SOURCE)),eco-fix-sbf_top,route-sbf_top views-sbf_top))
 	$(call openroad_stage,sbf_top,final,$(TOP_FINAL_SOURCE),6_final.odb,\
 		$(sbf_top_CONSTRAINTS) $(sbf_top_ROUTED_VIEWS) $(VIEWS)/sbf_antenna.lef,PARTITION_LEF=$(VIEWS)/sbf_antenna.lef)
 
