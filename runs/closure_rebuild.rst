@@ -456,3 +456,75 @@ The DRC markers did not change with the memories' LEF and Liberty named in the t
 On final-9's netlist the project's scripts passed (run own_9): the scan shift of the partition's 4 chains and 71 of 71 checks of the top's chains (clamp register at 1 on all 2,577 cycles), the UPF check of both levels (292 isolated outputs at the top), the four-state clamp bench (1,319 cycles, 32 beats of antennas 0 to 3, no unknown on 1,311 edges, beat signature 4a625977) and the reset bench (0 of 320 edges); the 9 proofs of ``make formal`` passed in a run of their own beside the slew pass. The drop per rail came out as in ir_rails_3 (run ir_rails_4). The release folder and the measurements were not run on final-9.
 
 A ``make image-final-sbf_top`` without the route's thread count of top_9 found the route stage's command changed and started it; it was stopped by its process group 20 seconds in, but the stage had already removed ``5_2_route.odb``, and its log now holds only that start. The figures of top_9's route above were read before. The ECO's and the final databases were untouched, and the layout picture of final-9 (``runs/images/sbf_top_final9.png``) was rendered from the final DEF with the flow's renderer directly.
+
+The misses of so_top_9 taken up (top_10)
+----------------------------------------
+
+**Port skew of the stream's ungated register.** On top_9's clock-stage database (placement estimate, SS; mean of all 4,141 register clock pins 591.7 ps), ``u_stream.skid_valid_reg`` was at 671.6 ps, 57 um from its leaf on the free tree of column 3, whose root ``clk_free_3`` stands at the column's tap by the spine. Trials (clk_far_4) moved it to a buffer of its own: fed from the leaf's grandparent's net 0.7 of the way, as the rule of top_9 did for ``fft_tvalid_reg``, it came to 645.8 ps; fed beside the stream's clock gate from the gate's own clock net, 537.3 ps; fed from ``clk_free_3`` with one BUFx12 at 0.15, 0.4, 0.55 and 0.7 of the way, 573.3 to 569.0 ps, but with 86.6 ps of clock slew at TT for the nearest place (limit 60) and up to 11 ps later arrivals at the column's merge registers for the further ones, whose long wire loads the root net. Two BUFx12 from the root, one beside its driver (0.1) and one at 0.7, gave 595.0 ps and 19.4 ps of slew at TT, ``fft_tvalid_reg`` 634.8 ps (658.6 ps on its old buffer), and moved the merge registers by 3 ps. The clock stage now serves every register over 50 um from its leaf so (commit a2eda58); on top_9's placement those are the two registers of the stream, and the next is 47 um from its leaf.
+
+**Slew after the ECO's route.** The net to ``scan_out[28]``'s output buffer did not change its route in eco-9: its resistance in the ECO's extraction equals that on the routed database (4,676 ohm), and its capacitance rose from 21.9 to 30.3 fF, 8.4 fF of it coupling to ``net3826``, the new net that the ECO's slew repair made when it buffered the neighbouring net to ``scan_out[21]``'s output buffer (``wire3827``). The long scan outputs of column 3 run as one bundle to the north-east corner. The ECO's slew margin went from 20% to 30%, which repairs every net over 224 ps at SS on the routed database (commit a2eda58).
+
+**The DRC markers.** ``make measure-drc-pins`` now stands in for the ``tool:`` row (run drc_pins_1, above in the open items).
+
+The top was built again from its clock stage (run top_10, commits a2eda58 to 33b7427), with the partition's final-6 unchanged, route and ECO on 12 threads.
+
+.. list-table:: Stages of top_10
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - tree
+     - 81 s
+     - ``fft_tvalid_reg`` (136.9 um) and ``u_stream.skid_valid_reg`` (56.8 um) each on two buffers from ``clk_free_3``; 377 hold buffers; by placement estimate at SS ``u_stream.skid_valid_reg`` 595.0 ps and ``fft_tvalid_reg`` 634.8 ps against a mean of 591.6 ps, clock slew 23.4 and 24.6 ps
+   * - global route
+     - 261 s
+     - no overflow, 240,251 um; setup +42.8 ps and hold -17.0 ps before repair, 27 slew and 518 hold buffers (363 on top_9); by path class 895 hold buffers in the two stages: 290 scan shift, 475 functional, 125 ports, 5 partition pins
+   * - detailed route
+     - 3,281 s
+     - 0 markers
+   * - extraction and ECO (eco-10)
+     - 3,263 s
+     - 65 slew buffers (30% margin) and 129 hold buffers; 703 nets split on a pin removed and 2,731 nets rerouted; route clean in round 1 (6,187, 596, 468, 13, 3, 3 and 0 markers); setup +16.9 ps on the ECO's extraction
+   * - final stage and GDS
+     - 147 s
+     - final-10
+
+Sign-off of final-10 (run so_top_10, ``--record``, fourteen jobs) was stopped by its process group in its drc, 25 minutes in, once every other check had ended, so that the fixes below could run on the whole machine; it wrote no figure to ``runs/signoff.csv``. Of the checks that ended, 23 passed and three failed (drc, levels and goals had not ended):
+
+.. list-table:: Misses of so_top_10 on final-10
+   :header-rows: 1
+
+   * - check
+     - miss
+   * - clocks
+     - port skew at SS: ``u_power/power_good_reg`` 59.4 ps after the mean of 537.3 ps (54.1 ps in ``func_off``), with ``pwr_off_ack_reg`` and ``off_request_reg``, 3 of 76 port registers; ``u_stream.skid_valid_reg`` at 543.4 ps (6.1 ps after the mean, 58.0 ps in so_top_9) and ``fft_tvalid_reg`` at 585.1 ps (47.8 ps)
+   * - slack
+     - hold at FF in every mode: -7.4 ps from ``g_column[1].u_merge/u_output.skid_data[16]_reg`` to ``east_beat[16]_reg``, 69 endpoints, all ``east_beat`` registers of column 1's merge node; setup passes
+   * - electrical
+     - slew at SS: ``wire2995/A`` 355.0 ps and ``output2857/A`` 321.8 ps (limit 320), both driven by BUFx2 repeaters that the ECO's slew repair put at the start of a long wire (``wire3983``, ``wire4043``)
+
+The registers of ``u_power`` hang on the free tree of column 3, whose root now also drives the first of the stream registers' buffers; at so_top_9 they were under 584.4 ps. The ``east_beat`` registers of column 1 take their clock through the merge node's main clock gate, which the clock stage hung on column 2's tap by its place between the two taps, 95 ps after their launching registers' clock through column 1's tap; the ECO's hold repair met them with its 5 ps margin on the routed database's parasitics, and the ECO's own route took 12 ps of it.
+
+The project's scripts passed on final-10 (run own_10): the scan shift of 4 and 71 of 71 checks, the UPF check of both levels, the four-state clamp and reset benches and the 9 proofs of ``make formal``.
+
+The last fixes (eco_fix_1, top_10b)
+-----------------------------------
+
+On the ECO's own extraction of final-10 the flow's figures equalled sign-off's: 355.0 and 321.8 ps at the two pins, hold -7.4 ps at FF, ``u_power/power_good_reg`` 62.9 ps after the mean (sign-off 59.4). The slew-only stage of top_9 became ``eco_fix`` (``make eco-fix-sbf_top``, ``5_4_eco.odb``, commit of this section): on the ECO's extraction it moves each port register over 50 ps after the mean clock arrival at SS to the net above its leaf, repairs slew with a 20% margin and hold with 10 ps, removes the wires split on a pin as the ECO does, and routes the touched nets again. The port registers are those on paths from the data inputs and to the data outputs, scan, clocks and resets aside; the stage found 76, the count that sign-off gives.
+
+.. list-table:: eco_fix_1 on final-10's ECO database (12 threads, 2,660 s)
+   :header-rows: 1
+
+   * - step
+     - result
+   * - port registers
+     - ``u_power/off_request_reg``, ``power_good_reg`` and ``pwr_off_ack_reg`` (62.3 to 62.9 ps after the mean) moved from ``clknet_4_0__leaf_clk_free_3`` to ``clknet_3_0_0_clk_free_3``
+   * - repair
+     - 6 slew buffers on 4 nets; 298 hold buffers for 75 endpoints
+   * - route
+     - 673 nets split on a pin removed and 2,089 nets rerouted; clean in round 1 (2,746, 356, 296, 3 and 0 markers)
+   * - after, on its own extraction
+     - no pin over its slew limit; hold +9.6 ps; setup +20.9 ps; no port register over 50 ps from the mean
+
+Its first start was stopped by its process group three minutes in: it took the first pin of a path to an output as the register, and found only the two port registers of ``u_power`` that capture inputs. Its slew-only form eco_slew_1 had routed without removing the wires split on a pin and diverged; with them removed the route converged as the ECO's does. The final stage, the GDS and the top's views were made from ``5_4_eco.odb`` (final-10b).

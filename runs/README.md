@@ -117,3 +117,7 @@ Sign-off runs of the RTL and bench:
 | clk_far_4 | sbf_top | trials on top_9's clock-stage database (placement estimate; mean of all registers 591.7 ps at SS): `u_stream.skid_valid_reg` (57 um from its leaf, 671.6 ps) on a buffer from its leaf's grandparent's net, beside its stream's clock gate, from the root of the free tree of column 3 at 0.15 to 0.7 of the way, and on two buffers from that root | grandparent's net 645.8 ps; beside the gate 537.3 ps; root at 0.15: 573.3 ps but 86.6 ps of clock slew at TT; root at 0.55: 567.0 ps, the column's merge registers 11 ps later; two BUFx12 at 0.1 and 0.7: 595.0 ps and 19.4 ps at TT, `fft_tvalid_reg` 634.8 ps (658.6 before); kept for registers over 50 um from their leaf (commit a2eda58) |
 | drc_pins_1 | sbf_top | `make measure-drc-pins` and `make measure-drc-pins-fault` on so_top_9's marker list, final-9 and final-6 | pass: 48 of 48 M4.S.2 markers between a memory's signal pin and its rail (24 nm apart in the kit's LEF), in `u_filter.u_sample_ram_a` of partitions 3 to 7; with one marker planted away from the memories: FAIL, 1 elsewhere |
 | ci_rehearsal_6 | both | `.ci/run` on a fresh clone of 337371b with an empty HOME, beside the top's global route and route | pass: "ci: every check passed", 21 min 41 s |
+| top_10 | sbf_top | clock stage to final again (commits a2eda58 to 33b7427: two buffers for each register over 50 um from its leaf, ECO slew margin 30%), with final-6; route and ECO on 12 threads | tree 377 hold buffers; global route no overflow, 518 hold buffers; route 3,281 s to 0 markers; ECO (eco-10): 65 slew and 129 hold buffers, 703 split nets removed, 2,731 nets rerouted, clean in round 1, 3,263 s |
+| so_top_10 | sbf_top | every check on final-10 with so_ant_10, fourteen jobs, --record; stopped by its process group in drc | 23 passed before the stop; failed clocks (`u_power/power_good_reg` 59.4 ps after the mean at SS, 3 of 76 port registers; `u_stream.skid_valid_reg` 6.1 ps), slack (hold -7.4 ps at FF, 69 `east_beat` endpoints of column 1's merge node), electrical (`wire2995/A` 355.0 ps, `output2857/A` 321.8 ps at SS); no figure written |
+| own_10 | both | scan shift, UPF check, four-state benches and `make formal` on final-10 and final-6 | pass: 4 and 71 of 71 scan checks; UPF both levels; clamp and reset benches; 9 proofs |
+| eco_fix_1 | sbf_top | the last-fix stage on final-10's ECO database (eco_fix, 12 threads, 2,660 s) | 3 port registers of `u_power` moved one level up the free tree of column 3; 6 slew and 298 hold buffers; 673 split nets removed, 2,089 nets rerouted, clean in round 1; on its own extraction no slew miss, hold +9.6 ps, setup +20.9 ps; final-10b |
