@@ -228,9 +228,9 @@ include release.mk
 # scripts; every part runs, and the target fails at the end if any part failed. The top is built
 # up to its global route on the partition's views at its clock-tree stage, beside the partition's
 # routing. Its detailed route reads the abstract of the routed partition before the partition's ECO,
-# beside that ECO, and its own ECO the final partition's views, once the partition's sign-off has
-# ended. Should the top's ECO fail, the part counts as failed and the routed top is finished without
-# it, so that sign-off still judges a top.
+# beside that ECO, and its own ECO and last fixes the final partition's views, once the partition's
+# sign-off has ended. Should the top's ECO or its last fixes fail, the part counts as failed and the
+# top is finished from the database before, so that sign-off still judges a top.
 # Thread counts of the two branches add up to the machine's 15 cores.
 SIGNOFF_DIR = build/signoff
 SIGNOFF_PARTITION_JOBS ?= 7
@@ -261,9 +261,11 @@ signoff:
 	while [ ! -f $(SIGNOFF_DIR)/partition_route.status ] && kill -0 $$partition 2>/dev/null; do sleep 20; done; \
 	$(MAKE) --no-print-directory route-sbf_top || failed=$$((failed + 1)); mark "top routed"; \
 	while [ ! -f $(SIGNOFF_DIR)/partition.status ] && kill -0 $$partition 2>/dev/null; do sleep 20; done; \
-	top_final=5_3_eco.odb; \
-	$(MAKE) --no-print-directory eco-route-sbf_top || { failed=$$((failed + 1)); top_final=5_2_route.odb; }; \
-	mark "top ECO"; \
+	top_final=5_4_eco.odb; \
+	if $(MAKE) --no-print-directory eco-route-sbf_top; then \
+		$(MAKE) --no-print-directory eco-fix-sbf_top || { failed=$$((failed + 1)); top_final=5_3_eco.odb; }; \
+	else failed=$$((failed + 1)); top_final=5_2_route.odb; fi; \
+	mark "top ECO and last fixes"; \
 	$(MAKE) --no-print-directory gds-sbf_top release-sbf_top TOP_FINAL_SOURCE=$$top_final || failed=$$((failed + 1)); \
 	mark "top GDS and views from $$top_final"; \
 	wait $$partition; cat $(SIGNOFF_DIR)/partition.log; \

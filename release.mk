@@ -21,7 +21,7 @@ ir-rails:
 
 # each case links the sign-off folders' files and replaces one: the partition without its VSS log,
 # a line in the top's VDD log that the script does not know, and the top's report without its VDD_SW
-# item. Twice the full load must exceed the limit.
+# item. Three times the full load must exceed the limit.
 IR_FAULT_DIR = $(IR_RAILS_DIR)/cases
 ir_case = mkdir -p $(IR_FAULT_DIR)/$(1) && cp -rs $(abspath $(2))/ir $(IR_FAULT_DIR)/$(1)/ir && \
 	ln -s $(abspath $(2))/report.json $(IR_FAULT_DIR)/$(1)/report.json

@@ -60,18 +60,17 @@ eco-route-sbf_top: extract-sbf_top
 		SPEF=build/sbf_top/5_2_extract.spef PARTITION_LEF=$(VIEWS)/sbf_antenna.lef)
 
 # the last slew, hold and port-skew fixes on the ECO's own extraction, with the touched nets routed
-# again. TOP_FINAL_SOURCE=5_4_eco.odb finishes from it. Its slew-only first form (eco_slew_1 on
-# top_9) routed 2 nets again without removing the wires split on a pin, stalled at 307 markers and
-# diverged, and was stopped.
+# again. Its slew-only first form (eco_slew_1 on top_9) routed 2 nets again without removing the
+# wires split on a pin, stalled at 307 markers and diverged, and was stopped.
 eco-fix-sbf_top: eco-route-sbf_top
 	$(call openroad_stage,sbf_top,eco_fix,5_3_eco.odb,5_4_eco.odb,\
 		$(sbf_top_CONSTRAINTS) $(sbf_top_ROUTED_VIEWS) build/sbf_top/5_3_eco.spef $(VIEWS)/sbf_antenna.lef,\
 		SPEF=build/sbf_top/5_3_eco.spef PARTITION_LEF=$(VIEWS)/sbf_antenna.lef)
 
 # fill, the final database with its DEF, netlist and extracted parasitics, on the partition's abstract
-# as it is now, from the ECO's database. TOP_FINAL_SOURCE=5_2_route.odb finishes the routed database
-# without the ECO.
-TOP_FINAL_SOURCE ?= 5_3_eco.odb
+# as it is now, from the database of the last fixes. TOP_FINAL_SOURCE=5_3_eco.odb finishes the ECO's
+# database without them, and 5_2_route.odb the routed database without the ECO.
+TOP_FINAL_SOURCE ?= 5_4_eco.odb
 final-sbf_top: $(if $(filter 5_3_eco.odb,$(TOP_FINAL_SOURCE)),eco-route-sbf_top,$(if $(filter 5_4_eco.odb,$(TOP_FINAL_SOURCE)),eco-fix-sbf_top,route-sbf_top views-sbf_top))
 	$(call openroad_stage,sbf_top,final,$(TOP_FINAL_SOURCE),6_final.odb,\
 		$(sbf_top_CONSTRAINTS) $(sbf_top_ROUTED_VIEWS) $(VIEWS)/sbf_antenna.lef,PARTITION_LEF=$(VIEWS)/sbf_antenna.lef)
