@@ -455,7 +455,7 @@ The DRC markers did not change with the memories' LEF and Liberty named in the t
 
 On final-9's netlist the project's scripts passed (run own_9): the scan shift of the partition's 4 chains and 71 of 71 checks of the top's chains (clamp register at 1 on all 2,577 cycles), the UPF check of both levels (292 isolated outputs at the top), the four-state clamp bench (1,319 cycles, 32 beats of antennas 0 to 3, no unknown on 1,311 edges, beat signature 4a625977) and the reset bench (0 of 320 edges); the 9 proofs of ``make formal`` passed in a run of their own beside the slew pass. The drop per rail came out as in ir_rails_3 (run ir_rails_4). The release folder and the measurements were not run on final-9.
 
-A ``make image-final-sbf_top`` without the route's thread count of top_9 found the route stage's command changed and started it; it was stopped by its process group 20 seconds in, but the stage had already removed ``5_2_route.odb``, and its log now holds only that start. The figures of top_9's route above were read before. The ECO's and the final databases were untouched, and the layout picture of final-9 (``runs/images/sbf_top_final9.png``) was rendered from the final DEF with the flow's renderer directly.
+A ``make image-final-sbf_top`` without the route's thread count of top_9 found the route stage's command changed and started it; it was stopped by its process group 20 seconds in, but the stage had already removed ``5_2_route.odb``, and its log now holds only that start. The figures of top_9's route above were read before. The ECO's and the final databases were untouched, and the layout picture of final-9 (since replaced by that of final-10b) was rendered from the final DEF with the flow's renderer directly.
 
 The misses of so_top_9 taken up (top_10)
 ----------------------------------------
@@ -528,3 +528,8 @@ On the ECO's own extraction of final-10 the flow's figures equalled sign-off's: 
      - no pin over its slew limit; hold +9.6 ps; setup +20.9 ps; no port register over 50 ps from the mean
 
 Its first start was stopped by its process group three minutes in: it took the first pin of a path to an output as the register, and found only the two port registers of ``u_power`` that capture inputs. Its slew-only form eco_slew_1 had routed without removing the wires split on a pin and diverged; with them removed the route converged as the ECO's does. The final stage, the GDS and the top's views were made from ``5_4_eco.odb`` (final-10b).
+
+Sign-off of final-10b (so_top_10b)
+----------------------------------
+
+``signoff run signoff/sbf_top.toml --record`` on final-10b with so_ant_10 (fourteen jobs, 6,894 s, with the project's scripts beside it) gave SIGNOFF OPEN: 28 checks passed and drc is open on its pending ``tool:`` row (the same 48 M4.S.2 markers inside ``u_filter.u_sample_ram_a`` of partitions 3 to 7; ``make measure-drc-pins`` placed all 48 between a memory's signal pin and its rail, run drc_pins_2). Setup +13.5 ps, hold +9.6 ps at FF, electrical and clocks pass at every corner: at SS ``u_stream.skid_valid_reg`` is 3.8 ps, ``u_power``'s three port registers 30.4 ps and ``fft_tvalid_reg`` 45.6 ps after the mean of 536.4 ps. Power 386.6 mW, 205,860 um of wire, 2,883.5 um2 of cells. ``runs/signoff.csv`` holds its figures. The scan shift, UPF and four-state scripts passed on its netlist (own_10b) and the drop per rail is as in ir_rails_4 (ir_rails_5). ``make release`` stopped, since the top's report says OPEN. ``signoff run --release`` was not run on final-10b.

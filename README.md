@@ -4,9 +4,9 @@ Tacana-SBF is the f-OFDM subband receive separator of an 8T8R 5G radio unit. Eac
 
 ![routed partition, final-6](runs/images/sbf_antenna_final6.png)
 
-![routed top, final-9](runs/images/sbf_top_final9.png)
+![routed top, final-10b](runs/images/sbf_top_final10b.png)
 
-**Status: the partition is signed off on the closure rebuild; the rebuilt top is not.** The partition `sbf_antenna` (final-6, built in run make_signoff_3 from a clean checkout of 9d2c883 and finished by hand in the same folder) passes its sign-off with the outline goal of 23,200 um2 (run `so_ant_10`, SIGNOFF PASS, 27 checks, recorded in `runs/signoff.csv`), and passes the release bars (run `so_ant_10_release`, `signoff run --release`, SIGNOFF PASS, 28 checks). The rebuilt top (682.56 x 326.70 um, final-9, built again from its clock stage at commit c06e02a in run top_9) routes and closes its ECO with no marker, meets setup (+25.7 ps) and hold (+0.7 ps) in every mode and corner, and passes routing, LVS, IR and 23 other checks, but its sign-off fails three (run `so_top_9`, SIGNOFF FAIL, 26 passed): the port skew of `u_stream.skid_valid_reg` (58.0 ps at SS against 50), the slew at the output buffer of `scan_out[28]` after the ECO's route (368.6 ps at SS against 320), and 48 DRC markers at a memory's pins inside the partitions, which the command reports at the top but not in the partition's own run (listed as a `tool:` item). Its figures are in `runs/signoff.csv`. The last signed-off top is eco-4 on the old outline (run `so_top_6`). `make signoff` has not run to its end as one command, and `signoff run --release` has not run at the top. These stand in `signoff/pending`. The RTL is frozen.
+**Status: the partition is signed off on the closure rebuild; the rebuilt top passes every check but DRC, which stands open as a `tool:` item.** The partition `sbf_antenna` (final-6) passes its sign-off with the outline goal of 23,200 um2 (run `so_ant_10`, SIGNOFF PASS, 27 checks) and the release bars (run `so_ant_10_release`, SIGNOFF PASS, 28 checks). The rebuilt top (682.56 x 326.70 um, final-10b: built again from its clock stage in run top_10 and finished by the last-fix stage `eco_fix`, run eco_fix_1) gives SIGNOFF OPEN in run `so_top_10b` (`--record`, 28 checks passed; setup +13.5 ps, hold +9.6 ps, clocks, electrical, routing, LVS and IR pass); the open check is DRC, whose 48 M4.S.2 markers lie inside the memories' pins, which the command reports at the top and not in the partition's own run; the project's `make measure-drc-pins` places all 48 there. Figures are in `runs/signoff.csv`. `make signoff` has not run to its end as one command, and `signoff run --release` has not run at the top. These stand in `signoff/pending`. The RTL is frozen.
 
 ## Targets
 
@@ -14,10 +14,10 @@ Figures come from the runs named in the last column, recorded in `runs/`. The me
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition setup +73.0 ps at SS, hold +8.8 ps at FF (extracted, every mode); top (final-9) setup +25.7 ps, hold +0.7 ps | so_ant_10; so_top_9 |
+| clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition setup +73.0 ps at SS, hold +8.8 ps at FF (extracted, every mode); top (final-10b) setup +13.5 ps, hold +9.6 ps | so_ant_10; so_top_10b |
 | workload | 30 taps over decimation per lane, no dropped sample | 30, 0 dropped | so_ant_10 (bench), `signoff --only design,bench` on `sbf_top` |
 | partition outline | square to 1.3:1, 54% routed, die at most 23,200 um2 | 151.092 x 151.200 um (22,845.1 um2), 53.4% routed (final-5) | so_ant_10; `make measure-outline` on final-5 |
-| top outline | die at most 228,000 um2 | 682.560 x 326.700 um (222,993 um2), rebuilt top not signed off | so_top_9 |
+| top outline | die at most 228,000 um2 | 682.560 x 326.700 um (222,993 um2), SIGNOFF OPEN on drc only | so_top_10b |
 | size | about 222,000 cells in all | partition 54,575 synthesized; top 14,820 synthesized; table per unit in the specification | so_ant_10, size_1 |
 | SLVT share | at most 25% | partition 1 of 56,436 cells | final-5's cell report |
 | M6 band | a third of the M6 tracks over each partition left to the top | 1,697 of 2,027 free, none of the 676 northmost used | `make measure-band` on final-5 |
@@ -25,10 +25,10 @@ Figures come from the runs named in the last column, recorded in `runs/`. The me
 | hold buffers | cut by three quarters | partition: 1,187 at the tree stage, 752 at global route and 44 in the ECO (1,983) against 5,655 (make_signoff_3 stage logs); top: 377 at the tree stage and 370 at global route against 7,221 and 1,105 | make_signoff_3; tclk_4 |
 | mutants | 85% of 30, 70% of 20 in control logic | partition 28/30 and 17/20; top 26/30 and 18/20 | so_ant_10, mut_top_1 |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.5% | so_ant_8, cov_top |
-| IR drop | 3% per rail at 1.25 x full load | VDD 1.819%, VDD_SW 1.773%, VSS 1.847% (top final-9 with partition final-6, scaled) | ir_rails_4 |
-| routing, DRC, LVS | clean | partition: 0 markers after its ECO, DRC and LVS pass; top final-9: routing and LVS pass, DRC 48 markers at a memory's pins inside the partitions | so_ant_10; so_top_9 |
-| scan | every chain shifts at both levels | partition's 4 chains pass on final-6; top's 71 checks pass on final-9 | own_9 (`make scan-sim SCAN_STAGE=6_final`) |
-| four-state | no unknown top output with switched outputs unknown, none after reset | pass on final-9's netlist: 1,319 cycles, 32 beats, 0 unknown; reset 0 of 320 edges | own_9 (`tests/fourstate/run.sh`) |
+| IR drop | 3% per rail at 1.25 x full load | VDD 1.819%, VDD_SW 1.773%, VSS 1.847% (top final-10b with partition final-6, scaled) | ir_rails_5 |
+| routing, DRC, LVS | clean | partition: 0 markers after its ECO, DRC and LVS pass; top final-10b: routing and LVS pass, DRC 48 markers at a memory's pins inside the partitions (all placed there by `make measure-drc-pins`) | so_ant_10; so_top_10b |
+| scan | every chain shifts at both levels | partition's 4 chains pass on final-6; top's 71 checks pass on final-10b | own_10b (`make scan-sim SCAN_STAGE=6_final`) |
+| four-state | no unknown top output with switched outputs unknown, none after reset | pass on final-10b's netlist (clamp and reset benches) | own_10b (`tests/fourstate/run.sh`) |
 
 ## RTL freeze
 
@@ -63,9 +63,9 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 Each item has a record in `runs/open_items.rst`.
 
 - `make signoff` has not run to its end as one command from a clean checkout (make_signoff_3 was finished by hand).
-- The rebuilt top is not signed off: port skew of `u_stream.skid_valid_reg`, slew at the output buffer of `scan_out[28]` after the ECO's route, and DRC markers at a memory's pins inside the partitions, which the command reports only at the top (so_top_9).
+- The rebuilt top is not signed off: so_top_10b passes every check but DRC (the `tool:` item below).
 - `signoff run --release` has not run at the top.
-- At the top the command reports 48 DRC markers inside the memories' pins that the partition's own run excuses; it stands as a `tool:` item, and the project's own check `make measure-drc-pins` stands in for that rule: it places each M4.S.2 marker of the top's run between a memory's signal pin and its rail, which the kit's LEF sets 24 nm apart, and fails on any other (48 of 48 on so_top_9).
+- At the top the command reports 48 DRC markers inside the memories' pins that the partition's own run excuses; it stands as a `tool:` item, and the project's own check `make measure-drc-pins` stands in for that rule: it places each M4.S.2 marker of the top's run between a memory's signal pin and its rail, which the kit's LEF sets 24 nm apart, and fails on any other (48 of 48 on so_top_9 and on so_top_10b).
 - The top's DRC judges a sample of its windows.
 - Resets need a minimum assertion width of 8 cycles of `clk` (crossing FIFO).
 - Mutant survivors that the specification leaves free.

@@ -121,3 +121,6 @@ Sign-off runs of the RTL and bench:
 | so_top_10 | sbf_top | every check on final-10 with so_ant_10, fourteen jobs, --record; stopped by its process group in drc | 23 passed before the stop; failed clocks (`u_power/power_good_reg` 59.4 ps after the mean at SS, 3 of 76 port registers; `u_stream.skid_valid_reg` 6.1 ps), slack (hold -7.4 ps at FF, 69 `east_beat` endpoints of column 1's merge node), electrical (`wire2995/A` 355.0 ps, `output2857/A` 321.8 ps at SS); no figure written |
 | own_10 | both | scan shift, UPF check, four-state benches and `make formal` on final-10 and final-6 | pass: 4 and 71 of 71 scan checks; UPF both levels; clamp and reset benches; 9 proofs |
 | eco_fix_1 | sbf_top | the last-fix stage on final-10's ECO database (eco_fix, 12 threads, 2,660 s) | 3 port registers of `u_power` moved one level up the free tree of column 3; 6 slew and 298 hold buffers; 673 split nets removed, 2,089 nets rerouted, clean in round 1; on its own extraction no slew miss, hold +9.6 ps, setup +20.9 ps; final-10b |
+| so_top_10b | sbf_top | every check on final-10b with so_ant_10, fourteen jobs, --record, beside own_10b | SIGNOFF OPEN: 28 passed, open drc (the 48 M4.S.2 markers inside the memories, a `tool:` row); setup +13.5 ps, hold +9.6 ps; `u_power/power_good_reg` 30.4 ps and `fft_tvalid_reg` 45.6 ps after the mean at SS (limit 50); 386.6 mW; 6,894 s with the own scripts beside |
+| own_10b | both | scan shift, UPF check and four-state benches on final-10b and final-6 | pass: 4 and 71 of 71 scan checks; UPF both levels; clamp and reset benches |
+| ir_rails_5, drc_pins_2 | both | `make ir-rails` and `make measure-drc-pins` on so_top_10b and so_ant_10 | pass: VDD 1.819%, VDD_SW 1.773%, VSS 1.847% at 1.25 x; 48 of 48 markers at a memory's signal pin beside its rail; `make release` then stopped, since so_top_10b says OPEN |
