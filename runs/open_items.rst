@@ -11,7 +11,7 @@ Sign-off in one command
 Top of the rebuild
 ------------------
 
-The rebuilt top is not signed off. Built again from its clock stage with its one far register on a clock buffer of its own (top_9), it routed to no marker and its ECO ended clean in its first round (Closure rebuild record, sections The misses of so_top_7 taken up and Sign-off of top_9). Sign-off so_top_9 on final-9 passed the clock slew of ``fft_tvalid_reg`` and the slew at FF that failed on final-7, and failed three checks. The port register ``u_stream.skid_valid_reg`` arrives 58.0 ps after the mean of the 76 port registers at SS (limit 50): it hangs on a leaf of the free tree of column 3, 57 um away and four buffer levels below that tree's root, where the stream's gated port registers sit behind their clock gate; the far-register rule of the clock stage serves only registers over 100 um from their leaf. The input of the output buffer of ``scan_out[28]`` has 368.6 ps of slew at SS and 327.0 ps at TT (limit 320): the ECO's route took that 157 um net again (243.0 ps before), and the slew pass written for it (eco_slew_1) did not converge in its route and was stopped. The DRC reports the 48 M4.S.2 markers of final-7 again, at a memory's signal and power pins inside the partitions, which the partition's own run takes as the memory's LEF pins and does not report; naming the memories' LEF and Liberty in the top's configuration did not change that, so the item stands as a ``tool:`` row. The project's own check ``make measure-drc-pins`` (``flow/measure/drc_memory_pins.py``) stands in for that rule: it maps each M4.S.2 marker of the top's report through the partitions' and memories' placements into the memory's own frame and passes only if it lies within the y span of one of the memory's M4 signal pins and of one of its M4 rails, at their ends, where the kit's LEF leaves 24 nm between them; on so_top_9 it placed all 48, in ``u_filter.u_sample_ram_a`` of partitions 3 to 7, and with one marker planted away from the memories (``make measure-drc-pins-fault``) it failed. It judges only the windows that the deck ran on. The last signed-off top is so_top_6 on eco-4 and the old outline.
+The rebuilt top is not signed off. final-10b (top_10 from its clock stage with the stream's far registers on two buffers from their tree's root, finished by the last-fix stage eco_fix) passes every check but drc in so_top_10b (SIGNOFF OPEN, 28 passed; Closure rebuild record, sections The misses of so_top_9 taken up, The last fixes and Sign-off of final-10b). The DRC reports the 48 M4.S.2 markers at a memory's signal and power pins inside the partitions, which the partition's own run takes as the memory's LEF pins and does not report; naming the memories' LEF and Liberty in the top's configuration did not change that, so the item stands as a ``tool:`` row. The project's own check ``make measure-drc-pins`` (``flow/measure/drc_memory_pins.py``) stands in for that rule: it maps each M4.S.2 marker of the top's report through the partitions' and memories' placements into the memory's own frame and passes only if it lies within the y span of one of the memory's M4 signal pins and of one of its M4 rails, at their ends, where the kit's LEF leaves 24 nm between them; on so_top_9 and so_top_10b it placed all 48, and with one marker planted away from the memories (``make measure-drc-pins-fault``) it failed. It judges only the windows that the deck ran on. The release bars have not run on final-10b. The last signed-off top is so_top_6 on eco-4 and the old outline.
 
 Top DRC by sample
 -----------------
