@@ -533,3 +533,38 @@ Sign-off of final-10b (so_top_10b)
 ----------------------------------
 
 ``signoff run signoff/sbf_top.toml --record`` on final-10b with so_ant_10 (fourteen jobs, 6,894 s, with the project's scripts beside it) gave SIGNOFF OPEN: 28 checks passed and drc is open on its pending ``tool:`` row (the same 48 M4.S.2 markers inside ``u_filter.u_sample_ram_a`` of partitions 3 to 7; ``make measure-drc-pins`` placed all 48 between a memory's signal pin and its rail, run drc_pins_2). Setup +13.5 ps, hold +9.6 ps at FF, electrical and clocks pass at every corner: at SS ``u_stream.skid_valid_reg`` is 3.8 ps, ``u_power``'s three port registers 30.4 ps and ``fft_tvalid_reg`` 45.6 ps after the mean of 536.4 ps. Power 386.6 mW, 205,860 um of wire, 2,883.5 um2 of cells. ``runs/signoff.csv`` holds its figures. The scan shift, UPF and four-state scripts passed on its netlist (own_10b) and the drop per rail is as in ir_rails_4 (ir_rails_5). ``make release`` stopped, since the top's report says OPEN. ``signoff run --release`` was not run on final-10b.
+
+Merge nodes on one tap (trials clk_col_1 and clk_col_2)
+-------------------------------------------------------
+
+The clock stage hangs each of ``clk``'s loads on the tap nearest to it, so a merge node placed between two taps can have its main gate on one tap and its free registers on the other, as column 1's had on final-10 (Sign-off of final-10, 95 ps between launch and capture). Two ways of keeping each merge node on one tap were tried on top_10's placement (``4_place.odb``), running the clock stage alone with two threads into a folder of their own and reading the latencies on its placement estimate at SS. Neither was taken into the flow, which still takes the nearest tap per load.
+
+.. list-table:: Clock stage of top_10 and the two trials (placement estimate)
+   :header-rows: 1
+
+   * - run
+     - rule
+     - top registers at SS
+     - hold buffers
+     - registers on buffers of their own
+     - worst setup slack after repair
+   * - top_10
+     - nearest tap per load
+     - 558.3 to 662.2 ps, mean 599.4
+     - 377
+     - 2
+     - -26.1 ps
+   * - clk_col_1
+     - merge node of column c on tap c
+     - 563.0 to 716.4 ps, mean 611.2
+     - 237
+     - 12
+     - +0.7 ps
+   * - clk_col_2
+     - merge node on the tap nearest the middle of its loads
+     - 523.8 to 663.2 ps, mean 588.5
+     - 611
+     - 4
+     - +2.5 ps
+
+The placer puts the merge nodes of columns 0 and 2 beside the taps of columns 1 and 3, towards the node that they feed. In clk_col_1 those nodes hang from the tap 163 um to their west; the free tree of column 0 then spans both columns, ten of the nodes' registers needed buffers of their own, and the latest top registers (column 0's node, the decoder and the broadcast pipeline, 711 to 716 ps) came 54 ps after top_10's latest, against the aim of 700 ps for the whole design. In clk_col_2 the nodes of columns 0 and 1 share tap 1 and those of columns 2 and 3 share tap 3, so each partition's outputs to a node on the other tap and the chain from column 1 to column 2 cross between taps, and hold repair added 611 buffers against 377. The hold miss of final-10 was closed by the last-fix stage instead (The last fixes). A rule that would serve both, such as placing each merge node at its own column's tap before the tree is built, was not tried.

@@ -124,3 +124,5 @@ Sign-off runs of the RTL and bench:
 | so_top_10b | sbf_top | every check on final-10b with so_ant_10, fourteen jobs, --record, beside own_10b | SIGNOFF OPEN: 28 passed, open drc (the 48 M4.S.2 markers inside the memories, a `tool:` row); setup +13.5 ps, hold +9.6 ps; `u_power/power_good_reg` 30.4 ps and `fft_tvalid_reg` 45.6 ps after the mean at SS (limit 50); 386.6 mW; 6,894 s with the own scripts beside |
 | own_10b | both | scan shift, UPF check and four-state benches on final-10b and final-6 | pass: 4 and 71 of 71 scan checks; UPF both levels; clamp and reset benches |
 | ir_rails_5, drc_pins_2 | both | `make ir-rails` and `make measure-drc-pins` on so_top_10b and so_ant_10 | pass: VDD 1.819%, VDD_SW 1.773%, VSS 1.847% at 1.25 x; 48 of 48 markers at a memory's signal pin beside its rail; `make release` then stopped, since so_top_10b says OPEN |
+| ci_rehearsal_7 | both | `.ci/run` on a fresh clone of de3f3ba with an empty HOME, beside the top's release bars and the trials clk_col_1 and clk_col_2 | pass: "ci: every check passed", 26 min 28 s |
+| clk_col_1, clk_col_2 | sbf_top | trials: the clock stage alone on top_10's placement, each merge node on one tap (its own column's, or the tap nearest the middle of its loads) | clk_col_1: 237 hold buffers (377 in top_10), latest top register 716.4 ps at SS (662.2); clk_col_2: 611 hold buffers, 663.2 ps; neither kept (Closure rebuild record, section Merge nodes on one tap) |
