@@ -148,6 +148,13 @@ measure-views-fault:
 		python3 flow/measure/view_corners.py sbf_top build/sbf_top/release/sbf_top_slow.lib \
 			build/sbf_top/release/sbf_top_typical.lib build/sbf_top/release/sbf_top_slow.lib,\
 		^FAIL views sbf_top fast against typical)
+	@sed -e 's/min_clock_tree_path/swapped_clock_tree_path/' -e 's/max_clock_tree_path/min_clock_tree_path/' \
+		-e 's/swapped_clock_tree_path/max_clock_tree_path/' build/sbf_antenna/views/sbf_antenna_slow.lib \
+		> $(MEASURE_DIR)/cases/swapped_slow.lib
+	$(call measure_fault,$(MEASURE_DIR)/cases/views_swapped.log,\
+		python3 flow/measure/view_corners.py sbf_antenna $(MEASURE_DIR)/cases/swapped_slow.lib \
+			build/sbf_antenna/views/sbf_antenna_typical.lib build/sbf_antenna/views/sbf_antenna_fast.lib,\
+		^FAIL views sbf_antenna slow: min_clock_tree_path above max_clock_tree_path)
 
 # the specification's utilization range moved to 60 to 62%, which no routed partition of this
 # outline reaches

@@ -82,7 +82,8 @@ release-check:
 	python3 flow/lib/release.py check $(RELEASE_OUT)
 
 # a small release of committed files must fail with a source missing, and its check with a file
-# removed or a file that differs from the one that a sign-off report lists
+# removed, a file that differs from the one that a sign-off report lists, or a report left open on
+# a row that is not a fault of the command
 RELEASE_FAULT_DIR ?= build/release_fault
 RELEASE_FAULT_FILES = $(foreach level,sbf_antenna sbf_top,$(level)/$(level).upf=upf/$(level).upf \
 	$(foreach sdc,$(sort $(wildcard constraints/$(level)/*.sdc)),$(level)/$(notdir $(sdc))=$(sdc)))
@@ -109,4 +110,10 @@ release-fault:
 	$(call release_fault,not_signed_off,python3 flow/lib/release.py pack --out $(RELEASE_FAULT_DIR)/not_signed_off \
 		--signed-off $(RELEASE_FAULT_DIR)/report.json $(RELEASE_FAULT_FILES),\
 		^FAIL release: upf/sbf_top.upf is not the file that sign-off)
+	@printf '%s\n' '{"top": "sbf_top", "verdict": "OPEN", "inputs": {}, "checks": {"drc": {"status": "open",' \
+		'"items": [{"name": "rule/M1.S.1", "status": "fail", "pending": "spacing not fixed yet"}]}}}' \
+		> $(RELEASE_FAULT_DIR)/open_report.json
+	$(call release_fault,open_not_tool,python3 flow/lib/release.py pack --out $(RELEASE_FAULT_DIR)/open_not_tool \
+		--signed-off $(RELEASE_FAULT_DIR)/open_report.json $(RELEASE_FAULT_FILES),\
+		^FAIL release: .*drc/rule/M1.S.1 is open on a row that is not a fault of the command)
 	@echo "$@: every planted fault failed the release"

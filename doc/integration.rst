@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-``sbf_top`` is delivered as a hardened block that contains its eight ``sbf_antenna`` partitions, placed in two rows of four. The chip connects it through the ports of the Interface chapter, the supply rails ``VDD``, ``VDD_SW`` and ``VSS`` on bumps, and the scan ports. Figures are those of the signed-off build unless a row names another run. That build is final-4 of the partition, signed off in so_ant_7, and eco-4 of the top, signed off in so_top_6 with final-4 inside.
+``sbf_top`` is delivered as a hardened block that contains its eight ``sbf_antenna`` partitions, placed in two rows of four. The chip connects it through the ports of the Interface chapter, the supply rails ``VDD``, ``VDD_SW`` and ``VSS`` on bumps, and the scan ports. Figures are those of the current build unless a row names another run. That build is final-6 of the partition, signed off in so_ant_10 and through the release bars in so_ant_10_release, both SIGNOFF PASS, and final-10b of the top with final-6 inside. The top of final-10b is not signed off. Its sign-off run so_top_10b ends SIGNOFF OPEN with 28 checks passed, because the DRC is open on a pending row that blames the sign-off command itself for 48 M4.S.2 markers inside the memories' pins in the partitions. The project's own check ``make measure-drc-pins`` places all 48 between a memory's signal pin and its rail (run drc_pins_2). The last top to pass sign-off is eco-4 with final-4 inside (so_top_6).
 
 Views
 -----
 
-``make release`` writes the views of both levels to ``build/release/``, one folder for each level and the drop reports in ``ir/``. ``SHA256SUMS`` holds the checksum of every file and ``sources.txt`` the file that each was copied from. The drop per rail is summed first, and the target fails there unless both sign-off runs exist. The partition's GDS and views are then built before the top's, which merge and read them. A file that a sign-off report lists as an input must be byte-identical to the file that sign-off read, or the pack fails. ``make release-check`` holds the folder against its manifest. The release packed from final-4 with so_ant_7, eco-4 with so_top_6 and the drop run ir_rails_1 (run release_1) holds 28 files, all of which match the manifest.
+``make release`` writes the views of both levels to ``build/release/``, one folder for each level and the drop reports in ``ir/``. ``SHA256SUMS`` holds the checksum of every file and ``sources.txt`` the file that each was copied from. The drop per rail is summed first, and the target fails there unless both sign-off runs exist. The partition's GDS and views are then built before the top's, which merge and read them. A file that a sign-off report lists as an input must be byte-identical to the file that sign-off read, or the pack fails. A level whose sign-off says PASS is packed as it is. A level whose sign-off says OPEN is packed only when every open item stands on a pending row whose reason starts with ``tool:``, and the pack then carries an ``open.txt`` that lists those items and is kept outside the manifest. Any other verdict stops the pack. ``make release-check`` holds the folder against its manifest. The pack of final-6 with so_ant_10, final-10b with so_top_10b and the drop run ir_rails_5 (run release_2) holds 28 files, all of which match the manifest, and its ``open.txt`` lists the one open item of the top, the DRC rule M4.S.2 on its ``tool:`` row.
 
 .. list-table::
    :header-rows: 1
@@ -22,13 +22,13 @@ Views
      - ``write_abstract_lef`` on ``6_final.odb``, after the block's own routing obstructions are removed. They only steer the block's own router, and without them the level above sees the free tracks (the partition's M6 band).
      - none
    * - ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
-     - ``write_timing_model``, one OpenROAD session for each corner, on ``6_final.odb`` with the flow's own extraction ``6_final.spef``, propagated clocks and ``func.sdc`` without its ``set_driving_cell`` line. The top's session holds the partitions by their views.
+     - ``write_timing_model``, one OpenROAD session for each corner, on ``6_final.odb`` with the flow's own extraction ``6_final.spef``, propagated clocks and ``func.sdc`` without its ``set_driving_cell`` line and its case analysis on ``test_mode``. The top's session holds the partitions by their views.
      - SS, 0.63 V, 100 C; TT, 0.70 V, 25 C; FF, 0.77 V, 0 C
    * - ``<level>.v``
      - Sign-off's ``layout/final.v``, written without the physical-only cells (cells without signal pins, such as taps and fill).
      - none
    * - ``<level>_slow.spef``, ``<level>_typical.spef``, ``<level>_fast.spef``
-     - Sign-off's extraction (``parasitics/SS.spef``, ``TT.spef``, ``FF.spef``). ASAP7 has one RC rule set, so the three files are byte-identical in so_ant_7 and in so_top_6.
+     - Sign-off's extraction (``parasitics/SS.spef``, ``TT.spef``, ``FF.spef``). ASAP7 has one RC rule set, so the three files are byte-identical in so_ant_10 and in so_top_10b.
      - one RC model
    * - ``func.sdc``, ``shift.sdc``, and ``func_off.sdc`` in the top
      - The repository's mode files (``constraints/<level>/``).
@@ -40,14 +40,14 @@ Views
      - ``make ir-rails``, the drop of both levels summed per rail (see Power).
      - TT, workload
 
-The driving cell is left out of the Liberty sessions because it would count into every arc, and the chip brings its own driver. The views are written from the flow's own extraction, while the released SPEF is sign-off's. The SDC files source ``/opt/signoff/sdc.tcl``, the sign-off command's procedures that set each port budget against the clock's mean arrival, and ``func_off.sdc`` sources ``constraints/sbf_top/func.sdc`` by its path from the repository's root. Where the files are read outside the repository, both must be provided or those lines replaced.
+The driving cell is left out of the Liberty sessions because it would count into every arc, and the chip brings its own driver. ``test_mode`` is left free because at 0 it holds every ``scan_out`` at 0 through the gate at the chain's end, and the views would then have no arc to the scan outputs. The views are written from the flow's own extraction, while the released SPEF is sign-off's. The SDC files source ``/opt/signoff/sdc.tcl``, the sign-off command's procedures that set each port budget against the clock's mean arrival, and ``func_off.sdc`` sources ``constraints/sbf_top/func.sdc`` by its path from the repository's root. Where the files are read outside the repository, both must be provided or those lines replaced.
 
 The memories (``fakeram_256x128`` and ``fakeregfile_128x64``) have a typical Liberty view only, which the sessions of every corner read. The slow and fast views of the partition are therefore estimates wherever a path touches a memory.
 
 Clocks
 ------
 
-.. list-table:: Clock pins, capacitance from the views of final-4 and eco-4
+.. list-table:: Clock pins, capacitance from the views of final-6 and final-10b
    :header-rows: 1
 
    * - pin
@@ -59,21 +59,21 @@ Clocks
      - ``sbf_antenna``
      - 1.0 ns
      - 10 ns
-     - 13.8, 14.0, 14.3 fF
+     - 12.5, 12.7, 13.0 fF
    * - ``clk``
      - ``sbf_top``
      - 1.0 ns
      - 10 ns
-     - 12.7, 13.0, 13.4 fF
+     - 2.9, 3.1, 3.3 fF
    * - ``dfe_clk``
      - ``sbf_top``
      - 1.6276 ns (614.4 MHz)
      - 10 ns
-     - 6.0, 6.2, 6.5 fF
+     - 3.3, 3.5, 3.7 fF
 
 ``clk`` and ``dfe_clk`` are asynchronous. Every path between them is bounded by a maximum delay of 1,000 ps without clock latency and has no hold check, because each is a Gray pointer or a reset into a two-stage synchronizer, or a FIFO word that the synchronized pointer qualifies. The registers take the rising edge, and every clock gate is an ``ICGx2`` with its test enable on ``scan_en``.
 
-Each Liberty view gives the insertion delay of its level's tree as the ``min_clock_tree_path`` and ``max_clock_tree_path`` entries of the clock pin, for a rising and a falling edge at the pin. The tables give them as the views of final-4 (``build/sbf_antenna/views/``, kept as ``build/keep_final4/views/``) and eco-4 (``build/sbf_top/release/``) state them, in ps. The top's entries end at its own registers and at the partitions' clock pins. The partitions' trees add their own entries behind those pins. In a probe of ``write_timing_model`` (run view_probe_1), one partition behind a buffer gave the buffer's delay alone. Flat timing of eco-4 with final-4 places every register of both levels 1,038.6 to 1,283.3 ps after the ``clk`` pin at SS (``make measure-flat`` on so_top_5 and so_ant_6).
+Each Liberty view gives the insertion delay of its level's tree as the ``min_clock_tree_path`` and ``max_clock_tree_path`` entries of the clock pin, for a rising and a falling edge at the pin. The tables give them as the views of final-6 (``build/sbf_antenna/views/``) and final-10b (``build/sbf_top/release/``) state them, in ps, without on-chip variation. The top's entries end at its own registers and inside the partitions, whose insertion from their own views is added at their clock pins. ``write_timing_model`` picks the latest sink of the top by its latency with the partition's insertion, but writes only the network delay to that partition's clock pin, which put the maximum entries of ``clk`` below the minimum ones (347.7 against 467.9 ps for a rising edge at SS). The view session therefore writes both entries of every clock again from the arrivals at each register and partition clock pin without derating, with the partition's insertion added (``flow/lib/abstract.tcl``). Where no partition is involved the rewritten entries equal the tool's to 0.01 ps, and ``make measure-views`` fails on any view whose minimum entry exceeds its maximum. Flat timing of final-10b with final-6 places every register of both levels 519.0 to 678.1 ps after the ``clk`` pin at SS with 5% OCV, and the top's own registers 519.0 to 639.4 ps (run measure_10b, ``make measure-flat`` on so_top_10b and so_ant_10).
 
 .. list-table:: SS, 0.63 V, 100 C
    :header-rows: 1
@@ -84,20 +84,20 @@ Each Liberty view gives the insertion delay of its level's tree as the ``min_clo
      - max, rise
      - max, fall
    * - ``sbf_antenna`` ``clk``
-     - 206.6
-     - 228.3
-     - 271.6
-     - 300.2
+     - 187.1
+     - 204.3
+     - 278.3
+     - 307.4
    * - ``sbf_top`` ``clk``
-     - 926.2
-     - 1,065.0
-     - 1,176.3
-     - 1,329.3
+     - 467.9
+     - 503.5
+     - 626.0
+     - 678.7
    * - ``sbf_top`` ``dfe_clk``
-     - 140.5
-     - 156.7
-     - 167.2
-     - 183.8
+     - 136.9
+     - 150.3
+     - 154.5
+     - 169.9
 
 .. list-table:: TT, 0.70 V, 25 C
    :header-rows: 1
@@ -108,20 +108,20 @@ Each Liberty view gives the insertion delay of its level's tree as the ``min_clo
      - max, rise
      - max, fall
    * - ``sbf_antenna`` ``clk``
-     - 158.7
-     - 168.5
-     - 211.6
-     - 224.7
+     - 143.5
+     - 151.7
+     - 211.0
+     - 224.6
    * - ``sbf_top`` ``clk``
-     - 697.6
-     - 754.0
-     - 905.6
-     - 979.4
+     - 366.4
+     - 391.8
+     - 495.7
+     - 532.1
    * - ``sbf_top`` ``dfe_clk``
-     - 108.3
-     - 115.3
-     - 128.4
-     - 136.2
+     - 106.2
+     - 113.3
+     - 120.7
+     - 129.0
 
 .. list-table:: FF, 0.77 V, 0 C
    :header-rows: 1
@@ -132,20 +132,20 @@ Each Liberty view gives the insertion delay of its level's tree as the ``min_clo
      - max, rise
      - max, fall
    * - ``sbf_antenna`` ``clk``
-     - 130.5
-     - 135.2
-     - 177.6
-     - 186.2
+     - 118.3
+     - 122.5
+     - 172.4
+     - 179.0
    * - ``sbf_top`` ``clk``
-     - 565.1
-     - 586.4
-     - 747.5
-     - 786.6
+     - 307.3
+     - 326.3
+     - 419.5
+     - 447.0
    * - ``sbf_top`` ``dfe_clk``
-     - 89.8
-     - 93.0
-     - 106.3
-     - 110.2
+     - 88.4
+     - 92.7
+     - 101.3
+     - 106.4
 
 The constraints of every mode at both levels apply the same uncertainty and on-chip variation.
 
@@ -294,17 +294,15 @@ Power-on of ``VDD_SW``:
 
 Every output of partitions 4 to 7 (``out_data``, ``out_subband``, ``out_symbol_start``, ``out_last``, ``out_valid`` and ``scan_out``, 73 per partition and 292 in all) passes an ``AND2x2_ASAP7_75t_L`` gate on ``VDD`` in the clamp of its column (``g_column[c].u_clamp``), which gives 0 while ``clamp_enable`` is high. ``clamp_enable`` is the clamp register of power control ANDed with NOT ``test_mode``. The flow keeps every buffer off the nets between the partitions and their clamps.
 
-``upf/sbf_top.upf`` puts the top and partitions 0 to 3 in ``PD_TOP`` on ``VDD`` and partitions 4 to 7 in ``PD_SW`` on ``VDD_SW``, both on ``VSS``. Its power states are ``all_on`` and ``north_off``. The isolation strategy ``iso_north`` names the existing AND gates (clamp value 0, ``clamp_enable`` active high, in the parent on ``VDD``) so that no tool inserts more, and no level shifter is allowed. ``upf/sbf_antenna.upf`` has one domain on the partition's own ``VDD`` and ``VSS`` pins, whose ``VDD`` may be off. ``make check-upf`` reads each file into OpenROAD with a database and holds it against the layout. It passed on eco-4's final database with 292 isolated outputs (Routing of the top, section ECO on route-4 (eco-4) and its sign-off (so_top_5)), and ``make check-upf-fault`` rejects a partition of the north row left out of ``PD_SW`` and an isolation enable of the wrong sense.
+``upf/sbf_top.upf`` puts the top and partitions 0 to 3 in ``PD_TOP`` on ``VDD`` and partitions 4 to 7 in ``PD_SW`` on ``VDD_SW``, both on ``VSS``. Its power states are ``all_on`` and ``north_off``. The isolation strategy ``iso_north`` names the existing AND gates (clamp value 0, ``clamp_enable`` active high, in the parent on ``VDD``) so that no tool inserts more, and no level shifter is allowed. ``upf/sbf_antenna.upf`` has one domain on the partition's own ``VDD`` and ``VSS`` pins, whose ``VDD`` may be off. ``make check-upf`` reads each file into OpenROAD with a database and holds it against the layout. It passed on the final databases of final-10b, with 292 isolated outputs, and of final-6 (run own_10b; Closure rebuild record, section Sign-off of final-10b), and ``make check-upf-fault`` rejects a partition of the north row left out of ``PD_SW`` and an isolation enable of the wrong sense.
 
 Each partition's supply pins are its own M6 straps, ``VDD`` and ``VSS`` every 5.4 um across its full width. The top lands its M7 straps (every 5.4 um, a macro grid per row) on them with M6-M7 vias, and feeds M7 from its M8 and M9 meshes. The top's own rails and its M5 and M6 straps stop at the partitions' outlines, so the top puts no supply shape on M1 to M6 inside a partition (``flow/sbf_top/pdn.tcl``, from the top of run top_7 on). A partition may therefore use every track of M1 to M6 inside its outline but the M6 band it leaves to the top.
 
-The bumps are 16 um pads at a 50 um pitch in 14 columns by 6 rows, centred on the die. In every row ``VSS`` alternates with the row's supply, which is ``VDD`` in the three south rows and ``VDD_SW`` in the three north rows. The ``VDD_SW`` bumps therefore stand over the north row only. Each pad stands over one group of the M9 mesh, where ``VDD``, ``VSS`` and ``VDD_SW`` straps run side by side every 12.5 um, and feeds only its own net's strap. ``flow/sbf_top/bumps.py`` (``make bumps-sbf_top``) generates the list for the power grid (``flow/sbf_top/bumps.tcl``) and sign-off's feed points (``signoff/sbf_top.power.toml``, five points 4 um apart along each bump's strap). The counts above are read from that file. The committed map is that of the rebuilt top's outline (682.56 x 326.70 um), while eco-4 and so_top_6 used the map of eco-4's 707.616 x 339.660 um die, which has the same rows, rails and counts.
+The bumps are 16 um pads at a 50 um pitch in 14 columns by 6 rows, centred on the die. In every row ``VSS`` alternates with the row's supply, which is ``VDD`` in the three south rows and ``VDD_SW`` in the three north rows. The ``VDD_SW`` bumps therefore stand over the north row only. Each pad stands over one group of the M9 mesh, where ``VDD``, ``VSS`` and ``VDD_SW`` straps run side by side every 12.5 um, and feeds only its own net's strap. ``flow/sbf_top/bumps.py`` (``make bumps-sbf_top``) generates the list for the power grid (``flow/sbf_top/bumps.tcl``) and sign-off's feed points (``signoff/sbf_top.power.toml``, five points 4 um apart along each bump's strap). The counts above are read from that file. The committed map is that of final-10b's die (682.56 x 326.70 um, so_top_10b).
 
-The drop limit of 3% per rail at 1.25 times full load is 2.4% at the workload, which sign-off shares as 0.6% for the partition and 1.8% for the top (``signoff/sbf_antenna.limits.toml`` and ``signoff/sbf_top.limits.toml``). ``make ir-rails`` adds the worst drop of both levels on each rail and scales the sum, since static drop is linear in the load currents. The top loads each partition at its supply pin with the partition's own 47.9 mW. All figures are estimates, because 29.3 mW of that power is the memories' Liberty power (so_ant_7).
+The drop limit of 3% per rail at 1.25 times full load is 2.4% at the workload, which sign-off shares as 0.6% for the partition and 1.8% for the top (``signoff/sbf_antenna.limits.toml`` and ``signoff/sbf_top.limits.toml``). ``make ir-rails`` adds the worst drop of both levels on each rail and scales the sum, since static drop is linear in the load currents. The top loads each partition at its supply pin with the partition's own 47.7 mW (so_ant_10). All figures are estimates, because 29.2 mW of that power is the memories' Liberty power (so_ant_10).
 
-On the rebuild, run ir_rails_3 (top final-7, run so_top_7, with the partition's so_ant_10) gives ``VDD`` 1.819%, ``VDD_SW`` 1.773% and ``VSS`` 1.847% at 1.25 times full load, from top drops of 1.113%, 1.076% and 1.142% at the workload (Drop per rail at 1.25 times full load, run ir_rails_3). The table below is the old outline's.
-
-.. list-table:: Static drop at the workload, run ir_rails_1 on so_top_6 and so_ant_7 (estimates)
+.. list-table:: Static drop at the workload, run ir_rails_5 on so_top_10b and so_ant_10 (estimates)
    :header-rows: 1
 
    * - rail
@@ -314,28 +312,28 @@ On the rebuild, run ir_rails_3 (top final-7, run so_top_7, with the partition's 
      - sum at 1 x
      - sum at 1.25 x
    * - ``VDD``
-     - 198.0 mW
-     - 1.16% at ``u_ant0``
+     - 195.7 mW
+     - 1.11% at ``u_ant2``
      - 0.34%
-     - 1.50%
-     - 1.87%
+     - 1.46%
+     - 1.819%
    * - ``VDD_SW``
-     - 191.6 mW
-     - 1.16% at ``u_ant4``
+     - 190.9 mW
+     - 1.08% at ``u_ant5``
      - 0.34%
-     - 1.50%
-     - 1.87%
+     - 1.42%
+     - 1.773%
    * - ``VSS``
-     - 389.6 mW
-     - 1.19% at ``u_ant4``
-     - 0.33%
-     - 1.52%
-     - 1.90%
+     - 386.6 mW
+     - 1.14% at ``u_ant1``
+     - 0.34%
+     - 1.48%
+     - 1.847%
 
 Test
 ----
 
-The top has 35 scan chains built from ``SDFH`` scan flip-flops, whose ``QN`` drives the next stage. A chain of N flip-flops therefore returns its input N shift cycles later, inverted when N is odd. The lengths are those of final-4 and eco-4, whose routed netlists shift every chain in the 71 checks of ``make scan-sim-sbf_top SCAN_STAGE=6_final`` (Routing of the top, section ECO on route-4 (eco-4) and its sign-off (so_top_5)). The shift sequence is given in Scan shift simulation.
+The top has 35 scan chains built from ``SDFH`` scan flip-flops, whose ``QN`` drives the next stage. A chain of N flip-flops therefore returns its input N shift cycles later, inverted when N is odd. The lengths are those of final-6 and final-10b, whose routed netlists shift every chain in the 71 checks of ``make scan-sim-sbf_top SCAN_STAGE=6_final`` (run own_10b; Closure rebuild record, section Sign-off of final-10b). The shift sequence is given in Scan shift simulation.
 
 .. list-table::
    :header-rows: 1
@@ -367,11 +365,11 @@ The top has 35 scan chains built from ``SDFH`` scan flip-flops, whose ``QN`` dri
 
 Shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at 10 ns. ``test_mode`` must be 1 throughout scan because it opens the clamps of partitions 4 to 7, whose chains pass through them, and ``VDD_SW`` must be on during scan. ``scan_en`` also drives the test enable of every clock gate. The last flip-flop of each chain reaches its ``scan_out`` port through an ``AND2x2_ASAP7_75t_L`` gate with ``test_mode``, so every ``scan_out`` of both levels holds 0 in the functional mode (builds from make_signoff_3 on). The eight flip-flops of the reset synchronizers have an asynchronous reset and are on no chain. Capture was not simulated.
 
-The closure rebuild stitches the chains again in the order of the built clock tree, right after the tree stage (Closure rebuild plan, section Scan chains in tree order). The ports, clocks and number of chains stay, and no chain crosses a partition, a clock domain or a power domain. The partition's chains are cut to equal lengths of 1,817 to 1,820 flip-flops, and the top's tree run tclk_4 gave 2,065, 2,064 and 274 (Clock tree of the top, section Scan order). Test patterns must be generated from the rebuilt netlists, because the order within each chain changes.
+The chains are stitched in the order of the built clock tree, right after the tree stage (Closure rebuild plan, section Scan chains in tree order). No chain crosses a partition, a clock domain or a power domain. Test patterns must be generated from the netlists of final-6 and final-10b, because the order within each chain differs from that of final-4 and eco-4.
 
 What rests on estimates
 -----------------------
 
 * The memories have typical timing only. The slow and fast views of the partition are estimates wherever a path touches a memory, and so are sign-off's setup at SS and hold at FF on memory paths, which carry a 10% derate in place of a view of their own.
-* 29.3 of the partition's 47.9 mW is the memories' Liberty power (so_ant_7), so the power of both levels (389.6 mW for the top, so_top_6) and every drop figure are estimates. The activity comes from the workload in a simulation without delays, which leaves glitches out.
-* The drop of the two levels is added, not solved as one grid, with each partition loaded at a single point of the top's grid, and the figures at 1.25 times full load are scaled, not solved (ir_rails_1).
+* 29.2 of the partition's 47.7 mW is the memories' Liberty power (so_ant_10), so the power of both levels (386.6 mW for the top, so_top_10b) and every drop figure are estimates. The activity comes from the workload in a simulation without delays, which leaves glitches out.
+* The drop of the two levels is added, not solved as one grid, with each partition loaded at a single point of the top's grid, and the figures at 1.25 times full load are scaled, not solved (ir_rails_5).

@@ -8,10 +8,46 @@ Sign-off in one command
 
 ``make signoff`` has not yet run from a clean checkout to its end as one command. make_signoff_3 (Closure rebuild record, section make signoff (make_signoff_3)) stopped at the top's placement on views that had lost the arcs of the gated scan outputs, and was finished by hand in the same folder in the order of the Makefile that the fixes led to. The partition routed more slowly on this machine (4,465 s against 2,023 s), so the build of both levels took longer than make_signoff_2's 2 h 21 min, and the whole time of one command within 5 hours is not shown. The top's sign-off ran without drc, and its drc in a run of its own.
 
+The parts measured since then put one command at about 6 h 20 min on this machine (22,775 s), against the 5 hours asked for. The table adds the stages on the longest path, each from the run named, in the Makefile's order. The partition's sign-off, the top's tree and global route and the project's scripts run beside this path and are left out.
+
+.. list-table:: Longest path of make signoff from its measured stages
+   :header-rows: 1
+
+   * - stage
+     - run
+     - seconds
+     - ends at
+   * - partition from synthesis through its detailed route
+     - make_signoff_3
+     - 6,384
+     - 6,384
+   * - top detailed route (12 threads)
+     - top_10
+     - 3,281
+     - 9,665
+   * - top extraction and ECO (eco-10)
+     - top_10
+     - 3,263
+     - 12,928
+   * - top last fixes (eco_fix_1)
+     - eco_fix_1
+     - 2,660
+     - 15,588
+   * - top final stage, GDS and views (5_4_eco.odb at 12:23:05, last view at 12:27:58)
+     - eco_fix_1
+     - 293
+     - 15,881
+   * - top sign-off, of which drc 4,196 s
+     - so_top_10b
+     - 6,894
+     - 22,775
+
+Three cuts rest on the records, and none was tried as a whole command. The top's detailed route waits for the partition's routed abstract, because a route on the clock-stage abstract met the partition's wires in the ECO (Closure rebuild record, eco-5 of the top), so starting it beside the partition's route would save up to about 3,500 s only with the partition's wires kept out of the strips that the top uses at the partitions' edges. Read from final-10b's DEF (run over_1, a count of the top's routed wires by layer within each partition's outline), the top lays 2,373 um of M2, 1,448 um of M4 and 906 um of M6 over the partitions, all of it within 2.16 um of the pin edge (the partitions' core margin), 625 um of M3 (48 um in that strip) and 47 um of M5. A cover abstract that blocks M2 to M5 over the whole partition would take that strip from the top as well, so the partition's router would have to leave the strip to the top instead, which needs the partition to be routed again. The last-fix stage repeats the ECO's extraction, legalization and route for about 2,100 nets, and a single ECO that repairs on its own route's extraction would save most of its 2,660 s. The top's sign-off is the command's own time, with its drc as the floor.
+
 Top of the rebuild
 ------------------
 
-The rebuilt top is not signed off. final-10b (top_10 from its clock stage with the stream's far registers on two buffers from their tree's root, finished by the last-fix stage eco_fix) passes every check but drc in so_top_10b (SIGNOFF OPEN, 28 passed; Closure rebuild record, sections The misses of so_top_9 taken up, The last fixes and Sign-off of final-10b). The DRC reports the 48 M4.S.2 markers at a memory's signal and power pins inside the partitions, which the partition's own run takes as the memory's LEF pins and does not report; naming the memories' LEF and Liberty in the top's configuration did not change that, so the item stands as a ``tool:`` row. The project's own check ``make measure-drc-pins`` (``flow/measure/drc_memory_pins.py``) stands in for that rule: it maps each M4.S.2 marker of the top's report through the partitions' and memories' placements into the memory's own frame and passes only if it lies within the y span of one of the memory's M4 signal pins and of one of its M4 rails, at their ends, where the kit's LEF leaves 24 nm between them; on so_top_9 and so_top_10b it placed all 48, and with one marker planted away from the memories (``make measure-drc-pins-fault``) it failed. It judges only the windows that the deck ran on. The release bars have not run on final-10b. The last signed-off top is so_top_6 on eco-4 and the old outline.
+The rebuilt top is not signed off. final-10b (top_10 from its clock stage with the stream's far registers on two buffers from their tree's root, finished by the last-fix stage eco_fix) passes every check but drc in so_top_10b (SIGNOFF OPEN, 28 passed; Closure rebuild record, sections The misses of so_top_9 taken up, The last fixes and Sign-off of final-10b). The DRC reports the 48 M4.S.2 markers at a memory's signal and power pins inside the partitions, which the partition's own run takes as the memory's LEF pins and does not report; naming the memories' LEF and Liberty in the top's configuration did not change that, so the item stands as a ``tool:`` row. The project's own check ``make measure-drc-pins`` (``flow/measure/drc_memory_pins.py``) stands in for that rule: it maps each M4.S.2 marker of the top's report through the partitions' and memories' placements into the memory's own frame and passes only if it lies within the y span of one of the memory's M4 signal pins and of one of its M4 rails, at their ends, where the kit's LEF leaves 24 nm between them; on so_top_9 and so_top_10b it placed all 48, and with one marker planted away from the memories (``make measure-drc-pins-fault``) it failed. It judges only the windows that the deck ran on. The release bars (so_top_10b_release) passed 29 checks on final-10b and failed on this drc item alone, and the hand-off pack (release_2) lists it in its ``open.txt``. The last signed-off top is so_top_6 on eco-4 and the old outline.
 
 Top DRC by sample
 -----------------
@@ -41,4 +77,4 @@ The four-state benches run the routed top netlist with the partitions as RTL. Wi
 Size
 ----
 
-The whole design has 451,420 synthesized and 506,217 routed cells (8 x 60,077 + 25,601, final-4 and eco-4), about 2.3 times the requirements' estimate of 222,000. The table of the specification (Array schedule, section Lane array, run size_1) puts the largest share in the lane array's eight multipliers and the packers. Three lanes would save 2,645 cells a partition with packers of three full words.
+The whole design has 451,420 synthesized and 468,625 routed cells (8 x 56,440 + 17,105, final-6 and final-10b in so_ant_10 and so_top_10b), about 2.1 times the requirements' estimate of 222,000. The table of the specification (Array schedule, section Lane array, run size_1) puts the largest share in the lane array's eight multipliers and the packers. Three lanes would save 2,645 cells a partition with packers of three full words.

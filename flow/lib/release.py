@@ -11,6 +11,7 @@ from pathlib import Path
 
 MANIFEST = "SHA256SUMS"
 SOURCES = "sources.txt"
+OPEN = "open.txt"
 CHUNK = 1 << 20
 
 
@@ -53,22 +54,46 @@ def parse_pairs(pairs):
     return files
 
 
+def tool_items(run, report):
+    """the failed items of an OPEN report, each of which must stand on a pending row that blames
+    the sign-off command itself: the release then goes on from the best routed database"""
+    items = []
+    for check, result in report.get("checks", {}).items():
+        if result.get("status") in ("pass", "n/a"):
+            continue
+        failed = [item for item in result.get("items", []) if item.get("status") not in ("pass", "n/a")]
+        if result.get("status") != "open" or not failed:
+            raise Failure(f"sign-off {run} of {report.get('top')}: check {check} is {result.get('status')}")
+        for item in failed:
+            reason = item.get("pending") or ""
+            if not reason.startswith("tool:"):
+                raise Failure(f"sign-off {run} of {report.get('top')}: {check}/{item.get('name')} is open "
+                              f"on a row that is not a fault of the command")
+            items.append(f"{report.get('top')}: {check}/{item.get('name')} open in sign-off {run}, {reason}")
+    if not items:
+        raise Failure(f"sign-off {run} of {report.get('top')} says OPEN with no open item")
+    return items
+
+
 def signed_inputs(reports):
-    """sha256 of every input that a passing sign-off read, with the run that read it, and the
-    folder of each run"""
+    """sha256 of every input that sign-off read, with the run that read it, the folder of each run
+    and the items left open on the command's own faults"""
     inputs = {}
     folders = {}
+    open_items = []
     for report_path in reports:
         if not os.path.isfile(report_path):
             raise Failure(f"missing sign-off report {report_path}")
         report = json.loads(Path(report_path).read_text())
         run = Path(report_path).parent.name
-        if report.get("verdict") != "PASS":
+        if report.get("verdict") == "OPEN":
+            open_items += tool_items(run, report)
+        elif report.get("verdict") != "PASS":
             raise Failure(f"sign-off {run} of {report.get('top')} says {report.get('verdict')}")
         folders[run] = os.path.normpath(Path(report_path).parent)
         for path, checksum in report.get("inputs", {}).items():
             inputs.setdefault(os.path.normpath(path), []).append((run, checksum))
-    return inputs, folders
+    return inputs, folders, open_items
 
 
 def pack(out, files, reports):
@@ -77,7 +102,9 @@ def pack(out, files, reports):
         print(f"FAIL release: missing {source}")
     if missing:
         raise Failure(f"{len(missing)} of {len(files)} files are missing")
-    inputs, folders = signed_inputs(reports)
+    inputs, folders, open_items = signed_inputs(reports)
+    for item in open_items:
+        print(f"INFO release: not signed off, {item}")
 
     # built beside the old folder, which is replaced only once every file is in
     partial = out.with_name(out.name + ".partial")
@@ -104,6 +131,8 @@ def pack(out, files, reports):
 
     (partial / MANIFEST).write_text("".join(f"{checksums[name]}  {name}\n" for name in sorted(checksums)))
     (partial / SOURCES).write_text("".join(f"{name}  {origins[name]}\n" for name in sorted(origins)))
+    if open_items:
+        (partial / OPEN).write_text("not signed off\n" + "".join(f"{item}\n" for item in open_items))
     if out.exists():
         old = out.with_name(out.name + ".old")
         shutil.rmtree(old, ignore_errors=True)
@@ -136,7 +165,7 @@ def check(out):
             print(f"FAIL release: {path} does not match its checksum")
             failed += 1
     present = {str(path.relative_to(out)) for path in out.rglob("*") if path.is_file()}
-    for name in sorted(present - set(listed) - {MANIFEST, SOURCES}):
+    for name in sorted(present - set(listed) - {MANIFEST, SOURCES, OPEN}):
         print(f"FAIL release: {out / name} is not in the manifest")
         failed += 1
     if failed:

@@ -1,6 +1,7 @@
 """Checks that a block's Liberty views follow their corners: every clock-tree path and
 clock-to-output arc is shorter at typical than at slow, and shorter at fast than at typical.
-A view written with several corners loaded carries the slow corner's delays."""
+A view written with several corners loaded carries the slow corner's delays. Within each view
+the minimum clock-tree path of a pin must not exceed its maximum."""
 
 import re
 import sys
@@ -11,7 +12,7 @@ RELATED = re.compile(r'^\s*related_pin\s*:\s*"([^"]+)"')
 TYPE = re.compile(r'^\s*timing_type\s*:\s*(\w+)')
 TABLE = re.compile(r'^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\b')
 VALUES = re.compile(r'^\s*values\("([^"]+)"')
-KINDS = ("max_clock_tree_path", "rising_edge")
+KINDS = ("min_clock_tree_path", "max_clock_tree_path", "rising_edge")
 
 
 def arcs(path):
@@ -67,6 +68,23 @@ def main():
         if missing:
             print(f"FAIL views {name}: {len(missing)} arcs of the slow view missing at {corner}")
             failed = 1
+    for corner, found in corners.items():
+        inverted = []
+        for (pin, related, kind, table), value in sorted(found.items()):
+            if kind != "min_clock_tree_path":
+                continue
+            longest = found.get((pin, related, "max_clock_tree_path", table))
+            if longest is None:
+                print(f"FAIL views {name} {corner}: {pin} has a min_clock_tree_path {table} without its maximum")
+                failed = 1
+            elif value > longest:
+                inverted.append(f"{pin} {table} {value:.1f} above {longest:.1f} ps")
+        if inverted:
+            print(f"FAIL views {name} {corner}: min_clock_tree_path above max_clock_tree_path at "
+                  f"{len(inverted)} tables, {', '.join(inverted)}")
+            failed = 1
+        else:
+            print(f"PASS views {name} {corner}: no min_clock_tree_path above its max_clock_tree_path")
     for slower, faster in (("slow", "typical"), ("typical", "fast")):
         common = sorted(keys & set(corners[faster]))
         worst = max(common, key=lambda key: corners[faster][key] / corners[slower][key])

@@ -6,7 +6,14 @@ Tacana-SBF is the f-OFDM subband receive separator of an 8T8R 5G radio unit. Eac
 
 ![routed top, final-10b](runs/images/sbf_top_final10b.png)
 
-**Status: the partition is signed off on the closure rebuild; the rebuilt top passes every check but DRC, which stands open as a `tool:` item.** The partition `sbf_antenna` (final-6) passes its sign-off with the outline goal of 23,200 um2 (run `so_ant_10`, SIGNOFF PASS, 27 checks) and the release bars (run `so_ant_10_release`, SIGNOFF PASS, 28 checks). The rebuilt top (682.56 x 326.70 um, final-10b: built again from its clock stage in run top_10 and finished by the last-fix stage `eco_fix`, run eco_fix_1) gives SIGNOFF OPEN in run `so_top_10b` (`--record`, 28 checks passed; setup +13.5 ps, hold +9.6 ps, clocks, electrical, routing, LVS and IR pass); the open check is DRC, whose 48 M4.S.2 markers lie inside the memories' pins, which the command reports at the top and not in the partition's own run; the project's `make measure-drc-pins` places all 48 there. Figures are in `runs/signoff.csv`. `make signoff` has not run to its end as one command, and `signoff run --release` has not run at the top. These stand in `signoff/pending`. The RTL is frozen.
+**Status: the partition is signed off; the top is not signed off.** The partition `sbf_antenna` (final-6) passes its sign-off (`so_ant_10`, SIGNOFF PASS) and the release bars (`so_ant_10_release`, SIGNOFF PASS). The top `sbf_top` (final-10b) gives SIGNOFF OPEN in `so_top_10b`: every check passes but DRC, whose 48 M4.S.2 markers inside the memories' pins stand as a `tool:` item (see Open items). The RTL is frozen.
+
+## Release 1.0
+
+Release 1.0 is the hand-off of final-6 and final-10b, made by `make release` (run release_2) from `so_ant_10`, `so_top_10b` and the drop run ir_rails_5. The flow of this commit finds every stage of both levels up to date on those databases. The pack holds GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner, SDC per mode, UPF and the drop per rail, with its manifest, and an `open.txt` that names the top's open DRC item. The Integration notes describe each view.
+
+- Closed: partition sign-off and release bars; top setup (+13.5 ps), hold (+9.6 ps), clocks, electrical, routing, LVS, power and IR in `so_top_10b`; flat timing at every corner and the project's measurements (measure_10b); scan shift, UPF and four-state benches on the routed netlists (own_10b); IR per rail at 1.25 times full load (ir_rails_5).
+- Open: the top's DRC `tool:` item, so `signoff run --release` at the top (`so_top_10b_release`) passes 29 checks and fails DRC alone; `make signoff` has not run as one command, and its measured parts add up to about 6 h 20 min against 5 hours.
 
 ## Targets
 
@@ -21,8 +28,8 @@ Figures come from the runs named in the last column, recorded in `runs/`. The me
 | size | about 222,000 cells in all | partition 54,575 synthesized; top 14,820 synthesized; table per unit in the specification | so_ant_10, size_1 |
 | SLVT share | at most 25% | partition 1 of 56,436 cells | final-5's cell report |
 | M6 band | a third of the M6 tracks over each partition left to the top | 1,697 of 2,027 free, none of the 676 northmost used | `make measure-band` on final-5 |
-| clock tree | no target | partition clock-pin slew 52.1 ps at TT (limit 60), port skew 35.1 ps at SS; insertion 252.7 to 337.9 ps at SS on final-5; top tree tclk_4: partition pins at 381 ps, latest sink 686 ps at SS | so_ant_10; `make measure-clock` on so_ant_8; `runs/sbf_top_clock.rst` |
-| hold buffers | cut by three quarters | partition: 1,187 at the tree stage, 752 at global route and 44 in the ECO (1,983) against 5,655 (make_signoff_3 stage logs); top: 377 at the tree stage and 370 at global route against 7,221 and 1,105 | make_signoff_3; tclk_4 |
+| clock tree | latest sink about 700 ps after `clk` at SS | flat: 62,389 sinks 519.0 to 678.1 ps at SS; partition insertion 252.8 to 338.0 ps, clock-pin slew 52.1 ps at TT (limit 60), port skew 35.5 ps at SS | measure_10b; so_ant_10 |
+| hold buffers | cut by three quarters | partition 1,983 against 5,655 in final-4 (65% fewer); top 1,322 on final-10b against 7,221 at the old top's tree stage alone | measure_10b |
 | mutants | 85% of 30, 70% of 20 in control logic | partition 28/30 and 17/20; top 26/30 and 18/20 | so_ant_10, mut_top_1 |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.5% | so_ant_8, cov_top |
 | IR drop | 3% per rail at 1.25 x full load | VDD 1.819%, VDD_SW 1.773%, VSS 1.847% (top final-10b with partition final-6, scaled) | ir_rails_5 |
@@ -62,13 +69,13 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 
 Each item has a record in `runs/open_items.rst`.
 
-- `make signoff` has not run to its end as one command from a clean checkout (make_signoff_3 was finished by hand).
+- `make signoff` has not run to its end as one command from a clean checkout; its measured parts add up to about 6 h 20 min.
 - The rebuilt top is not signed off: so_top_10b passes every check but DRC (the `tool:` item below).
-- `signoff run --release` has not run at the top.
+- `signoff run --release` at the top fails on the DRC `tool:` item alone (29 checks pass).
 - At the top the command reports 48 DRC markers inside the memories' pins that the partition's own run excuses; it stands as a `tool:` item, and the project's own check `make measure-drc-pins` stands in for that rule: it places each M4.S.2 marker of the top's run between a memory's signal pin and its rail, which the kit's LEF sets 24 nm apart, and fails on any other (48 of 48 on so_top_9 and on so_top_10b).
 - The top's DRC judges a sample of its windows.
 - Resets need a minimum assertion width of 8 cycles of `clk` (crossing FIFO).
 - Mutant survivors that the specification leaves free.
 - The partition views read the partition pins more kindly than flat timing.
 - Four-state simulation uses the partitions' RTL.
-- The design is about 2.3 times the requirements' size estimate.
+- The design is about 2.1 times the requirements' size estimate.
