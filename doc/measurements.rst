@@ -113,7 +113,7 @@ The partition has 2,116 M6 signal tracks. A third is 705.3, so the grid stage re
 Liberty views
 -------------
 
-Each level's Liberty views must follow their corners, because a view written in a session with several corners loaded carries the slow corner's clock-to-output delay into the fast view and hides hold misses at the level above. For every clock-tree path and clock-to-output arc of the slow view, the first entry of its table must be smaller at typical than at slow, and smaller at fast than at typical. The line gives the arc whose ratio comes nearest to 1. On final-4's views and eco-4's release views, the largest ratio of fast to typical is 0.840 in the partition (its clock-tree path, 177.6 against 211.6 ps) and 0.871 in the top (``scan_out[34]`` from ``dfe_clk``, 568.3 against 652.8 ps).
+Each level's Liberty views must follow their corners, because a view written in a session with several corners loaded carries the slow corner's clock-to-output delay into the fast view and hides hold misses at the level above. For every clock-tree path and clock-to-output arc of the slow view, the first entry of its table must be smaller at typical than at slow, and smaller at fast than at typical. The line gives the arc whose ratio comes nearest to 1. Within each view, no ``min_clock_tree_path`` entry may exceed the ``max_clock_tree_path`` entry of the same pin and edge. On final-4's views and eco-4's release views, the largest ratio of fast to typical is 0.840 in the partition (its clock-tree path, 177.6 against 211.6 ps) and 0.871 in the top (``scan_out[34]`` from ``dfe_clk``, 568.3 against 652.8 ps).
 
 Seen-to-fail cases
 ------------------
@@ -392,3 +392,58 @@ Eco-4 of the top with final-4
      - +17.0
 
 The worst hold between the levels is now an output of ``u_ant2`` into the merge buffer of column 2 at every corner, +3.5 ps at FF. The top's own worst (+1.8 ps at FF) is the scan input that its sign-off reports with the same figure. The port column has no limit here, since the script measures a port path from the flat mean of the partitions' clock pins, while sign-off starts the budget at the register nearest the mean: ``fft_tready`` into the stream's clock gate reads -3.0 ps at SS here and +20.5 ps in so_top_5. The clock means at the slow corner are 1,088.9 ps for the top's registers and 1,105.7 to 1,141.1 ps for the partitions'; at the fast corner 668.3 ps and 686.0 to 720.1 ps.
+
+Final-10b of the top with final-6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make measure ANT_SIGNOFF=build/signoff/sbf_antenna TOP_SIGNOFF=build/signoff/sbf_top`` (run measure_10b) joins the top of the closure rebuild after its last-fix stage (final-10b, so_top_10b) with the partition's final-6 (so_ant_10). Every part of ``make measure`` passed, and every path class passes at every corner:
+
+.. list-table:: ``measure-flat`` on ``so_top_10b`` and ``so_ant_10``, worst slack in ps
+   :header-rows: 1
+
+   * - corner
+     - check
+     - inside
+     - between
+     - top
+     - ports
+   * - slow
+     - setup
+     - +73.0
+     - +299.3
+     - +99.6
+     - -31.8
+   * - slow
+     - hold
+     - +24.8
+     - +92.9
+     - +32.4
+     - +43.7
+   * - typical
+     - setup
+     - +331.4
+     - +467.9
+     - +318.8
+     - +96.9
+   * - typical
+     - hold
+     - +17.5
+     - +62.6
+     - +17.9
+     - +30.6
+   * - fast
+     - setup
+     - +458.4
+     - +556.7
+     - +437.1
+     - +170.6
+   * - fast
+     - hold
+     - +9.6
+     - +44.3
+     - +9.6
+     - +21.1
+
+The designed top tree brings every ``clk`` sink of the flat design 519.0 to 678.1 ps after the pin at SS (mean 616.8 ps, 62,389 sinks), where eco-4 with final-4 had them 1,038.6 to 1,283.3 ps after it. The top's registers have a mean of 569.7 ps and the partitions' means lie 33 to 68 ps later, which puts 44.3 ps of hold slack between the levels at FF (3.5 ps on eco-4). The port column has no limit here (see Flat timing): ``fft_tready`` into the stream's clock gate reads -31.8 ps at SS against the flat mean, while so_top_10b passes it from the register nearest the top's own mean. The other parts gave: partition insertion 252.8 to 338.0 ps at SS with 85.1 ps from the earliest to the latest sink, 1 SLVT cell of 56,440 in the partition and 64 of 17,105 in the top, 1,702 of 2,027 M6 signal tracks free with none of the 676 northmost used, 53.4% utilization at 1.00:1, 1,983 hold buffers in the partition and 1,322 in the top, and all 48 DRC markers of so_top_10b at a memory's signal pin beside its rail.
+
+The views check then gained the order of each view's clock-tree entries (Liberty views) and failed on final-10b's top views, whose ``max_clock_tree_path`` of ``clk`` lay below its ``min_clock_tree_path``. With the entries written again (Integration notes, section Clocks) the check passes on both levels, with the largest ratio of fast to typical 0.825 in the partition and 0.846 in the top.
