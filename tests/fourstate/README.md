@@ -75,7 +75,7 @@ CI does not run the four-state benches (`ci.mk`), so the default is the routed n
 
 ## Results
 
-Runs on eco-4 of the top (`build/keep_eco4/6_final.v`, identical to `build/sbf_top/6_final.v` at the time) and final-4 of the partition (`build/keep_final4/6_final.v`) with Icarus Verilog 13.0, one core per run. The times are those of compile and run per bench.
+Runs on eco-4 of the top (`build/keep_eco4/6_final.v`, identical to `build/sbf_top/6_final.v` at the time) and final-4 of the partition (`build/keep_final4/6_final.v`) with Icarus Verilog 13.0, one core per run, and the runs `own_10b` on final-10b of the top (`build/sbf_top/6_final.v`). The times are those of compile and run per bench.
 
 | run | top | partitions | bench | result | cycles | symbols of antennas 0 to 3, each subband | time |
 |---|---|---|---|---|---|---|---|
@@ -86,6 +86,8 @@ Runs on eco-4 of the top (`build/keep_eco4/6_final.v`, identical to `build/sbf_t
 | `fs_net_6` | eco-4 | RTL | clamp, `+symbols=3` | pass, no output unknown on any of 1,701 edges, 96 beats | 1,709 | 3 in each of the 16 | 13 s, 64 s |
 | `fs_syn_1` | synthesized, 14,820 cells | RTL | clamp | pass, no output unknown on any of 1,311 edges, 32 beats, signature 4a625977 | 1,319 | 1 in each of the 16 | 10 s, 26 s |
 | `fs_syn_1` | synthesized, 14,820 cells | RTL | reset | pass, all four outputs known on all 320 edges | 327 | | 11 s, 9 s |
+| `own_10b` | final-10b (17,105 cells) | RTL | clamp | pass, no output unknown on any of 1,311 edges, 32 beats, signature 4a625977 | 1,319 | 1 in each of the 16 | 10 s, 40 s |
+| `own_10b` | final-10b (17,105 cells) | RTL | reset | pass, all four outputs known on all 320 edges | 327 | | 10 s, 14 s |
 | `fs_net_4` | eco-4 | final-4 | reset | pass, all four outputs known on all 320 edges | 327 | | 58 s, 128 s |
 | `fs_net_4` | eco-4 | final-4 | clamp | fails, bits 1 to 3 of `scan_out` of each of partitions 0 to 3 unknown from the first checked edge, stopped after 51 errors | 59 | none | 56 s, 80 s |
 | `fs_net_5` | eco-4 | final-4 | clamp, with `scan_out[15:0]` left out of the check in a copy of the bench | fails, `fft_tvalid`, `fft_tdata`, `fft_tuser` and `fft_tlast` unknown from 1,107.5 ns, stopped after 52 errors | 1,133 | none | 66 s, 372 s |
