@@ -74,6 +74,11 @@ Four-state simulation of routed partitions
 
 The four-state benches run the routed top netlist with the partitions as RTL. With the routed partition netlist in all eight copies (fs_net_4, fs_net_5) the run is about 14 times slower, and unknowns appear that gate-level four-state simulation makes and hardware does not: scan chains that ended on flip-flops without reset (gated since make_signoff_3, not run again with partition netlists), and a bit of the scheduler's decimation counter that is loaded through logic which ANDs it with its own complement (``tests/fourstate/README.md``).
 
+Hold buffers
+------------
+
+Stitching the chains in the order of the tree cut the hold buffers of the top by 82% (1,322 on final-10b against the 7,221 that the old top's tree stage alone added) but those of the partition by 65% (1,983 on final-6 against 5,655 on final-4), short of the three quarters aimed at (run measure_10b). Of the partition's 1,983, only 94 sit on scan shift paths. The rest serve functional paths (1,265), ports (432) and memory inputs (192), where the flow's margins at global route (10 ps of hold margin and 25 ps of hold uncertainty at the memories' clock pins) set the count. Moving those repairs to the partition's post-route ECO, which now works, was not tried.
+
 Size
 ----
 

@@ -23,13 +23,13 @@ Figures come from the runs named in the last column, recorded in `runs/`. The me
 |---|---|---|---|
 | clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition setup +73.0 ps at SS, hold +8.8 ps at FF (extracted, every mode); top (final-10b) setup +13.5 ps, hold +9.6 ps | so_ant_10; so_top_10b |
 | workload | 30 taps over decimation per lane, no dropped sample | 30, 0 dropped | so_ant_10 (bench), `signoff --only design,bench` on `sbf_top` |
-| partition outline | square to 1.3:1, 54% routed, die at most 23,200 um2 | 151.092 x 151.200 um (22,845.1 um2), 53.4% routed (final-5) | so_ant_10; `make measure-outline` on final-5 |
+| partition outline | square to 1.3:1, 54% routed, die at most 23,200 um2 | 151.092 x 151.200 um (22,845.1 um2), 53.4% routed (final-6), 1.00:1 | so_ant_10; measure_10b |
 | top outline | die at most 228,000 um2 | 682.560 x 326.700 um (222,993 um2), SIGNOFF OPEN on drc only | so_top_10b |
 | size | about 222,000 cells in all | partition 54,575 synthesized; top 14,820 synthesized; table per unit in the specification | so_ant_10, size_1 |
-| SLVT share | at most 25% | partition 1 of 56,436 cells | final-5's cell report |
-| M6 band | a third of the M6 tracks over each partition left to the top | 1,697 of 2,027 free, none of the 676 northmost used | `make measure-band` on final-5 |
+| SLVT share | at most 25% | partition 1 of 56,440 cells, top 64 of 17,105 | measure_10b |
+| M6 band | a third of the M6 tracks over each partition left to the top | 1,702 of 2,027 free, none of the 676 northmost used (final-6) | measure_10b |
 | clock tree | latest sink about 700 ps after `clk` at SS | flat: 62,389 sinks 519.0 to 678.1 ps at SS; partition insertion 252.8 to 338.0 ps, clock-pin slew 52.1 ps at TT (limit 60), port skew 35.5 ps at SS | measure_10b; so_ant_10 |
-| hold buffers | cut by three quarters | partition 1,983 against 5,655 in final-4 (65% fewer); top 1,322 on final-10b against 7,221 at the old top's tree stage alone | measure_10b |
+| hold buffers | cut by three quarters | partition 1,983 against 5,655 in final-4 (65% fewer); top 1,322 on final-10b against 7,221 at the old top's tree stage alone (82% fewer) | measure_10b |
 | mutants | 85% of 30, 70% of 20 in control logic | partition 28/30 and 17/20; top 26/30 and 18/20 | so_ant_10, mut_top_1 |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.5% | so_ant_8, cov_top |
 | IR drop | 3% per rail at 1.25 x full load | VDD 1.819%, VDD_SW 1.773%, VSS 1.847% (top final-10b with partition final-6, scaled) | ir_rails_5 |
@@ -74,6 +74,7 @@ Each item has a record in `runs/open_items.rst`.
 - `signoff run --release` at the top fails on the DRC `tool:` item alone (29 checks pass).
 - At the top the command reports 48 DRC markers inside the memories' pins that the partition's own run excuses; it stands as a `tool:` item, and the project's own check `make measure-drc-pins` stands in for that rule: it places each M4.S.2 marker of the top's run between a memory's signal pin and its rail, which the kit's LEF sets 24 nm apart, and fails on any other (48 of 48 on so_top_9 and on so_top_10b).
 - The top's DRC judges a sample of its windows.
+- The partition's hold buffers fell by 65%, short of the three quarters aimed at (the top's by 82%).
 - Resets need a minimum assertion width of 8 cycles of `clk` (crossing FIFO).
 - Mutant survivors that the specification leaves free.
 - The partition views read the partition pins more kindly than flat timing.
