@@ -131,3 +131,4 @@ Sign-off runs of the RTL and bench:
 | measure_10b | both | `make measure` on so_top_10b and so_ant_10 (final-10b, final-6) | pass: flat timing at SS, TT and FF (latest `clk` sink 678.1 ps at SS, 62,389 sinks from 519.0 ps; hold between levels +44.3 ps at FF); SLVT 1 of 56,440 and 64 of 17,105; band 0 of 676 northmost tracks used; 53.4%, 1.00:1; hold buffers 1,983 in the partition and 1,322 in the top; 48 of 48 DRC markers at a memory's pins |
 | view_probe_2 | sbf_top | the slow view session of final-10b with `report_clock_latency` beside `write_timing_model` | the tool's `max_clock_tree_path` of `clk` (347.7 ps rise) is the network delay to the latest partition pin without the partition's 278.3 ps; `min_clock_tree_path` 467.9 ps; the session now writes both entries again (626.0 and 467.9 ps at SS), and `make measure-views` checks that no minimum exceeds its maximum |
 | release_2 | both | `make release release-check` on so_ant_10 and so_top_10b after view_probe_2's correction | pass: 28 files match the manifest; `open.txt` lists the top's M4.S.2 `tool:` item, since the pack now takes an OPEN level whose open items all stand on `tool:` rows |
+| ci_rehearsal_8 | both | `.ci/run` on a fresh clone of 642cacc with an empty HOME, beside a drc run of the top | pass: "ci: every check passed", 18 min 21 s |
