@@ -132,3 +132,4 @@ Sign-off runs of the RTL and bench:
 | view_probe_2 | sbf_top | the slow view session of final-10b with `report_clock_latency` beside `write_timing_model` | the tool's `max_clock_tree_path` of `clk` (347.7 ps rise) is the network delay to the latest partition pin without the partition's 278.3 ps; `min_clock_tree_path` 467.9 ps; the session now writes both entries again (626.0 and 467.9 ps at SS), and `make measure-views` checks that no minimum exceeds its maximum |
 | release_2 | both | `make release release-check` on so_ant_10 and so_top_10b after view_probe_2's correction | pass: 28 files match the manifest; `open.txt` lists the top's M4.S.2 `tool:` item, since the pack now takes an OPEN level whose open items all stand on `tool:` rows |
 | ci_rehearsal_8 | both | `.ci/run` on a fresh clone of 642cacc with an empty HOME, beside a drc run of the top | pass: "ci: every check passed", 18 min 21 s |
+| measure_fault_10b | both | `make measure-fault` on so_top_10b and so_ant_10 | pass: every planted fault failed its measurement (flat between -751.3 ps with the planted path, clock skew, SLVT 33.2%, band 675 of 676, views ratio and swapped clock-tree entries, utilization, an unloaded hold buffer, one DRC marker away from the memories) |
