@@ -52,7 +52,7 @@ The rebuilt top is not signed off. final-10b (top_10 from its clock stage with t
 Top DRC by sample
 -----------------
 
-The sign-off DRC of the top judges the windows that the check draws with its seed: 483 of 2,414 on eco-4, 456 of 2,277 on the rebuilt outline (so_top_7, so_top_9). so_top_6 (default seed) and so_top_6_drc2 (seed 2) passed on two such draws of eco-4, so roughly two thirds of the die have not been judged by the deck. On final-10b a second draw (so_top_10b_drc2, seed 2) judged another 456 windows: every rule but M4.S.2 passed, and all 82 M4.S.2 markers lay at a memory's signal pin beside its rail (drc_pins_3).
+The sign-off DRC of the top judges the windows that the check draws with its seed: 483 of 2,414 on eco-4, 456 of 2,277 on the rebuilt outline (so_top_7, so_top_9). so_top_6 (default seed) and so_top_6_drc2 (seed 2) passed on two such draws of eco-4, so roughly two thirds of the die have not been judged by the deck. On final-10b a second draw (so_top_10b_drc2, seed 2) judged another 456 windows: every rule but M4.S.2 passed, and all 82 M4.S.2 markers lay at a memory's signal pin beside its rail (drc_pins_3). A third draw (so_top_10b_drc3, seed 3) gave the same with 78 markers (drc_pins_4). How far the three draws overlap was not counted, so at most 1,368 of the 2,277 windows of final-10b have been judged.
 
 Crossing FIFO and short resets
 ------------------------------
