@@ -135,3 +135,4 @@ Sign-off runs of the RTL and bench:
 | measure_fault_10b | both | `make measure-fault` on so_top_10b and so_ant_10 | pass: every planted fault failed its measurement (flat between -751.3 ps with the planted path, clock skew, SLVT 33.2%, band 675 of 676, views ratio and swapped clock-tree entries, utilization, an unloaded hold buffer, one DRC marker away from the memories) |
 | so_top_10b_drc2, drc_pins_3 | sbf_top | `signoff run --only drc --seed 2` on final-10b (ten jobs, 4,377 s), then `make measure-drc-pins` on its markers | another draw of 456 of 2,277 windows: every rule passes but M4.S.2, open on its `tool:` row with 82 markers; all 82 lie at a memory's signal pin beside its rail, in partitions 0 to 4, 6 and 7 |
 | so_top_10b_drc3, drc_pins_4 | sbf_top | `signoff run --only drc --seed 3` on final-10b (fourteen jobs, 4,190 s), then `make measure-drc-pins` on its markers | a third draw of 456 windows: every rule passes but M4.S.2, open on its `tool:` row with 78 markers, all 78 at a memory's signal pin beside its rail |
+| ci_rehearsal_9 | both | `.ci/run` on a fresh clone of efe444e with an empty HOME | pass: "ci: every check passed", 22 min 53 s |
