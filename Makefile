@@ -21,8 +21,10 @@ STAGE = sh flow/lib/stage.sh
 
 BLOCKS = sbf_antenna sbf_top
 
-# the files that a script sources (the flow library and the level's own), which its stage hashes too
-sources = $(shell sed -n 's|^source \(flow/[a-z_]*/[a-z_]*\.tcl\)$$|\1|p' $(1))
+# the files that a script sources (the flow library and the level's own), followed through nested
+# source lines, which its stage hashes too
+direct_sources = $(shell sed -n 's|^source \(flow/[a-z_]*/[a-z_]*\.tcl\)$$|\1|p' $(1))
+sources = $(sort $(foreach file,$(call direct_sources,$(1)),$(file) $(call sources,$(file))))
 
 sbf_antenna_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/antenna/*.sv))
 sbf_antenna_BLACKBOXES =

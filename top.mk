@@ -100,7 +100,7 @@ bumps-sbf_top:
 IR_DB ?= build/sbf_top/3_pdn.odb
 ir-sbf_top:
 	@$(STAGE) ir-sbf_top build/sbf_top/reports/ir.txt build/sbf_top/logs/ir.log -- \
-		flow/sbf_top/ir.tcl flow/sbf_top/setup.tcl flow/sbf_top/bumps.tcl flow/lib/kit.tcl $(IR_DB) $(sbf_top_VIEWS) -- \
+		flow/sbf_top/ir.tcl $(call sources,flow/sbf_top/ir.tcl) $(IR_DB) $(sbf_top_VIEWS) -- \
 		env BLOCK=sbf_top IN=$(IR_DB) OUT=build/sbf_top/reports/ir.txt REPORT_DIR=build/sbf_top/reports $(sbf_top_STAGE_ENV) \
 		$(OPENROAD) flow/sbf_top/ir.tcl
 	@cat build/sbf_top/reports/ir.txt

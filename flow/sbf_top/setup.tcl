@@ -22,9 +22,10 @@ set hardened_views [list lef $view_dir/sbf_antenna.lef \
 
 # floorplan
 set core_margin 1.08
-set channel_width 12.0
-# place_macro puts each copy on the routing tracks, which can widen a channel by up to a track
-set widest_channel 12.048
+# place_macro puts each copy on the routing tracks, which can widen a channel by up to an M4 track,
+# so the channels are drawn a track below the 12 um that the floorplan allows
+set channel_width 11.952
+set widest_channel 12.0
 set spine_height 22.0
 set end_block_width 20.0
 set partition_halo 1.08
