@@ -22,7 +22,7 @@ set pin_order {
     rst ant_id* tim_swap tim_symbol* in_valid in_antenna* in_iq*
     clk
     cfg_valid cfg_mask* cfg_addr* cfg_data*
-    out_ready out_valid out_symbol_start out_last out_subband* out_data*
+    out_ready out_pending* out_valid out_head out_symbol_start out_last out_subband* out_data*
     scan_out*
 }
 

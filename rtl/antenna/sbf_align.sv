@@ -3,6 +3,8 @@ module sbf_align (
     input  logic             rst,
     input  logic [3:0][11:0] cp_length,
     input  logic [3:0][12:0] fft_length,
+    input  logic [3:0]       enable,
+    input  logic             apply,
 
     // filter results
     input  logic             result_valid,
@@ -18,7 +20,10 @@ module sbf_align (
     input  logic [6:0]       read_address,
     output logic [63:0]      read_data,
     output logic             read_start,
-    output logic             read_last
+    output logic             read_last,
+    output logic             read_head,
+    output logic [3:0]       symbol_open,
+    output logic [3:0][5:0]  write_pointer
 );
 
     // filter result register
@@ -48,8 +53,8 @@ module sbf_align (
     logic [3:0]      upper;
     logic [3:0]      first_beat;
     logic [3:0]      last_beat;
+    logic [3:0]      head_beat;
     logic [3:0][4:0] slot;
-    logic [3:0][5:0] write_pointer;
 
     for (genvar k = 0; k < 4; k++) begin : g_subband
         logic        hit;
@@ -57,6 +62,7 @@ module sbf_align (
         logic [11:0] prefix_left;
         logic [12:0] samples_left;
         logic        first;
+        logic        kept;
         logic        skip;
         logic [5:0]  pointer;
 
@@ -65,6 +71,7 @@ module sbf_align (
         logic [11:0] current_prefix;
         logic [12:0] current_samples;
         logic        current_first;
+        logic        current_kept;
         logic        current_skip;
         logic        in_prefix;
         logic        deliver;
@@ -77,6 +84,7 @@ module sbf_align (
         assign current_prefix = result_start_q ? cp_length[k] : prefix_left;
         assign current_samples = result_start_q ? fft_length[k] : samples_left;
         assign current_first = result_start_q || first;
+        assign current_kept = !result_start_q && kept;
         assign current_skip = !result_start_q && skip;
 
         assign in_prefix = current_prefix != 12'd0;
@@ -90,13 +98,19 @@ module sbf_align (
         assign upper[k] = hit && !earlier;
         assign first_beat[k] = hit && current_first;
         assign last_beat[k] = hit && (current_samples == 13'd1);
+        assign head_beat[k] = hit && !current_kept;
         assign slot[k] = hit ? pointer[4:0] : 5'd0;
         assign write_pointer[k] = pointer;
+        assign symbol_open[k] = open;
 
+        // A swap that disables the subband ends its open symbol there, since no output of it can
+        // come any more.
         always_ff @(posedge clk) begin
             if (rst) begin
                 open <= 1'b0;
                 pointer <= 6'd0;
+            end else if (apply && !enable[k]) begin
+                open <= 1'b0;
             end else if (hit && current_open) begin
                 open <= !closing;
                 if (store[k] && !earlier) begin
@@ -110,6 +124,7 @@ module sbf_align (
                 prefix_left <= current_prefix - 12'(in_prefix);
                 samples_left <= current_samples - 13'(!in_prefix);
                 first <= current_first && !(deliver && !earlier);
+                kept <= current_kept || (store[k] && !earlier);
                 skip <= deliver ? (earlier && full) : current_skip;
             end
         end
@@ -122,6 +137,7 @@ module sbf_align (
     logic        write_upper;
     logic        write_start;
     logic        write_last;
+    logic        write_head;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -137,6 +153,7 @@ module sbf_align (
         write_upper <= |upper;
         write_start <= |first_beat;
         write_last <= |last_beat;
+        write_head <= |head_beat;
     end
 
     // a beat becomes readable one cycle after its pointer moves, when the buffer holds it
@@ -162,11 +179,13 @@ module sbf_align (
     // beat flags beside the buffer
     logic [127:0] flag_start;
     logic [127:0] flag_last;
+    logic [127:0] flag_head;
 
     always_ff @(posedge clk) begin
         if (write_enable && write_upper) begin
             flag_start[write_address] <= write_start;
             flag_last[write_address] <= write_last;
+            flag_head[write_address] <= write_head;
         end
     end
 
@@ -181,5 +200,6 @@ module sbf_align (
 
     assign read_start = flag_start[flag_address];
     assign read_last = flag_last[flag_address];
+    assign read_head = flag_head[flag_address];
 
 endmodule

@@ -19,8 +19,10 @@ module sbf_antenna (
     output logic [1:0]  out_subband,
     output logic        out_symbol_start,
     output logic        out_last,
+    output logic        out_head,
     output logic        out_valid,
     input  logic        out_ready,
+    output logic [3:0]  out_pending,
 
     input  logic        scan_en,
     // verilator lint_off UNUSEDSIGNAL
@@ -234,12 +236,17 @@ module sbf_antenna (
     logic [63:0]     read_data;
     logic            read_start;
     logic            read_last;
+    logic            read_head;
+    logic [3:0]      symbol_open;
+    logic [3:0][5:0] write_pointer;
 
     sbf_align u_align (
         .clk            (clk),
         .rst            (reset),
         .cp_length      (cp_length),
         .fft_length     (fft_length),
+        .enable         (enable),
+        .apply          (apply),
         .result_valid   (result_valid),
         .result_subband (result_subband),
         .result_iq      (result_iq),
@@ -251,7 +258,10 @@ module sbf_antenna (
         .read_address   (read_address),
         .read_data      (read_data),
         .read_start     (read_start),
-        .read_last      (read_last)
+        .read_last      (read_last),
+        .read_head      (read_head),
+        .symbol_open    (symbol_open),
+        .write_pointer  (write_pointer)
     );
 
     sbf_output u_output (
@@ -266,11 +276,16 @@ module sbf_antenna (
         .read_data        (read_data),
         .read_start       (read_start),
         .read_last        (read_last),
+        .read_head        (read_head),
+        .symbol_open      (symbol_open),
+        .write_pointer    (write_pointer),
         .out_data         (out_data),
         .out_subband      (out_subband),
         .out_symbol_start (out_symbol_start),
         .out_last         (out_last),
-        .out_valid        (out_valid)
+        .out_head         (out_head),
+        .out_valid        (out_valid),
+        .out_pending      (out_pending)
     );
 
 endmodule

@@ -142,7 +142,10 @@ module sbf_config (
     end
 
     // active registers, loaded only at apply
-    logic active_clk;
+    logic            active_clk;
+    logic [3:0]      admitted_enable;
+    logic [3:0][9:0] admitted_taps;
+    logic [3:0][4:0] admitted_decim;
 
     sbf_clock_gate u_active_gate (
         .clk       (clk),
@@ -152,9 +155,9 @@ module sbf_config (
     );
 
     always_ff @(posedge active_clk) begin
-        enable <= shadow_enable;
-        taps <= shadow_taps;
-        decim <= shadow_decim;
+        enable <= admitted_enable;
+        taps <= admitted_taps;
+        decim <= admitted_decim;
         shift <= shadow_shift;
         nco_increment <= shadow_nco_increment;
         coef_base <= shadow_coef_base;
@@ -177,15 +180,52 @@ module sbf_config (
         end
     end
 
+    // The check reads a copy of the checked fields taken at the swap, and an admitted check passes
+    // that copy on to the active load. A write while an admitted swap drains, or a later swap
+    // that fails, then cannot reach the active registers unchecked.
+    logic [3:0]      checked_enable;
+    logic [3:0][9:0] checked_taps;
+    logic [3:0][4:0] checked_decim;
+    logic            checking_q;
+    logic            admit;
+
+    sbf_gated_register #(.WIDTH(64)) u_checked (
+        .clk     (clk),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .load    (swap_start),
+        .data    ({shadow_enable, shadow_taps, shadow_decim}),
+        .value   ({checked_enable, checked_taps, checked_decim})
+    );
+
     sbf_admission u_admission (
         .clk      (clk),
         .rst      (rst),
         .start    (swap_start),
-        .enable   (shadow_enable),
-        .taps     (shadow_taps),
-        .decim    (shadow_decim),
+        .enable   (checked_enable),
+        .taps     (checked_taps),
+        .decim    (checked_decim),
         .checking (swap_checking),
         .admitted (swap_admitted)
+    );
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            checking_q <= 1'b0;
+        end else begin
+            checking_q <= swap_checking;
+        end
+    end
+
+    assign admit = checking_q && !swap_checking && swap_admitted;
+
+    sbf_gated_register #(.WIDTH(64)) u_admitted (
+        .clk     (clk),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .load    (admit),
+        .data    ({checked_enable, checked_taps, checked_decim}),
+        .value   ({admitted_enable, admitted_taps, admitted_decim})
     );
 
     // apply and data-path hold

@@ -12,13 +12,18 @@ module sbf_output (
     input  logic [63:0]     read_data,
     input  logic            read_start,
     input  logic            read_last,
+    input  logic            read_head,
+    input  logic [3:0]      symbol_open,
+    input  logic [3:0][5:0] write_pointer,
 
     // beats
     output logic [63:0]     out_data,
     output logic [1:0]      out_subband,
     output logic            out_symbol_start,
     output logic            out_last,
-    output logic            out_valid
+    output logic            out_head,
+    output logic            out_valid,
+    output logic [3:0]      out_pending
 );
 
     // round robin over the subbands with a beat ready
@@ -52,6 +57,7 @@ module sbf_output (
     logic [1:0]  held_subband;
     logic        held_start;
     logic        held_last;
+    logic        held_head;
     logic        load;
     logic        room;
 
@@ -83,6 +89,7 @@ module sbf_output (
             held_subband <= pending_subband;
             held_start <= read_start;
             held_last <= read_last;
+            held_head <= read_head;
         end
     end
 
@@ -93,6 +100,7 @@ module sbf_output (
             out_subband <= held ? held_subband : pending_subband;
             out_symbol_start <= held ? held_start : read_start;
             out_last <= held ? held_last : read_last;
+            out_head <= held ? held_head : read_head;
         end
     end
 
@@ -101,6 +109,26 @@ module sbf_output (
             out_valid <= 1'b0;
         end else begin
             out_valid <= load;
+        end
+    end
+
+    // A subband stays pending while its symbol is open or any of its beats has yet to leave, so
+    // the merge can tell when a symbol whose last beat never comes has ended. The flag falls a
+    // cycle after the subband's last beat is on the port.
+    logic [3:0] busy;
+
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            busy[k] = symbol_open[k] || (write_pointer[k] != read_pointer[k])
+                   || (pending && (pending_subband == 2'(k))) || (held && (held_subband == 2'(k)));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (port_rst || rst) begin
+            out_pending <= 4'd0;
+        end else begin
+            out_pending <= busy;
         end
     end
 

@@ -16,6 +16,8 @@ module sbf_merge_node #(
     input  logic [1:0]  north_subband,
     input  logic        north_symbol_start,
     input  logic        north_last,
+    input  logic        north_head,
+    input  logic [3:0]  north_pending,
     input  logic        north_valid,
     output logic        north_ready,
     output logic        north_open,
@@ -46,20 +48,26 @@ module sbf_merge_node #(
     logic [70:0] slice_beat;
 
     // north drain filter
-    // In drain a symbol that starts now is dropped whole, while one already open keeps its beats
-    // up to its last, so the off request never cuts a symbol that was started.
-    assign north_pass = north_valid & (~drain | (open[north_subband] & ~north_symbol_start));
+    // A symbol opens with its first beat to reach the merge (the head, which is the symbol start
+    // unless that beat was discarded) and ends with its last beat, with the head of a later
+    // symbol, or once the partition holds nothing more of its subband. In drain a symbol that
+    // opens now is dropped whole, while one already open keeps its beats up to its end, so the
+    // off request never cuts a symbol that was started, and no ended symbol holds the drain.
+    assign north_pass = north_valid & (~drain | (open[north_subband] & ~north_head));
 
     always_comb begin
         open_next = open;
         if (north_rst) begin
             open_next = 4'd0;
-        end else if (north_valid) begin
-            if (north_symbol_start) begin
-                open_next[north_subband] = ~drain & ~north_last;
-            end else if (north_last) begin
-                open_next[north_subband] = 1'b0;
+        end else begin
+            if (north_valid) begin
+                if (north_head) begin
+                    open_next[north_subband] = ~drain & ~north_last;
+                end else if (north_last) begin
+                    open_next[north_subband] = 1'b0;
+                end
             end
+            open_next = open_next & north_pending;
         end
     end
 

@@ -76,6 +76,11 @@ module sbf_top (
     logic [7:0]       ant_out_last;
     logic [7:0]       ant_out_valid;
     logic [7:0]       ant_out_ready;
+    // the south row has no drain, so its head and pending flags have no load
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [7:0]       ant_out_head;
+    logic [7:0][3:0]  ant_out_pending;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [7:0][3:0]  ant_scan_out;
 
     logic [3:0][63:0] north_data;
@@ -83,6 +88,8 @@ module sbf_top (
     logic [3:0]       north_symbol_start;
     logic [3:0]       north_last;
     logic [3:0]       north_valid;
+    logic [3:0]       north_head;
+    logic [3:0][3:0]  north_pending;
     logic [3:0][3:0]  north_scan_out;
     logic [3:0]       north_open;
 
@@ -266,8 +273,10 @@ module sbf_top (
         .out_subband      (ant_out_subband[0]),
         .out_symbol_start (ant_out_symbol_start[0]),
         .out_last         (ant_out_last[0]),
+        .out_head         (ant_out_head[0]),
         .out_valid        (ant_out_valid[0]),
         .out_ready        (ant_out_ready[0]),
+        .out_pending      (ant_out_pending[0]),
         .scan_en          (scan_en),
         .test_mode        (test_mode),
         .scan_in          (scan_in[3:0]),
@@ -291,8 +300,10 @@ module sbf_top (
         .out_subband      (ant_out_subband[1]),
         .out_symbol_start (ant_out_symbol_start[1]),
         .out_last         (ant_out_last[1]),
+        .out_head         (ant_out_head[1]),
         .out_valid        (ant_out_valid[1]),
         .out_ready        (ant_out_ready[1]),
+        .out_pending      (ant_out_pending[1]),
         .scan_en          (scan_en),
         .test_mode        (test_mode),
         .scan_in          (scan_in[7:4]),
@@ -316,8 +327,10 @@ module sbf_top (
         .out_subband      (ant_out_subband[2]),
         .out_symbol_start (ant_out_symbol_start[2]),
         .out_last         (ant_out_last[2]),
+        .out_head         (ant_out_head[2]),
         .out_valid        (ant_out_valid[2]),
         .out_ready        (ant_out_ready[2]),
+        .out_pending      (ant_out_pending[2]),
         .scan_en          (scan_en),
         .test_mode        (test_mode),
         .scan_in          (scan_in[11:8]),
@@ -341,8 +354,10 @@ module sbf_top (
         .out_subband      (ant_out_subband[3]),
         .out_symbol_start (ant_out_symbol_start[3]),
         .out_last         (ant_out_last[3]),
+        .out_head         (ant_out_head[3]),
         .out_valid        (ant_out_valid[3]),
         .out_ready        (ant_out_ready[3]),
+        .out_pending      (ant_out_pending[3]),
         .scan_en          (scan_en),
         .test_mode        (test_mode),
         .scan_in          (scan_in[15:12]),
@@ -366,8 +381,10 @@ module sbf_top (
         .out_subband      (ant_out_subband[4]),
         .out_symbol_start (ant_out_symbol_start[4]),
         .out_last         (ant_out_last[4]),
+        .out_head         (ant_out_head[4]),
         .out_valid        (ant_out_valid[4]),
         .out_ready        (ant_out_ready[4]),
+        .out_pending      (ant_out_pending[4]),
         .scan_en          (scan_en),
         .test_mode        (test_mode),
         .scan_in          (scan_in[19:16]),
@@ -391,8 +408,10 @@ module sbf_top (
         .out_subband      (ant_out_subband[5]),
         .out_symbol_start (ant_out_symbol_start[5]),
         .out_last         (ant_out_last[5]),
+        .out_head         (ant_out_head[5]),
         .out_valid        (ant_out_valid[5]),
         .out_ready        (ant_out_ready[5]),
+        .out_pending      (ant_out_pending[5]),
         .scan_en          (scan_en),
         .test_mode        (test_mode),
         .scan_in          (scan_in[23:20]),
@@ -416,8 +435,10 @@ module sbf_top (
         .out_subband      (ant_out_subband[6]),
         .out_symbol_start (ant_out_symbol_start[6]),
         .out_last         (ant_out_last[6]),
+        .out_head         (ant_out_head[6]),
         .out_valid        (ant_out_valid[6]),
         .out_ready        (ant_out_ready[6]),
+        .out_pending      (ant_out_pending[6]),
         .scan_en          (scan_en),
         .test_mode        (test_mode),
         .scan_in          (scan_in[27:24]),
@@ -441,8 +462,10 @@ module sbf_top (
         .out_subband      (ant_out_subband[7]),
         .out_symbol_start (ant_out_symbol_start[7]),
         .out_last         (ant_out_last[7]),
+        .out_head         (ant_out_head[7]),
         .out_valid        (ant_out_valid[7]),
         .out_ready        (ant_out_ready[7]),
+        .out_pending      (ant_out_pending[7]),
         .scan_en          (scan_en),
         .test_mode        (test_mode),
         .scan_in          (scan_in[31:28]),
@@ -455,16 +478,20 @@ module sbf_top (
 
     for (genvar c = 0; c < 4; c++) begin : g_column
         sbf_clamp #(
-            .WIDTH (73)
+            .WIDTH (78)
         ) u_clamp (
             .clamp_enable (clamp_enable),
             .in_data      ({ant_scan_out[c + 4],
+                            ant_out_pending[c + 4],
+                            ant_out_head[c + 4],
                             ant_out_valid[c + 4],
                             ant_out_last[c + 4],
                             ant_out_symbol_start[c + 4],
                             ant_out_subband[c + 4],
                             ant_out_data[c + 4]}),
             .out_data     ({north_scan_out[c],
+                            north_pending[c],
+                            north_head[c],
                             north_valid[c],
                             north_last[c],
                             north_symbol_start[c],
@@ -490,6 +517,8 @@ module sbf_top (
             .north_subband      (north_subband[c]),
             .north_symbol_start (north_symbol_start[c]),
             .north_last         (north_last[c]),
+            .north_head         (north_head[c]),
+            .north_pending      (north_pending[c]),
             .north_valid        (north_valid[c]),
             .north_ready        (ant_out_ready[c + 4]),
             .north_open         (north_open[c]),

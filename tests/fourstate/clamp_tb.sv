@@ -107,7 +107,9 @@ module clamp_tb;
         force dut.partition.out_subband = 'x; \
         force dut.partition.out_symbol_start = 1'bx; \
         force dut.partition.out_last = 1'bx; \
+        force dut.partition.out_head = 1'bx; \
         force dut.partition.out_valid = 1'bx; \
+        force dut.partition.out_pending = 'x; \
         force dut.partition.scan_out = 'x;
 
     initial begin
