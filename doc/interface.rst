@@ -140,7 +140,7 @@ The decoder discards a packet in these cases, and writes nothing for it:
 * a header or a reserved tag while a packet is open (a header then opens a new packet),
 * a CRC mismatch.
 
-A CRC mismatch also sets the CRC error flag. While the flag is set, writes to ``SWAP_EN`` and ``SWAP`` are discarded, and in the cycle the flag is set the decoder clears ``SWAP_EN`` in all eight partitions, so a partly loaded configuration is never swapped in. A write to ``START_CONFIG`` clears the flag, and the host sends it before every complete reload. The flag is clear after reset.
+A CRC mismatch also sets the CRC error flag. While the flag is set, writes to ``SWAP_EN`` and ``SWAP`` are discarded, and in the cycle the flag is set the decoder clears ``SWAP_EN`` in all eight partitions, so a partly loaded configuration is not swapped in when the error comes before the configuration slot just ahead of the swap round. A write to ``START_CONFIG`` clears the flag, and the host sends it before every complete reload. The flag is clear after reset.
 
 Address bit 11 selects the top's registers. With bit 11 clear and bits 10 and 9 clear, the write goes to every partition whose bit is set in the antenna mask, at the partition address bits 8 to 0. Any other address is discarded.
 
@@ -175,7 +175,7 @@ The mask is ignored for these.
 
 All top registers are 0 after reset. The symbol timing generator keeps one round counter per subband. ``SYM_PERIOD`` and ``SYM_FIRST`` are shadow registers, and writing either marks the subband as changed. A ``SWAP`` packet whose last word arrives in round r (the round opened by the latest sample of antenna 0 before that word) issues ``tim_swap`` in the cycle that carries the sample of antenna 0 that opens round r + 2, whatever the slot of that word, and in that round every changed subband takes its new period and restarts with its first strobe ``SYM_FIRST`` rounds later (in the swap round itself for 0). Subbands that did not change keep their strobes, so antennas that are not reconfigured see no change. A strobe ``tim_symbol[s]`` is issued in the cycle that carries a sample of antenna 0, then every ``SYM_PERIOD`` rounds.
 
-The strobes leave the timing generator together with that sample of antenna 0 and reach every partition's port registers in the same cycle. Each partition applies a strobe to its own antenna's sample of the same round, so all antennas switch and start symbols at the same sample number.
+The strobes leave the timing generator together with that sample of antenna 0 and reach every partition's port registers in the same cycle. Each partition applies a strobe to its own antenna's sample of the same round, so all antennas switch and start symbols at the same sample number. If that slot is idle, the partition applies the strobe or swap to its next sample.
 
 Output stream
 -------------
@@ -196,7 +196,7 @@ Each beat carries two consecutive output samples of one antenna and subband.
    * - 63:48
      - Q of the later sample
 
-``fft_tuser[0]`` is set on the first beat of a symbol and ``fft_tlast`` on its last. The beats of one antenna and subband come in order. Beats of different antennas and subbands interleave, and their order is free. The stream keeps the AXI4-Stream rules. Once ``fft_tvalid`` is high, the beat and ``fft_tvalid`` hold until ``fft_tready`` is high. ``fft_tready`` may be low for any time, but each partition buffers 32 beats per subband, and a beat that finds its buffer full is discarded. At the array limit with four subbands of D = 2 in all eight antennas, the stream needs about half of the cycles.
+``fft_tuser[0]`` is set on the first beat of a symbol and ``fft_tlast`` on its last. The beats of one antenna and subband come in order. Beats of different antennas and subbands interleave, and their order is free. The stream keeps the AXI4-Stream rules. Once ``fft_tvalid`` is high, the beat and ``fft_tvalid`` hold until ``fft_tready`` is high. ``fft_tready`` may be low for any time, but each partition buffers 32 beats per subband. A beat is discarded if its buffer holds 32 beats when its earlier output is computed. At the array limit with four subbands of D = 2 in all eight antennas, the stream needs about half of the cycles.
 
 Power handshake
 ---------------
@@ -227,12 +227,12 @@ Power control has four states.
      - 0
      - every symbol that they had started has passed its last beat, to ``OFF``
 
-Power control resets into ``OFF``. The controller must hold ``pwr_off_req`` high from the request until power is back and ``pwr_good`` is high again. In ``DRAIN`` the merge discards the beats of every symbol of partitions 4 to 7 that starts after the request, and passes the beats of symbols already started. The clamps force every output of partitions 4 to 7 to 0. Their enable is the power-control register ANDed with NOT ``test_mode``. After ``WAKE`` the partitions hold their data path until they are configured and swapped.
+Power control resets into ``OFF``. The controller must hold ``pwr_off_req`` high from the request until power is back and ``pwr_good`` is high again. In ``DRAIN`` the merge discards the beats of every symbol of partitions 4 to 7 that starts after the request, and passes the beats of symbols already started. A symbol of partitions 4 to 7 counts as started once one of its beats has reached the merge, so a symbol that is still in its cyclic prefix at the request, or whose beats were all discarded until then, is discarded whole. A started symbol counts as ended when its last beat has passed. One that ends without ``fft_tlast`` (cut by a later strobe, its last beat discarded, or its subband disabled by a swap) counts as ended once its partition has no symbol open and no beat left on that subband, or once a beat of a later symbol of that subband reaches the merge. The clamps force every output of partitions 4 to 7 to 0. Their enable is the power-control register ANDed with NOT ``test_mode``. After ``WAKE`` the partitions hold their data path until they are configured and swapped.
 
 Resets
 ------
 
-``rst_n`` resets the whole ``clk`` domain and, through a synchronizer, the DFE capture and the write side of the crossing FIFO. ``dfe_rst_n`` resets the ``dfe_clk`` domain and, through a synchronizer, the ``clk``-domain logic that follows the sample stream: the read side of the crossing, the slot router, the decoder with its top registers, the timing generator and all eight partitions. Power control, the output merge and the stream register are reset only by ``rst_n``. Both pointers of the crossing FIFO are cleared while either reset is asserted, and its read side stays empty until the write side has left reset, so no slot is replayed. Once asserted, ``rst_n`` and ``dfe_rst_n`` must each stay low for at least 8 cycles of ``clk`` (8 ns). The crossing relies on it, because a shorter pulse that arrives while the crossing is still leaving an earlier reset can let its read side replay stale slots. Slots that arrive while either reset is asserted are discarded. After either reset every partition must be configured and swapped again, and all antennas then start at the same sample. Symbols that were open at the reset end without ``fft_tlast``.
+``rst_n`` resets the whole ``clk`` domain and, through a synchronizer, the DFE capture and the write side of the crossing FIFO. ``dfe_rst_n`` resets the ``dfe_clk`` domain and, through a synchronizer, the ``clk``-domain logic that follows the sample stream: the read side of the crossing, the slot router, the decoder with its top registers, the timing generator and all eight partitions. Power control, the output merge and the stream register are reset only by ``rst_n``. Both pointers of the crossing FIFO are cleared while either reset is asserted, and its read side stays empty until the write side has left reset, so no slot is replayed. Once asserted, ``rst_n`` and ``dfe_rst_n`` must each stay low for at least 8 cycles of ``clk`` (8 ns). The crossing relies on it, because a shorter pulse that arrives while the crossing is still leaving an earlier reset can let its read side replay stale slots. Slots that arrive while either reset is asserted are discarded, and so are the slots taken at the first four rising edges of ``dfe_clk`` after either reset is released, or at the first five if the release falls so near an edge that the reset synchronizer sees it one edge late. Every later slot is kept. After either reset every partition must be configured and swapped again, and all antennas then start at the same sample. Symbols that were open at the reset end without ``fft_tlast``.
 
 Partition ports
 ---------------
@@ -264,6 +264,12 @@ Partition ports
    * - ``out_valid``, ``out_ready``
      - out, in
      - beat valid, and flow control from the top
+   * - ``out_head``
+     - out
+     - set on the first beat of a symbol that the partition keeps, for the merge's drain alone
+   * - ``out_pending[3:0]``
+     - out
+     - per subband, a symbol is open or a beat of the subband has yet to leave
    * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
      - scan
@@ -323,14 +329,14 @@ Partition registers
      - 0
      - act on the next ``tim_swap``
 
-Every register but ``SWAP_EN`` is a shadow copy, 0 after ``rst``, and writes to other addresses are ignored. Coefficient a of the bank is held in word a/4 of the coefficient memory, lane a mod 4. Subband s uses the coefficients from ``COEF_BASE`` times 4 to ``COEF_BASE`` times 4 plus N/2 minus 1 (addresses wrap at 512), and subbands may share coefficients.
+Every register but ``SWAP_EN`` and ``COEF`` is a shadow copy, 0 after ``rst``, and writes to other addresses are ignored. The coefficient banks are not cleared, so every coefficient that a configuration uses must be written. Coefficient a of the bank is held in word a/4 of the coefficient memory, lane a mod 4. Subband s uses the coefficients from ``COEF_BASE`` times 4 to ``COEF_BASE`` times 4 plus N/2 minus 1 (addresses wrap at 512), and subbands may share coefficients.
 
 Swap
 ----
 
 ``tim_swap`` is acted on only while ``SWAP_EN`` is set, and it clears ``SWAP_EN``. The shadow configuration is then checked, and it is admitted if every enabled subband has N a multiple of 8 from 8 to 512 and D from 2 to 16, the sum of N over enabled subbands is at most 1,024, and the sum of N/D is at most 120. A configuration with no subband enabled is admitted. A configuration that is not admitted leaves the partition as it was.
 
-An admitted swap takes effect at the partition's sample of the strobe's round. That sample and the later ones belong to the new configuration. The data path finishes every output of the old configuration with the old coefficients and registers first, while the new samples wait in the input FIFO, and then copies the shadow registers to the active ones, exchanges the coefficient banks, clears the NCO phases and restarts the filters with empty sample rings. The first swap after ``rst`` also ends the data-path hold. Until then the partition discards its samples.
+An admitted swap takes effect at the partition's sample of the strobe's round. That sample and the later ones belong to the new configuration. The data path finishes every output of the old configuration with the old coefficients and registers first, while the new samples wait in the input FIFO, and then loads the active registers, exchanges the coefficient banks, clears the NCO phases and restarts the filters with empty sample rings. ``ENABLE``, ``TAPS`` and ``DECIM`` are loaded as they were checked at ``tim_swap``, so a later write to them waits in the shadow copy for the next swap, and the other registers from their shadow copies. A symbol that is open at the swap goes on in the new configuration, counted with the ``CP_LEN`` and ``FFT_LEN`` that it started with, unless the swap disables its subband, which ends the symbol there without ``out_last``. A strobe whose symbol still waits for its first output is dropped. The first swap after ``rst`` also ends the data-path hold. Until then the partition discards its samples.
 
 Where requests meet
 -------------------
@@ -364,3 +370,7 @@ Where requests meet
      - power control returns to ``OFF`` and keeps the clamps enabled
    * - ``fft_tready`` low while the buffers of a subband are full
      - the newest beats of that subband are discarded
+   * - a ``SYM_PERIOD`` or ``SYM_FIRST`` write whose last word is in the configuration slot just before a swap round
+     - takes effect at the next swap
+   * - a CRC error in the configuration slot just before a swap round
+     - the swap goes ahead

@@ -374,7 +374,7 @@ The admission rule is given in the Interface chapter, section Swap. The sum of N
 Swap and reset
 ~~~~~~~~~~~~~~
 
-A swap is carried by a mark on the partition's sample of the swap round, which travels through the 16-entry input FIFO. The mixer stops at the marked sample until every job of the old configuration has left the lane array and post-processing. Only then are the active registers loaded from the shadow ones, the coefficient banks exchanged, the NCO phases and the sample index cleared, and the rings restarted. The outputs that fell due before the swap therefore use the old configuration, and the samples that arrive meanwhile wait in the FIFO. At the array limit the old jobs take at most about 130 cycles (eight samples) to drain.
+A swap is carried by a mark on the partition's sample of the swap round, which travels through the 16-entry input FIFO. The mixer stops at the marked sample until every job of the old configuration has left the lane array and post-processing. Only then are the active registers loaded, ``ENABLE``, ``TAPS`` and ``DECIM`` from the copy that the admission checked at ``tim_swap`` and the others from the shadow ones, the coefficient banks exchanged, the NCO phases and the sample index cleared, and the rings restarted. The outputs that fell due before the swap therefore use the old configuration, and the samples that arrive meanwhile wait in the FIFO. At the array limit the old jobs take at most about 130 cycles (eight samples) to drain.
 
 After ``rst`` the data path is held and discards samples until the first admitted swap.
 
@@ -399,7 +399,7 @@ Samples, configuration writes and strobes leave the west block along the spine t
 Merge
 ~~~~~
 
-The spine holds one merge node per column, which takes the beats of its south and north partitions and the stream from the west with a round-robin choice, and the east block drives the AXI4-Stream register slice. Each node has a two-entry skid buffer on its output. At the array limit every antenna delivers at most 61.44 million beats per second, and all eight together less than half the stream's capacity.
+The spine holds one merge node per column, which takes the beats of its south and north partitions and the stream from the west with a round-robin choice, and the east block drives the AXI4-Stream register slice. Each node has a two-entry skid buffer on its output. For the drain, each node keeps one flag per subband of its north partition for a symbol that has started. A beat with the partition's ``out_head`` (the first beat of a symbol that the partition kept) sets it outside ``DRAIN``, and the symbol's last beat, the head of a later symbol, or a fall of the partition's ``out_pending`` for that subband clears it. Power control leaves ``DRAIN`` when no flag is set. At the array limit every antenna delivers at most 61.44 million beats per second, and all eight together less than half the stream's capacity.
 
 Power and reset
 ~~~~~~~~~~~~~~~
@@ -442,7 +442,7 @@ Every partition port is registered inside the partition, and the top drives and 
 Top outline
 ~~~~~~~~~~~
 
-The top places the partitions in two rows of four with 12 um channels between them and a 22 um spine between the rows. Partitions 0 to 3 form the south row, and partitions 4 to 7 the north row, mirrored about the x axis so that both rows face the spine. The west and east blocks are 20 um wide. A channel may widen by one M4 track (to at most 12.048 um) so that the columns stay on the track grid. With the partition above, this gives a die of 682.560 x 326.700 um (222,993 um2, goal at most 228,000 um2), larger than the first estimate of 552 x 260 um because the partition is larger. The die of eco-4 was 707.616 x 339.660 um, on final-4's outline.
+The top places the partitions in two rows of four with channels of at most 12 um between them and a 22 um spine between the rows. Partitions 0 to 3 form the south row, and partitions 4 to 7 the north row, mirrored about the x axis so that both rows face the spine. The west and east blocks are 20 um wide. The channels are drawn 11.952 um wide, one M4 track below the limit, because each column is placed on the routing tracks and can move by up to a track, and the floorplan stage fails on a channel wider than 12.0 um. The rebuilt top's channels are 11.916 to 11.964 um (make_signoff_4). With the partition above, this gives a die of 682.398 x 326.700 um (222,939 um2, goal at most 228,000 um2), larger than the first estimate of 552 x 260 um because the partition is larger. The die of eco-4 was 707.616 x 339.660 um, on final-4's outline.
 
 Clocks
 ~~~~~~
