@@ -5,6 +5,8 @@ package sbf_tb_pkg;
         logic [31:0] order;
         logic [31:0] seen_before;
         logic [63:0] sent_ps;
+        logic [31:0] symbol;
+        logic [63:0] symbol_ps;
         logic        stale;
         logic        last;
         logic [5:0]  user;
@@ -109,6 +111,8 @@ package sbf_tb_pkg;
         int         pushed [4];
         int         seen [4];
         int         seen_at_earlier [4];
+        int         symbol_count [4];
+        longint     symbol_ps [4];
         int         sine [257];
         string      problem;
 
@@ -122,6 +126,10 @@ package sbf_tb_pkg;
                     bank[b][a] = 0;
                     known[b][a] = 0;
                 end
+            end
+            for (int s = 0; s < 4; s++) begin
+                symbol_count[s] = 0;
+                symbol_ps[s] = 0;
             end
             active_bank = 0;
             problem = "";
@@ -325,6 +333,8 @@ package sbf_tb_pkg;
             if (starts) begin
                 in_symbol[s] = 1;
                 position[s] = 0;
+                symbol_count[s]++;
+                symbol_ps[s] = sent_ps;
             end
             if (!in_symbol[s]) begin
                 return;
@@ -349,6 +359,8 @@ package sbf_tb_pkg;
                 beat.last = (j == fft_len - 1);
                 beat.stale = 1'b0;
                 beat.sent_ps = 64'(sent_ps);
+                beat.symbol = 32'(symbol_count[s]);
+                beat.symbol_ps = 64'(symbol_ps[s]);
                 queue[s].push_back(beat);
             end
             if (j >= fft_len - 1) begin

@@ -144,6 +144,8 @@ module sbf_top_tb;
     logic [5:0]  last_user;
     bit          last_last;
     bit          open_symbol [8][4];
+    int          open_id [8][4];
+    int          running_at_off [8][4];
     int          delivered [8][4];
     bit          drops_allowed;
     int          discarded [8][4];
@@ -687,6 +689,7 @@ module sbf_top_tb;
         int found;
         int search;
         expected_t head;
+        expected_t taken;
         a = int'(fft_tuser[5:3]);
         s = int'(fft_tuser[2:1]);
         beats_total++;
@@ -708,6 +711,7 @@ module sbf_top_tb;
         end
 
         head = parts[a].queue[s][0];
+        taken = head;
         if (same_beat(head)) begin
             void'(parts[a].queue[s].pop_front());
         end else begin
@@ -718,6 +722,9 @@ module sbf_top_tb;
                     found = i;
                     break;
                 end
+            end
+            if (found > 0) begin
+                taken = parts[a].queue[s][found];
             end
             if (found > 0 && drops_allowed && !head.stale && buffer_was_full(a, s, found)) begin
                 discarded[a][s] += found;
@@ -742,9 +749,14 @@ module sbf_top_tb;
         if (a >= 4 && draining && fft_tuser[0] && longint'(head.sent_ps) >= request_ps) begin
             fail($sformatf("antenna %0d subband %0d: symbol started after the off request was passed", a, s));
         end
+        if (a >= 4 && draining && longint'(taken.symbol_ps) >= request_ps) begin
+            fail($sformatf("antenna %0d subband %0d: a beat of a symbol that started %0.3f ns after the off request was passed",
+                           a, s, real'(longint'(taken.symbol_ps) - request_ps) / 1000.0));
+        end
         if (fft_tuser[0]) begin
             open_symbol[a][s] = 1;
         end
+        open_id[a][s] = int'(taken.symbol);
         if (fft_tlast) begin
             open_symbol[a][s] = 0;
         end
@@ -754,6 +766,9 @@ module sbf_top_tb;
     function automatic void upper_down();
         upper_off = 1;
         for (int a = 4; a < 8; a++) begin
+            for (int s = 0; s < 4; s++) begin
+                running_at_off[a][s] = parts[a].in_symbol[s] ? parts[a].symbol_count[s] : 0;
+            end
             parts[a].reset();
             if (!draining) begin
                 for (int s = 0; s < 4; s++) begin
@@ -765,13 +780,24 @@ module sbf_top_tb;
         drain_acked = draining;
     endfunction
 
-    // with power removed, every symbol started before the request must be complete
+    // with power removed, every symbol started before the request must be complete, unless a strobe or a
+    // swap cut it in the model or its last beats met a full buffer
     function automatic void drain_check();
         expected_t head;
+        int lost;
         for (int a = 4; a < 8; a++) begin
             for (int s = 0; s < 4; s++) begin
-                if (open_symbol[a][s]) begin
+                if (open_symbol[a][s] && running_at_off[a][s] == open_id[a][s]) begin
                     fail($sformatf("antenna %0d subband %0d: drained symbol without its last beat", a, s));
+                end
+                lost = 0;
+                while (lost < parts[a].queue[s].size() && !parts[a].queue[s][lost].user[0]) begin
+                    lost++;
+                end
+                if (lost > 0 && drops_allowed && buffer_was_full(a, s, lost)) begin
+                    discarded[a][s] += lost;
+                    discard_runs[a][s]++;
+                    repeat (lost) void'(parts[a].queue[s].pop_front());
                 end
                 if (parts[a].queue[s].size() > 0) begin
                     head = parts[a].queue[s][0];
@@ -947,25 +973,33 @@ module sbf_top_tb;
         wait_cycles(64);
     endtask
 
-    task automatic power_off();
-        int waited;
+    task automatic request_off();
         @(posedge clk);
         open_at_request = open_symbols(8'hF0);
         pwr_off_req <= 1'b1;
         request_ps = now_ps();
         draining = 1;
+    endtask
+
+    task automatic await_off(int limit, string since);
+        int waited;
         waited = 0;
-        while (!pwr_off_ack && waited < 6000) begin
+        while (!pwr_off_ack && waited < limit) begin
             @(posedge clk);
             waited++;
-            if (pwr_off_ack) begin
-                break;
-            end
         end
         if (!pwr_off_ack) begin
-            fail("no pwr_off_ack after the drain");
+            fail($sformatf("no pwr_off_ack %0d cycles %s, still none %0.3f ns after the request", limit, since,
+                           real'(now_ps() - request_ps) / 1000.0));
+        end else begin
+            $display("pwr_off_ack %0d cycles %s, %0d symbols of 4 to 7 were open at the request", waited, since,
+                     open_at_request);
         end
-        $display("pwr_off_ack %0d cycles after the request, %0d symbols of 4 to 7 were open", waited, open_at_request);
+    endtask
+
+    task automatic power_off();
+        request_off();
+        await_off(6000, "after the request");
     endtask
 
     // power control must stay in OFF, so pwr_off_ack holds on every edge
@@ -977,6 +1011,24 @@ module sbf_top_tb;
                 break;
             end
         end
+    endtask
+
+    // rst_n in mid-traffic, samples keep coming
+    task automatic pulse_rst_n();
+        wait_config_idle();
+        wait_slot(5);
+        rst_n = 1'b0;
+        in_reset = 1;
+        reset_model();
+        for (int a = 0; a < 8; a++) begin
+            for (int s = 0; s < 4; s++) begin
+                open_symbol[a][s] = 0;
+            end
+        end
+        repeat (40) @(posedge dfe_clk);
+        wait_slot(3);
+        rst_n = 1'b1;
+        in_reset = 0;
     endtask
 
     task automatic power_on();
@@ -1186,20 +1238,7 @@ module sbf_top_tb;
         wait_cycles(400);
 
         // a pulse of rst_n while VDD_SW is off
-        wait_config_idle();
-        wait_slot(5);
-        rst_n = 1'b0;
-        in_reset = 1;
-        reset_model();
-        for (int a = 0; a < 8; a++) begin
-            for (int s = 0; s < 4; s++) begin
-                open_symbol[a][s] = 0;
-            end
-        end
-        repeat (40) @(posedge dfe_clk);
-        wait_slot(3);
-        rst_n = 1'b1;
-        in_reset = 0;
+        pulse_rst_n();
         hold_off(300, "after rst_n with VDD_SW off");
 
         // 0 to 3 again, 4 to 7 stay clamped
@@ -1225,7 +1264,162 @@ module sbf_top_tb;
         write(8'hF0, 12'h121, 32'd1);
         swap_now(8'hF0);
         wait_rounds(300);
+
+        drain_after_swap();
+        drain_lost_last();
+        drain_lost_start();
         finish_test(8'hFF);
+    endtask
+
+    // every partition on subband 0 alone, 4 to 7 with symbols of 80 beats, from a fresh rst_n
+    task automatic drain_start(int symbol_period);
+        subband_t config_set [4];
+        pulse_rst_n();
+        pwr_off_req <= 1'b0;
+        draining = 0;
+        drain_acked = 0;
+        ready_mode = 2;
+        ready_forced = 1;
+        wait_cycles(20);
+        power_up_wait();
+
+        fill_coefficients(0, 8, 4096);
+        config_set[0] = subband(16, 2, fit_shift(16, 4096), 32'h0, 0, 0, 160);
+        config_set[1] = '0;
+        config_set[2] = '0;
+        config_set[3] = '0;
+        configure(8'hFF, config_set, 4'b0001);
+        write(8'h0F, 12'h106, 32'd16);
+        random_increments(8'hFF, 4'b0001);
+        write_timing(0, symbol_period, 0);
+        write(8'hFF, 12'h121, 32'd1);
+        swap_now(8'hFF);
+    endtask
+
+    task automatic wait_symbol_start(int a, int s, int limit_rounds);
+        int symbols;
+        longint until_round;
+        symbols = parts[a].symbol_count[s];
+        until_round = round + limit_rounds;
+        while (parts[a].symbol_count[s] == symbols && round < until_round) begin
+            @(posedge dfe_clk);
+        end
+        if (parts[a].symbol_count[s] == symbols) begin
+            fail($sformatf("bench: no symbol of antenna %0d subband %0d started in %0d rounds", a, s, limit_rounds));
+        end
+    endtask
+
+    // a swap takes away the subband of an open symbol, then the off request
+    task automatic drain_after_swap();
+        longint at_round;
+        drain_start(200);
+        wait_symbol_start(4, 0, 400);
+
+        fill_coefficients(16, 8, 4096);
+        write_coefficients(8'hF0, 16, 8);
+        write_subband(8'hF0, 1, subband(16, 2, fit_shift(16, 4096), 32'h0, 4, 0, 8));
+        random_increments(8'hF0, 4'b0010);
+        write(8'hF0, 12'h120, 32'h2);
+        write_timing(1, 40, 0);
+        write(8'hF0, 12'h121, 32'd1);
+        wait_config_idle();
+        at_round = round + 6;
+        swap_at(at_round);
+        wait_rounds(at_round - 1 - round);
+        for (int a = 4; a < 8; a++) begin
+            if (!parts[a].in_symbol[0] || !open_symbol[a][0]) begin
+                fail($sformatf("bench: no symbol of antenna %0d was open at the swap", a));
+            end
+        end
+        wait_rounds(at_round + 20 - round);
+        if (last_swap_round != at_round) begin
+            fail($sformatf("bench: swap planned for round %0d came at %0d", at_round, last_swap_round));
+        end
+
+        // the latest beat that may pass closes a symbol of subband 1, 16 rounds long, so 2,000 cycles
+        // leave the merge ample time
+        request_off();
+        await_off(2000, "after the request");
+        if (pwr_off_ack) begin
+            hold_off(100, "after the drain of a swapped-out subband");
+            drain_check();
+        end
+    endtask
+
+    // the last beat of a started symbol meets a full buffer
+    task automatic drain_lost_last();
+        int stall_end [8];
+        drain_start(400);
+        drops_allowed = 1;
+        wait_symbol_start(4, 0, 600);
+        wait_rounds(10);
+
+        // stop the strobes with a SWAP that no partition takes
+        write(8'h00, 12'h800, 32'd0);
+        write(8'h00, 12'h808, 32'd0);
+        wait_config_idle();
+
+        ready_forced = 0;
+        wait_cycles(200);
+        request_off();
+        wait_cycles(6000);
+        for (int a = 4; a < 8; a++) begin
+            if (parts[a].in_symbol[0]) begin
+                fail($sformatf("bench: the symbol of antenna %0d still runs after the stall", a));
+            end
+            stall_end[a] = delivered[a][0];
+        end
+
+        // the 32 buffered beats pass at about one a cycle, so 2,000 cycles leave the merge ample time
+        ready_forced = 1;
+        await_off(2000, "after fft_tready rose");
+        if (pwr_off_ack) begin
+            hold_off(100, "after a drain whose last beat was discarded");
+        end
+        for (int a = 4; a < 8; a++) begin
+            if (delivered[a][0] - stall_end[a] < 32) begin
+                fail($sformatf("antenna %0d: %0d beats of the started symbol passed after the stall, not the 32 buffered",
+                               a, delivered[a][0] - stall_end[a]));
+            end
+        end
+        if (pwr_off_ack) begin
+            drain_check();
+        end
+        drops_allowed = 0;
+    endtask
+
+    // the first beat of a symbol that starts in the drain meets a full buffer
+    task automatic drain_lost_start();
+        int symbols [8];
+        longint fall_ps;
+        drain_start(200);
+        drops_allowed = 1;
+        wait_symbol_start(4, 0, 400);
+        wait_rounds(40);
+
+        ready_forced = 0;
+        fall_ps = now_ps();
+        for (int a = 4; a < 8; a++) begin
+            symbols[a] = parts[a].symbol_count[0];
+        end
+        wait_cycles(200);
+        request_off();
+        wait_cycles(6000);
+
+        // 32 beats of 4 rounds fill the buffer in 2,083 ns
+        for (int a = 4; a < 8; a++) begin
+            if (parts[a].symbol_count[0] == symbols[a] || parts[a].symbol_ps[0] < fall_ps + 2200000) begin
+                fail($sformatf("bench: no symbol of antenna %0d started on a full buffer in the stall", a));
+            end
+        end
+
+        ready_forced = 1;
+        await_off(2000, "after fft_tready rose");
+        if (pwr_off_ack) begin
+            hold_off(100, "after a drain whose new symbol lost its first beat");
+            drain_check();
+        end
+        drops_allowed = 0;
     endtask
 
     task automatic test_long_filters();
@@ -1627,6 +1821,8 @@ module sbf_top_tb;
             tone_step[a] = 0.0;
             for (int s = 0; s < 4; s++) begin
                 open_symbol[a][s] = 0;
+                open_id[a][s] = 0;
+                running_at_off[a][s] = 0;
                 delivered[a][s] = 0;
                 discarded[a][s] = 0;
                 discard_runs[a][s] = 0;
