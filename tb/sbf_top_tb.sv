@@ -70,8 +70,10 @@ module sbf_top_tb;
     // random numbers of the bench's own, so that a reseeded simulator gives the same stimulus
     logic [63:0] prng_state;
 
-    // reference model
+    // reference model, and for a partition whose swap may go either way, the model of the other outcome
     partition_model parts [8];
+    partition_model twins [8];
+    int             twin_taken [8];
 
     // dfe driver
     typedef enum logic [1:0] {
@@ -262,6 +264,9 @@ module sbf_top_tb;
                     continue;
                 end
                 parts[a].write(address[8:0], data);
+                if (twins[a] != null) begin
+                    twins[a].write(address[8:0], data);
+                end
             end
         end
     endfunction
@@ -285,6 +290,9 @@ module sbf_top_tb;
                     crc_failures++;
                     for (int a = 0; a < 8; a++) begin
                         parts[a].swap_enable = 0;
+                        if (twins[a] != null) begin
+                            twins[a].swap_enable = 0;
+                        end
                     end
                 end else begin
                     apply_write(packet_header[23:16], packet_header[11:0], {packet_payload0, word[23:16]});
@@ -319,6 +327,7 @@ module sbf_top_tb;
     function automatic void reset_model();
         for (int a = 0; a < 8; a++) begin
             parts[a].reset();
+            twins[a] = null;
         end
         for (int s = 0; s < 4; s++) begin
             shadow_period[s] = '0;
@@ -421,6 +430,9 @@ module sbf_top_tb;
                     start_round();
                 end
                 parts[slot].take(iq, round_swap, round_strobe, round, now_ps());
+                if (twins[slot] != null) begin
+                    twins[slot].take(iq, round_swap, round_strobe, round, now_ps());
+                end
                 if (parts[slot].problem != "") begin
                     fail({"bench: ", parts[slot].problem});
                     parts[slot].problem = "";
@@ -683,6 +695,26 @@ module sbf_top_tb;
         return 1;
     endfunction
 
+    // a partition with a twin ran one of two outcomes, and the first beat that only one of them
+    // expects picks that one; until then both move on together
+    function automatic void pick_outcome(int a, int s);
+        bit primary_fits;
+        bit twin_fits;
+        primary_fits = parts[a].queue[s].size() > 0 && same_beat(parts[a].queue[s][0]);
+        twin_fits = twins[a].queue[s].size() > 0 && same_beat(twins[a].queue[s][0]);
+        if (twin_fits && !primary_fits) begin
+            parts[a] = twins[a];
+            twins[a] = null;
+            twin_taken[a] = 2;
+        end else if (!twin_fits) begin
+            twins[a] = null;
+            twin_taken[a] = 1;
+        end else begin
+            void'(twins[a].queue[s].pop_front());
+            twins[a].seen[s]++;
+        end
+    endfunction
+
     task automatic take_beat();
         int a;
         int s;
@@ -703,6 +735,9 @@ module sbf_top_tb;
             while (parts[a].queue[s].size() > 0 && parts[a].queue[s][0].stale) begin
                 void'(parts[a].queue[s].pop_front());
             end
+        end
+        if (twins[a] != null) begin
+            pick_outcome(a, s);
         end
         if (parts[a].queue[s].size() == 0) begin
             unexpected_beats++;
@@ -769,6 +804,7 @@ module sbf_top_tb;
             for (int s = 0; s < 4; s++) begin
                 running_at_off[a][s] = parts[a].in_symbol[s] ? parts[a].symbol_count[s] : 0;
             end
+            twins[a] = null;
             parts[a].reset();
             if (!draining) begin
                 for (int s = 0; s < 4; s++) begin
@@ -1676,7 +1712,132 @@ module sbf_top_tb;
                 fail($sformatf("bench: antenna %0d was expected to refuse the set", a));
             end
         end
+
+        test_late_writes();
         finish_test(8'hFF);
+    endtask
+
+    // sent at once, with no wait for a pending swap or for the write guard
+    function automatic void write_at_once(logic [7:0] mask, logic [11:0] address, logic [31:0] data);
+        write(mask, address, data);
+        requests[requests.size() - 1].start = 1'b0;
+    endfunction
+
+    function automatic longint strobe_from(int s, longint from_round);
+        if (next_strobe[s] < 0 || next_strobe[s] >= from_round) begin
+            return next_strobe[s];
+        end
+        return next_strobe[s] + ((from_round - next_strobe[s] + period[s] - 1) / period[s]) * period[s];
+    endfunction
+
+    // a swap round with outputs of every subband due on the sample before it, and with the next strobe
+    // of every subband early enough that its symbol takes the first output of the new set
+    function automatic bit draining_swap(longint at_round);
+        longint gap;
+        for (int a = 0; a < 8; a++) begin
+            if ((at_round - parts[a].config_round) % 8 != 0) begin
+                return 0;
+            end
+        end
+        for (int s = 0; s < 4; s++) begin
+            gap = strobe_from(s, at_round) - at_round;
+            if (gap < 8 || gap > 100) begin
+                return 0;
+            end
+        end
+        return quiet(8'hFF, at_round);
+    endfunction
+
+    // every beat from a sample older than the drain latency has come
+    function automatic void late_beats(logic [7:0] mask);
+        expected_t head;
+        for (int a = 0; a < 8; a++) begin
+            for (int s = 0; s < 4; s++) begin
+                if (mask[a] && parts[a].queue[s].size() > 0) begin
+                    head = parts[a].queue[s][0];
+                    if (!head.stale && longint'(head.sent_ps) < now_ps() - DRAIN_LATENCY_PS) begin
+                        fail($sformatf("antenna %0d subband %0d: beat %0d, due from a sample at %0.3f ns, has not come",
+                                       a, s, delivered[a][s], real'(head.sent_ps) / 1000.0));
+                    end
+                end
+            end
+        end
+    endfunction
+
+    // a configuration write that reaches the partitions while an admitted swap drains the old outputs
+    task automatic late_write(logic [11:0] address, logic [31:0] data);
+        longint at_round;
+        int admitted;
+        write(8'hFF, 12'h103, random32());
+        write(8'hFF, 12'h121, 32'd1);
+        wait_config_idle();
+        at_round = round + 6;
+        while (!draining_swap(at_round) && at_round < round + 1000) begin
+            at_round++;
+        end
+        if (!draining_swap(at_round)) begin
+            fail("bench: no round for a swap behind a full set of outputs");
+        end
+
+        // the checked set with the write kept in the shadow copy, or a refused swap
+        for (int a = 0; a < 8; a++) begin
+            twins[a] = new parts[a];
+            twins[a].swap_enable = 0;
+            twin_taken[a] = 0;
+        end
+
+        // one idle slot puts the write's last word after the sample of tim_swap
+        swap_at(at_round);
+        queue_word(1'b0, 4'd0, 24'd0, 1'b0, 1'b0);
+        write_at_once(8'hFF, address, data);
+        wait_rounds(at_round + 1 - round);
+        if (last_swap_round != at_round) begin
+            fail($sformatf("bench: swap planned for round %0d came at %0d", at_round, last_swap_round));
+        end
+        wait_rounds(400);
+
+        admitted = 0;
+        for (int a = 0; a < 8; a++) begin
+            if (twin_taken[a] == 0) begin
+                fail($sformatf("antenna %0d: no beat after the swap told its outcome", a));
+                twins[a] = null;
+            end
+            admitted += int'(twin_taken[a] == 1);
+        end
+        $display("write of %h to %h in the drain: %0d partitions ran the checked set, %0d kept the old one", data,
+                 address, admitted, 8 - admitted);
+        late_beats(8'hFF);
+    endtask
+
+    task automatic test_late_writes();
+        subband_t config_set [4];
+        logic [11:0] address [4];
+        int value [4];
+        int taps;
+        fill_coefficients(0, 128, 4096);
+        write_coefficients(8'hFF, 0, 128);
+        for (int s = 0; s < 4; s++) begin
+            taps = s == 3 ? 192 : 256;
+            config_set[s] = subband(taps, 8, fit_shift(taps, 4096), 32'h0, 0, 0, 8);
+            write_subband(8'hFF, s, config_set[s]);
+            write_timing(s, 256, s);
+        end
+        write(8'hFF, 12'h120, 32'hF);
+        random_increments(8'hFF, 4'hF);
+        write(8'hFF, 12'h121, 32'd1);
+        swap_now(8'hFF);
+
+        // the other bank too, so that either outcome of a swap finds the coefficients
+        write_coefficients(8'hFF, 0, 128);
+        wait_rounds(300);
+
+        // N out of range, D under 2, D over 16, and both sums over their limits
+        address = '{12'h100, 12'h101, 12'h109, 12'h118};
+        value = '{1016, 1, 17, 264};
+        for (int v = 0; v < 4; v++) begin
+            late_write(address[v], 32'(value[v]));
+            write_subband(8'hFF, int'(address[v][4:3]), config_set[address[v][4:3]]);
+        end
     endtask
 
     task automatic test_swap_under_load();
@@ -1817,6 +1978,8 @@ module sbf_top_tb;
         end
         for (int a = 0; a < 8; a++) begin
             parts[a] = new(a);
+            twins[a] = null;
+            twin_taken[a] = 0;
             tone_phase[a] = 0.0;
             tone_step[a] = 0.0;
             for (int s = 0; s < 4; s++) begin
