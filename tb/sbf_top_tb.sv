@@ -1427,16 +1427,19 @@ module sbf_top_tb;
     // the first beat of a symbol that starts in the drain meets a full buffer
     task automatic drain_lost_start();
         int symbols [8];
+        int lost [8];
         longint fall_ps;
         drain_start(200);
         drops_allowed = 1;
         wait_symbol_start(4, 0, 400);
-        wait_rounds(40);
 
+        // the strobes fall 164 and 364 rounds into the stall of 381, both on a full buffer
+        wait_rounds(30);
         ready_forced = 0;
         fall_ps = now_ps();
         for (int a = 4; a < 8; a++) begin
             symbols[a] = parts[a].symbol_count[0];
+            lost[a] = discarded[a][0];
         end
         wait_cycles(200);
         request_off();
@@ -1454,6 +1457,11 @@ module sbf_top_tb;
         if (pwr_off_ack) begin
             hold_off(100, "after a drain whose new symbol lost its first beat");
             drain_check();
+            for (int a = 4; a < 8; a++) begin
+                if (discarded[a][0] == lost[a]) begin
+                    fail($sformatf("bench: the cut symbol of antenna %0d lost no beat, so its buffer was not full", a));
+                end
+            end
         end
         drops_allowed = 0;
     endtask
@@ -1735,7 +1743,7 @@ module sbf_top_tb;
     function automatic bit draining_swap(longint at_round);
         longint gap;
         for (int a = 0; a < 8; a++) begin
-            if ((at_round - parts[a].config_round) % 8 != 0) begin
+            if (at_round - parts[a].config_round < 256 || (at_round - parts[a].config_round) % 8 != 0) begin
                 return 0;
             end
         end
@@ -1794,7 +1802,8 @@ module sbf_top_tb;
         if (last_swap_round != at_round) begin
             fail($sformatf("bench: swap planned for round %0d came at %0d", at_round, last_swap_round));
         end
-        wait_rounds(400);
+        // the first beat of subband 0 comes from sample 263 of the new set
+        wait_rounds(360);
 
         admitted = 0;
         for (int a = 0; a < 8; a++) begin
@@ -1820,7 +1829,7 @@ module sbf_top_tb;
             taps = s == 3 ? 192 : 256;
             config_set[s] = subband(taps, 8, fit_shift(taps, 4096), 32'h0, 0, 0, 8);
             write_subband(8'hFF, s, config_set[s]);
-            write_timing(s, 256, s);
+            write_timing(s, 400, s);
         end
         write(8'hFF, 12'h120, 32'hF);
         random_increments(8'hFF, 4'hF);
@@ -1829,7 +1838,6 @@ module sbf_top_tb;
 
         // the other bank too, so that either outcome of a swap finds the coefficients
         write_coefficients(8'hFF, 0, 128);
-        wait_rounds(300);
 
         // N out of range, D under 2, D over 16, and both sums over their limits
         address = '{12'h100, 12'h101, 12'h109, 12'h118};
