@@ -1433,7 +1433,7 @@ module sbf_top_tb;
         drops_allowed = 1;
         wait_symbol_start(4, 0, 400);
 
-        // the strobes fall 164 and 364 rounds into the stall of 381, both on a full buffer
+        // new symbols start 164 and 364 rounds into the stall of 381, both on a full buffer
         wait_rounds(30);
         ready_forced = 0;
         fall_ps = now_ps();
