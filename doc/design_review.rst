@@ -163,3 +163,25 @@ The Closure rebuild plan was reviewed in its sections Partition outline, Scan ch
      - serious
      - The registers cannot be balanced to the partitions without delay cells in this structure. Each tap's register tree gets a delay at its root (about 150 ps at SS with the pins on the taps), and the clock gates' subtrees are balanced with the ungated registers of their tap.
      - ``rev_clk_1``, ``rev_clk_2``, clock stage of the top's rebuild
+
+Changes after the RTL freeze
+----------------------------
+
+Each row gives an RTL change made after the freeze, the failing case that is its reason, and the bench run that fails without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - change
+     - failing case
+     - change made
+     - covered by
+   * - F1
+     - A configuration write that reaches the partitions after an admitted ``tim_swap``, while the old outputs still drain, was loaded into the active registers unchecked, because the admission read the live shadow registers and the active load took them at apply. With ``TAPS`` of subband 0 written to 1016 behind a swap at the array limit, the sum of N became 1,720, the sample rings overlapped and the outputs of subband 2 were wrong from the first. ``DECIM`` of 1 or 17 and ``TAPS`` of 520 or 264 failed the same way.
+     - ``sbf_config`` copies ``ENABLE``, ``TAPS`` and ``DECIM`` at the swap, the admission checks the copy, and an admitted check passes the copy on to the active load. A later write stays in the shadow for the next swap.
+     - ``admission`` (four late writes: ``TAPS`` 1016, ``DECIM`` 1, ``DECIM`` 17, ``TAPS`` 264 of subband 3)
+   * - F2
+     - The merge kept its record of open symbols from the beats that reached it. A symbol whose subband a swap disabled, or whose last beat a full buffer discarded, stayed open and held ``DRAIN`` for good, and a symbol that started after the request and lost its first beat passed as part of the symbol that it cut.
+     - The partition marks the first beat that it keeps of each symbol (``out_head``) and flags each subband that has a symbol open or a beat left (``out_pending``). The merge opens a record on a head beat, and closes it on the last beat, on a later head, or when the subband's pending flag falls. A swap that disables a subband ends its open symbol.
+     - ``power`` (three drain cases: a swap that disables the subband of an open symbol, a last beat and a first beat lost to a full buffer)
