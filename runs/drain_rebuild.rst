@@ -1,0 +1,51 @@
+Drain and admission rebuild
+===========================
+
+Two faults of the frozen RTL were mended, and both levels were built again from a clean build folder by one ``make signoff SIGNOFF_FLAGS=--record`` (run make_signoff_4). The same rebuild takes the top's channels a track narrower and the stage inputs that follow nested ``source`` lines. The changes and their reasons are rows F1 and F2 of the Design review, section Changes after the RTL freeze.
+
+Admission at a swap
+-------------------
+
+The admission read the live shadow registers over the cycles after ``tim_swap``, and the active load took the live shadow at apply, after the old outputs had drained. A write in between reached the active registers unchecked. ``sbf_config`` now copies ``ENABLE``, ``TAPS`` and ``DECIM`` at the swap (64 flip-flops), checks the copy, and passes an admitted copy to a second register (64 more) that the active load reads. The second copy keeps a later swap that fails its check from reaching the active load of an earlier admitted swap that still drains.
+
+The ``admission`` run of the bench now follows its checks with four late writes behind a swap at the array limit (``TAPS`` of subband 0 to 1016, ``DECIM`` of subband 0 to 1, ``DECIM`` of subband 1 to 17, ``TAPS`` of subband 3 to 264). A second model of each partition gives the outcome of a refused swap, so the bench takes either the checked configuration or an unchanged one. On the RTL before the change the run failed at the first variant:
+
+::
+
+   error at 28846.500 ns: antenna 0 subband 2 beat 4: expected data f7007fff288ce97c start 1 last 0, seen data e3ec7fff3000f3c2 start 1 last 0
+
+Each of the other three variants, run alone on the old RTL, failed the same way (beats of subband 0 or 1 from 28,806.5 ns). On the mended RTL every partition ran the checked set with N = 256 in all four.
+
+Power-off drain
+---------------
+
+The merge kept its record of the north partitions' open symbols from the beats that reached it, so a symbol that ended without a last beat at the merge held ``DRAIN``, and a symbol whose first beat was discarded passed as part of the symbol that it cut. The partition now marks the first beat that it keeps of each symbol (``out_head``) and flags each subband with a symbol open or a beat yet to leave (``out_pending[3:0]``), which fall a cycle after the subband's last beat is on the port. The merge node opens a record on a head beat, and closes it on the last beat, on a later head, or on a fall of the pending flag. A swap that disables a subband ends its open symbol in the alignment buffer. The partition has five more output pins on its north edge, and the clamps of each column 78 gates instead of 73.
+
+The ``power`` run now ends with three drain cases, each from its own ``rst_n`` pulse. The failing lines on the old RTL and the results on the new one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - before the change
+     - after
+   * - a swap disables the subband of an open symbol
+     - no ``pwr_off_ack`` 2,000 cycles after the request
+     - ack 196 cycles after the request
+   * - a full buffer discards the last beat
+     - no ``pwr_off_ack`` 2,000 cycles after ``fft_tready`` rose
+     - ack 162 cycles after ``fft_tready`` rose, 35 to 37 buffered beats passed per partition
+   * - a full buffer discards the first beat of a symbol started after the request
+     - a beat of antenna 7 from a symbol that started 5,735 ns after the request was passed
+     - ack 214 cycles after ``fft_tready`` rose, no beat of a later symbol passed
+
+The bench's twelve runs took 25.8 s together on a loaded machine (21.5 s before), within the 40 s that the sign-off allows.
+
+Known limits of the new cases
+-----------------------------
+
+* The late-write case cannot see inside the design, so it does not check that the write lands during the drain. It was placed from a probe run of the old RTL (``tim_swap`` at the partition at 24,466 ns, the write at 24,481 ns, the drain done at 24,594 ns), and a change of the pipeline's latency could move it out of the window.
+* The refused-swap half of the late-write model was never the outcome of real RTL.
+* The bench's model ends a symbol at any swap, while the design carries an open symbol on through a swap that keeps its subband enabled (Interface, section Swap). The bench places its swaps where no symbol is open, so that case is not checked.
+* The drain check now lets a symbol end without its last beat when a strobe or a swap cut it, and the check of 32 buffered beats also counts beats waiting in the merge, so both are looser than before.
+* In the lost-first-beat case the cut symbol lost only 2 to 6 beats, and on the old RTL the failure came from the second symbol after the request.
