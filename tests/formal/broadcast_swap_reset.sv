@@ -301,6 +301,13 @@ module config_pair (
         assert (u_original.shadow_fft_length == u_mutant.shadow_fft_length);
         assert (u_original.coef_upper == u_mutant.coef_upper);
         assert (u_original.coef_value == u_mutant.coef_value);
+        assert (u_original.checked_enable == u_mutant.checked_enable);
+        assert (u_original.checked_taps == u_mutant.checked_taps);
+        assert (u_original.checked_decim == u_mutant.checked_decim);
+        assert (u_original.admitted_enable == u_mutant.admitted_enable);
+        assert (u_original.admitted_taps == u_mutant.admitted_taps);
+        assert (u_original.admitted_decim == u_mutant.admitted_decim);
+        assert (u_original.checking_q == u_mutant.checking_q);
         assert (u_original.u_admission.step == u_mutant.u_admission.step);
         assert (u_original.u_admission.weight_q == u_mutant.u_admission.weight_q);
         assert (u_original.u_admission.factor_q == u_mutant.u_admission.factor_q);

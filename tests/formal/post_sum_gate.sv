@@ -13,6 +13,8 @@ module post_sum_gate #(
     input logic [3:0][39:0] sum_q,
     input logic [3:0][11:0] cp_length,
     input logic [3:0][12:0] fft_length,
+    input logic [3:0]       enable,
+    input logic             apply,
     input logic [3:0][5:0]  read_pointer,
     input logic             read_enable,
     input logic [6:0]       read_address
@@ -24,6 +26,9 @@ module post_sum_gate #(
         logic [3:0][5:0] ready_pointer;
         logic            read_start;
         logic            read_last;
+        logic            read_head;
+        logic [3:0]      symbol_open;
+        logic [3:0][5:0] write_pointer;
     } ports_t;
 
     typedef struct packed {
@@ -66,6 +71,8 @@ module post_sum_gate #(
         .rst            (align_rst),
         .cp_length      (cp_length),
         .fft_length     (fft_length),
+        .enable         (enable),
+        .apply          (apply),
         .result_valid   (original_result.valid),
         .result_subband (original_result.subband),
         .result_iq      (original_result.iq),
@@ -77,7 +84,10 @@ module post_sum_gate #(
         .read_address   (read_address),
         .read_data      (original_read),
         .read_start     (original.read_start),
-        .read_last      (original.read_last)
+        .read_last      (original.read_last),
+        .read_head      (original.read_head),
+        .symbol_open    (original.symbol_open),
+        .write_pointer  (original.write_pointer)
     );
 
     sbf_post_mutant u_mutant_post (
@@ -102,6 +112,8 @@ module post_sum_gate #(
         .rst            (align_rst),
         .cp_length      (cp_length),
         .fft_length     (fft_length),
+        .enable         (enable),
+        .apply          (apply),
         .result_valid   (mutant_result.valid),
         .result_subband (mutant_result.subband),
         .result_iq      (mutant_result.iq),
@@ -113,7 +125,10 @@ module post_sum_gate #(
         .read_address   (read_address),
         .read_data      (mutant_read),
         .read_start     (mutant.read_start),
-        .read_last      (mutant.read_last)
+        .read_last      (mutant.read_last),
+        .read_head      (mutant.read_head),
+        .symbol_open    (mutant.symbol_open),
+        .write_pointer  (mutant.write_pointer)
     );
 
     // the alignment buffer takes the same writes, and the ports agree in every cycle
@@ -164,6 +179,8 @@ module post_sum_gate #(
         assert (u_original_align.write_last == u_mutant_align.write_last);
         assert (u_original_align.flag_start == u_mutant_align.flag_start);
         assert (u_original_align.flag_last == u_mutant_align.flag_last);
+        assert (u_original_align.write_head == u_mutant_align.write_head);
+        assert (u_original_align.flag_head == u_mutant_align.flag_head);
         assert (u_original_align.flag_address == u_mutant_align.flag_address);
     end
 
@@ -174,6 +191,7 @@ module post_sum_gate #(
             assert (u_original_align.g_subband[k].prefix_left == u_mutant_align.g_subband[k].prefix_left);
             assert (u_original_align.g_subband[k].samples_left == u_mutant_align.g_subband[k].samples_left);
             assert (u_original_align.g_subband[k].first == u_mutant_align.g_subband[k].first);
+            assert (u_original_align.g_subband[k].kept == u_mutant_align.g_subband[k].kept);
             assert (u_original_align.g_subband[k].skip == u_mutant_align.g_subband[k].skip);
         end
     end
