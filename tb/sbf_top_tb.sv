@@ -328,6 +328,9 @@ module sbf_top_tb;
         for (int a = 0; a < 8; a++) begin
             parts[a].reset();
             twins[a] = null;
+            for (int s = 0; s < 4; s++) begin
+                open_symbol[a][s] = 0;
+            end
         end
         for (int s = 0; s < 4; s++) begin
             shadow_period[s] = '0;
@@ -1056,11 +1059,6 @@ module sbf_top_tb;
         rst_n = 1'b0;
         in_reset = 1;
         reset_model();
-        for (int a = 0; a < 8; a++) begin
-            for (int s = 0; s < 4; s++) begin
-                open_symbol[a][s] = 0;
-            end
-        end
         repeat (40) @(posedge dfe_clk);
         wait_slot(3);
         rst_n = 1'b1;
@@ -1188,11 +1186,6 @@ module sbf_top_tb;
             dfe_rst_n = 1'b0;
         end
         reset_model();
-        for (int a = 0; a < 8; a++) begin
-            for (int s = 0; s < 4; s++) begin
-                open_symbol[a][s] = 0;
-            end
-        end
 
         // a packet inside the reset must be discarded, so SYM_FIRST of subband 1 stays 0
         in_reset = 1;
