@@ -136,3 +136,5 @@ Sign-off runs of the RTL and bench:
 | so_top_10b_drc2, drc_pins_3 | sbf_top | `signoff run --only drc --seed 2` on final-10b (ten jobs, 4,377 s), then `make measure-drc-pins` on its markers | another draw of 456 of 2,277 windows: every rule passes but M4.S.2, open on its `tool:` row with 82 markers; all 82 lie at a memory's signal pin beside its rail, in partitions 0 to 4, 6 and 7 |
 | so_top_10b_drc3, drc_pins_4 | sbf_top | `signoff run --only drc --seed 3` on final-10b (fourteen jobs, 4,190 s), then `make measure-drc-pins` on its markers | a third draw of 456 windows: every rule passes but M4.S.2, open on its `tool:` row with 78 markers, all 78 at a memory's signal pin beside its rail |
 | ci_rehearsal_9 | both | `.ci/run` on a fresh clone of efe444e with an empty HOME | pass: "ci: every check passed", 22 min 53 s |
+| make_signoff_4 | both | `make signoff SIGNOFF_FLAGS=--record` from an empty build folder on the mended RTL (rows F1 and F2 of the Design review), stopped by hand once the top's detailed route had started, and the top's branch then run in the Makefile's order beside the partition's sign-off (top_11) | partition tree and views 691 s, top global route 1,183 s, partition routed 3,791 s, partition GDS and views 6,543 s, partition sign-off 7,733 s; top detailed route 53 min on seven threads, 0 markers; channels 11.916 to 11.964 um, die 682.398 x 326.700 um |
+| so_ant_11 | sbf_antenna | every check on final-7 (make_signoff_4), seven jobs, --record | SIGNOFF PASS: 28 passed; setup +71.9 ps, hold +9.4 ps; 55,671 cells synthesized, 8,016.9 um2 of cells; 48.1 mW; mutants 28/30 and 17/20, coverage 100% and 100%; 1,190 s |
