@@ -138,3 +138,6 @@ Sign-off runs of the RTL and bench:
 | ci_rehearsal_9 | both | `.ci/run` on a fresh clone of efe444e with an empty HOME | pass: "ci: every check passed", 22 min 53 s |
 | make_signoff_4 | both | `make signoff SIGNOFF_FLAGS=--record` from an empty build folder on the mended RTL (rows F1 and F2 of the Design review), stopped by hand once the top's detailed route had started, and the top's branch then run in the Makefile's order beside the partition's sign-off (top_11) | partition tree and views 691 s, top global route 1,183 s, partition routed 3,791 s, partition GDS and views 6,543 s, partition sign-off 7,733 s; top detailed route 53 min on seven threads, 0 markers; channels 11.916 to 11.964 um, die 682.398 x 326.700 um |
 | so_ant_11 | sbf_antenna | every check on final-7 (make_signoff_4), seven jobs, --record | SIGNOFF PASS: 28 passed; setup +71.9 ps, hold +9.4 ps; 55,671 cells synthesized, 8,016.9 um2 of cells; 48.1 mW; mutants 28/30 and 17/20, coverage 100% and 100%; 1,190 s |
+| so_ant_11_release | sbf_antenna | `signoff run --release` on final-7, three jobs at low priority beside the top's ECO and ci_rehearsal_10 | SIGNOFF PASS: 29 passed, record 16 of 16 within 2% of so_ant_11 |
+| mut_top_2 | sbf_top | `signoff run --only lock,design,bench,mutants,coverage` on the mended RTL, three jobs | pass: bench 16 of 16, coverage 100% of lines and 99.5% of branches, mutants 26/30 and 18/20 (survivors 5, 19, 21, 30, 100 and 106, the same as mut_top_1); `make formal` then passed all nine proofs |
+| ci_rehearsal_10 | both | `.ci/run` on a fresh clone of 0fda56b with an empty HOME, at low priority beside the top's ECO and so_ant_11_release | pass: "ci: every check passed", 39 min 34 s on the loaded machine |
