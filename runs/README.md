@@ -141,3 +141,4 @@ Sign-off runs of the RTL and bench:
 | so_ant_11_release | sbf_antenna | `signoff run --release` on final-7, three jobs at low priority beside the top's ECO and ci_rehearsal_10 | SIGNOFF PASS: 29 passed, record 16 of 16 within 2% of so_ant_11 |
 | mut_top_2 | sbf_top | `signoff run --only lock,design,bench,mutants,coverage` on the mended RTL, three jobs | pass: bench 16 of 16, coverage 100% of lines and 99.5% of branches, mutants 26/30 and 18/20 (survivors 5, 19, 21, 30, 100 and 106, the same as mut_top_1); `make formal` then passed all nine proofs |
 | ci_rehearsal_10 | both | `.ci/run` on a fresh clone of 0fda56b with an empty HOME, at low priority beside the top's ECO and so_ant_11_release | pass: "ci: every check passed", 39 min 34 s on the loaded machine |
+| top_11 | sbf_top | the top's branch of make_signoff_4 from its ECO on, in the Makefile's order, the ECO beside the partition's sign-off | detailed route 53 min, 0 markers; ECO (eco-11) 3,253 s, 138 hold buffers and 61 slew buffers, setup +33.1 ps after it, 0 markers; last fixes 2,382 s, 10 hold buffers, 0 markers; final setup +34.7 ps at SS with the partitions by their views; final, GDS and views at 06:40 |
