@@ -6,9 +6,9 @@ Each item is listed with one line in the README. Runs are named as in the table 
 Sign-off in one command
 -----------------------
 
-``make signoff`` has not yet run from a clean checkout to its end as one command. make_signoff_3 (Closure rebuild record, section make signoff (make_signoff_3)) stopped at the top's placement on views that had lost the arcs of the gated scan outputs, and was finished by hand in the same folder in the order of the Makefile that the fixes led to. The partition routed more slowly on this machine (4,465 s against 2,023 s), so the build of both levels took longer than make_signoff_2's 2 h 21 min, and the whole time of one command within 5 hours is not shown. The top's sign-off ran without drc, and its drc in a run of its own.
+``make signoff`` has not yet run from a clean checkout to its end as one command. make_signoff_4 started it from an empty build folder on the mended RTL (Drain and admission rebuild record) and ran it through the partition's sign-off (so_ant_11, SIGNOFF PASS). It was stopped by hand once the top's detailed route had started, and the top's branch was then run in the Makefile's order (run top_11), with two changes of schedule so that it would end within the working session: the top's ECO started as soon as the partition's views were written, beside the partition's sign-off, where the Makefile waits for that sign-off to end, and the top's sign-off ran as two runs side by side, every check but drc in so_top_11 and drc alone in so_top_11_drc, where the Makefile runs one.
 
-The parts measured since then put one command at about 6 h 20 min on this machine (22,775 s), against the 5 hours asked for. The table adds the stages on the longest path, each from the run named, in the Makefile's order. The partition's sign-off, the top's tree and global route and the project's scripts run beside this path and are left out.
+The table adds the stages on the longest path in the Makefile's order, from make_signoff_4's own times where it has them. The partition's route was faster than on make_signoff_3 (3,791 s from the start against 6,384 s), and the whole command comes to about 5 h 41 min, against the 5 hours asked for.
 
 .. list-table:: Longest path of make signoff from its measured stages
    :header-rows: 1
@@ -17,32 +17,28 @@ The parts measured since then put one command at about 6 h 20 min on this machin
      - run
      - seconds
      - ends at
-   * - partition from synthesis through its detailed route
-     - make_signoff_3
-     - 6,384
-     - 6,384
-   * - top detailed route (12 threads)
-     - top_10
-     - 3,281
-     - 9,665
-   * - top extraction and ECO (eco-10)
-     - top_10
-     - 3,263
-     - 12,928
-   * - top last fixes (eco_fix_1)
-     - eco_fix_1
-     - 2,660
-     - 15,588
-   * - top final stage, GDS and views (5_4_eco.odb at 12:23:05, last view at 12:27:58)
-     - eco_fix_1
-     - 293
-     - 15,881
-   * - top sign-off, of which drc 4,196 s
+   * - partition through its detailed route, GDS, views and sign-off (the top's ECO waits for it)
+     - make_signoff_4
+     - 7,733
+     - 7,733
+   * - top extraction and ECO (eco-11)
+     - top_11
+     - 3,253
+     - 10,986
+   * - top last fixes
+     - top_11
+     - 2,382
+     - 13,368
+   * - top final stage, GDS and views
+     - top_11
+     - 198
+     - 13,566
+   * - top sign-off as one run, of which drc 4,196 s
      - so_top_10b
      - 6,894
-     - 22,775
+     - 20,460
 
-Three cuts rest on the records, and none was tried as a whole command. The top's detailed route waits for the partition's routed abstract, because a route on the clock-stage abstract met the partition's wires in the ECO (Closure rebuild record, eco-5 of the top), so starting it beside the partition's route would save up to about 3,500 s only with the partition's wires kept out of the strips that the top uses at the partitions' edges. Read from final-10b's DEF (run over_1, a count of the top's routed wires by layer within each partition's outline), the top lays 2,373 um of M2, 1,448 um of M4 and 906 um of M6 over the partitions, all of it within 2.16 um of the pin edge (the partitions' core margin), 625 um of M3 (48 um in that strip) and 47 um of M5. A cover abstract that blocks M2 to M5 over the whole partition would take that strip from the top as well, so the partition's router would have to leave the strip to the top instead, which needs the partition to be routed again. The last-fix stage repeats the ECO's extraction, legalization and route for about 2,100 nets, and a single ECO that repairs on its own route's extraction would save most of its 2,660 s. The top's sign-off is the command's own time, with its drc as the floor.
+The top's detailed route (53 min on seven threads) ended at 7,141 s, before the partition's sign-off, so it is off this path. Two cuts rest on the records, and neither was tried as a whole command. The last-fix stage repeats the ECO's extraction, legalization and route, and a single ECO that repairs on its own route's extraction would save most of its 2,382 s. Running the top's drc beside its other checks, as make_signoff_4 did, leaves the drc as the floor of the top's sign-off, but the command gives a verdict only from a whole run.
 
 Top of the rebuild
 ------------------

@@ -15,16 +15,16 @@ sbf_antenna,timed_endpoints,31934
 sbf_antenna,wire_length_um,298694
 sbf_top,bench_dropped_samples,0
 sbf_top,bench_load_taps_per_lane,30
-sbf_top,cell_area_um2,2883.47
-sbf_top,core_area_um2,220817
-sbf_top,die_area_um2,222992
+sbf_top,cell_area_um2,2843.39
+sbf_top,core_area_um2,220764
+sbf_top,die_area_um2,222939
 sbf_top,excepted_endpoints,418
 sbf_top,exceptions,19
-sbf_top,hold_slack_ns,0.009639
+sbf_top,hold_slack_ns,0.009198
 sbf_top,max_delays_ns,1
 sbf_top,period_ns,1
-sbf_top,power_mw,386.596
-sbf_top,setup_slack_ns,0.013541
-sbf_top,synth_cells,14820
-sbf_top,timed_endpoints,26722
-sbf_top,wire_length_um,205862
+sbf_top,power_mw,389.147
+sbf_top,setup_slack_ns,0.025928
+sbf_top,synth_cells,14844
+sbf_top,timed_endpoints,26701
+sbf_top,wire_length_um,203148
