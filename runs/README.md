@@ -142,3 +142,6 @@ Sign-off runs of the RTL and bench:
 | mut_top_2 | sbf_top | `signoff run --only lock,design,bench,mutants,coverage` on the mended RTL, three jobs | pass: bench 16 of 16, coverage 100% of lines and 99.5% of branches, mutants 26/30 and 18/20 (survivors 5, 19, 21, 30, 100 and 106, the same as mut_top_1); `make formal` then passed all nine proofs |
 | ci_rehearsal_10 | both | `.ci/run` on a fresh clone of 0fda56b with an empty HOME, at low priority beside the top's ECO and so_ant_11_release | pass: "ci: every check passed", 39 min 34 s on the loaded machine |
 | top_11 | sbf_top | the top's branch of make_signoff_4 from its ECO on, in the Makefile's order, the ECO beside the partition's sign-off | detailed route 53 min, 0 markers; ECO (eco-11) 3,253 s, 138 hold buffers and 61 slew buffers, setup +33.1 ps after it, 0 markers; last fixes 2,382 s, 10 hold buffers, 0 markers; final setup +34.7 ps at SS with the partitions by their views; final, GDS and views at 06:40 |
+| so_top_11 | sbf_top | every check but drc on final-11 with so_ant_11, eight jobs, --record, beside so_top_11_drc and own_11 | SIGNOFF PARTIAL (drc left out): 28 passed, none failed; setup +25.9 ps, hold +9.2 ps; 389.1 mW; 14,844 cells synthesized; 0 router markers; mutants 26/30 and 18/20; port skew 28.4 ps; 1,382 s for mutants, the longest check |
+| own_11 | both | scan shift, UPF check and four-state benches on final-11 and final-7, with the mutant proofs (`make formal`) on the same RTL | pass: 4 and 71 of 71 scan checks; UPF both levels, 312 isolated outputs at the top; clamp and reset benches; 9 of 9 proofs |
+| ir_rails_6 | both | `make ir-rails` on so_top_11 and so_ant_11 | pass: VDD 1.821%, VDD_SW 1.782%, VSS 1.851% at 1.25 x full load |
