@@ -447,3 +447,56 @@ Final-10b of the top with final-6
 The designed top tree brings every ``clk`` sink of the flat design 519.0 to 678.1 ps after the pin at SS (mean 616.8 ps, 62,389 sinks), where eco-4 with final-4 had them 1,038.6 to 1,283.3 ps after it. The top's registers have a mean of 569.7 ps and the partitions' means lie 33 to 68 ps later, which puts 44.3 ps of hold slack between the levels at FF (3.5 ps on eco-4). The port column has no limit here (see Flat timing): ``fft_tready`` into the stream's clock gate reads -31.8 ps at SS against the flat mean, while so_top_10b passes it from the register nearest the top's own mean. The other parts gave: partition insertion 252.8 to 338.0 ps at SS with 85.1 ps from the earliest to the latest sink, 1 SLVT cell of 56,440 in the partition and 64 of 17,105 in the top, 1,702 of 2,027 M6 signal tracks free with none of the 676 northmost used, 53.4% utilization at 1.00:1, 1,983 hold buffers in the partition and 1,322 in the top, and all 48 DRC markers of so_top_10b at a memory's signal pin beside its rail.
 
 The views check then gained the order of each view's clock-tree entries (Liberty views) and failed on final-10b's top views, whose ``max_clock_tree_path`` of ``clk`` lay below its ``min_clock_tree_path``. With the entries written again (Integration notes, section Clocks) the check passes on both levels, with the largest ratio of fast to typical 0.825 in the partition and 0.846 in the top.
+
+Final-11 of the top with final-7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rebuild on the mended RTL (Drain and admission rebuild record) was measured in run measure_11, ``make measure`` on so_top_11 and so_ant_11 without ``measure-drc-pins``, which ran on so_top_11_drc. Every part that ran passed, and every path class passes at every corner:
+
+.. list-table:: ``measure-flat`` on ``so_top_11`` and ``so_ant_11``, worst slack in ps
+   :header-rows: 1
+
+   * - corner
+     - check
+     - inside
+     - between
+     - top
+     - ports
+   * - slow
+     - setup
+     - +71.9
+     - +313.0
+     - +71.8
+     - -23.4
+   * - slow
+     - hold
+     - +26.7
+     - +67.8
+     - +32.0
+     - +35.3
+   * - typical
+     - setup
+     - +332.2
+     - +495.7
+     - +263.6
+     - +93.8
+   * - typical
+     - hold
+     - +17.2
+     - +40.2
+     - +17.2
+     - +20.5
+   * - fast
+     - setup
+     - +467.4
+     - +600.0
+     - +366.4
+     - +161.4
+   * - fast
+     - hold
+     - +9.5
+     - +21.3
+     - +9.2
+     - +12.2
+
+Every ``clk`` sink of the flat design lies 567.2 to 684.3 ps after the pin at SS (mean 642.1 ps, 64,533 sinks). The top's registers have a mean of 588.8 ps and the partitions' means lie 45 to 65 ps later, which leaves 21.3 ps of hold slack between the levels at FF, against 44.3 ps on final-10b. The port column has no limit. The partition holds 0 SLVT cells of 57,918 and the top 55 of 16,595, the partition leaves 1,695 of its 2,027 M6 tracks and all of the 676 northmost ones free, and its core is 54.5% full at 1.00:1. Hold buffers are 2,424 in the partition, 441 more than on final-6, almost all on functional paths (1,811), and 808 in the top.

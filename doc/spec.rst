@@ -337,7 +337,7 @@ The lane array (``sbf_lane_array``, four ``sbf_lane`` and their eight ``sbf_mult
 
 Three lanes cannot be synthesized from the RTL, so their size is derived. They need packers of three full words (Array schedule results, section Three lanes). With ``FULL_WORDS`` set to 3 in ``sbf_filter``, the partition has 57,226 cells in run ``size_1``, of which 2,412 more are in the packers and 23 elsewhere. Without the last lane and its two multipliers (5,080 cells) it would have 52,146 cells, 2,645 fewer than with four lanes. An operand select for three lanes, a sum of three lanes in post-processing and the reads of three coefficients per array cycle were neither written nor synthesized, and the three-word packers were synthesized but not simulated. Three lanes would also restrict N to multiples of 24, so the four lanes are kept.
 
-The first estimate was about 26,000 cells for the partition and 14,000 for the top's own logic, about 222,000 placed cells in all. The design as built has 8 x 54,575 + 14,820 = 451,420 synthesized cells and 8 x 56,440 + 17,105 = 468,625 routed cells (final-6 of the partition and final-10b of the top, runs so_ant_10 and so_top_10b), 2.11 times the estimate. Routing adds 3% to the partition and 15% to the top. Before the scan chains followed the clock tree, final-4 and eco-4 had 8 x 60,077 + 25,601 = 506,217 routed cells. With three lanes the design would have 8 x 52,146 + 14,380 = 431,548 synthesized cells with every boundary kept, against 452,708 for four lanes, still about twice the estimate.
+The first estimate was about 26,000 cells for the partition and 14,000 for the top's own logic, about 222,000 placed cells in all. The design as built has 8 x 55,671 + 14,844 = 460,212 synthesized cells and 8 x 57,918 + 16,595 = 479,939 routed cells (final-7 of the partition and final-11 of the top, runs so_ant_11 and so_top_11), 2.16 times the estimate. Routing adds 4% to the partition and 12% to the top. Before the scan chains followed the clock tree, final-4 and eco-4 had 8 x 60,077 + 25,601 = 506,217 routed cells. With three lanes the design would have 8 x 52,146 + 14,380 = 431,548 synthesized cells with every boundary kept, against 452,708 for four lanes, still about twice the estimate.
 
 Memories
 ~~~~~~~~

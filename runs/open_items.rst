@@ -73,9 +73,9 @@ The four-state benches run the routed top netlist with the partitions as RTL. Wi
 Hold buffers
 ------------
 
-Stitching the chains in the order of the tree cut the hold buffers of the top by 82% (1,322 on final-10b against the 7,221 that the old top's tree stage alone added) but those of the partition by 65% (1,983 on final-6 against 5,655 on final-4), short of the three quarters aimed at (run measure_10b). Of the partition's 1,983, only 94 sit on scan shift paths. The rest serve functional paths (1,265), ports (432) and memory inputs (192), where the flow's margins at global route (10 ps of hold margin and 25 ps of hold uncertainty at the memories' clock pins) set the count. Moving those repairs to the partition's post-route ECO, which now works, was not tried.
+Stitching the chains in the order of the tree cut the hold buffers of the top by 89% (808 on final-11 against the 7,221 that the old top's tree stage alone added) but those of the partition by 57% (2,424 on final-7 against 5,655 on final-4), short of the three quarters aimed at (run measure_11; 1,983 and 65% on final-6). Of the partition's 2,424, only 103 sit on scan shift paths. The rest serve functional paths (1,811), ports (267) and memory inputs (243), where the flow's margins at global route (10 ps of hold margin and 25 ps of hold uncertainty at the memories' clock pins) set the count. Moving those repairs to the partition's post-route ECO, which now works, was not tried.
 
 Size
 ----
 
-The whole design has 451,420 synthesized and 468,625 routed cells (8 x 56,440 + 17,105, final-6 and final-10b in so_ant_10 and so_top_10b), about 2.1 times the requirements' estimate of 222,000. The table of the specification (Array schedule, section Lane array, run size_1) puts the largest share in the lane array's eight multipliers and the packers. Three lanes would save 2,645 cells a partition with packers of three full words.
+The whole design has 460,212 synthesized and 479,939 routed cells (8 x 57,918 + 16,595, final-7 and final-11 in so_ant_11 and so_top_11), about 2.2 times the requirements' estimate of 222,000. The table of the specification (Array schedule, section Lane array, run size_1) puts the largest share in the lane array's eight multipliers and the packers. Three lanes would save 2,645 cells a partition with packers of three full words.
