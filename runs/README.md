@@ -145,3 +145,5 @@ Sign-off runs of the RTL and bench:
 | so_top_11 | sbf_top | every check but drc on final-11 with so_ant_11, eight jobs, --record, beside so_top_11_drc and own_11 | SIGNOFF PARTIAL (drc left out): 28 passed, none failed; setup +25.9 ps, hold +9.2 ps; 389.1 mW; 14,844 cells synthesized; 0 router markers; mutants 26/30 and 18/20; port skew 28.4 ps; 1,382 s for mutants, the longest check |
 | own_11 | both | scan shift, UPF check and four-state benches on final-11 and final-7, with the mutant proofs (`make formal`) on the same RTL | pass: 4 and 71 of 71 scan checks; UPF both levels, 312 isolated outputs at the top; clamp and reset benches; 9 of 9 proofs |
 | ir_rails_6 | both | `make ir-rails` on so_top_11 and so_ant_11 | pass: VDD 1.821%, VDD_SW 1.782%, VSS 1.851% at 1.25 x full load |
+| measure_11 | both | `make measure` on so_top_11 and so_ant_11 but `measure-drc-pins`, at low priority beside so_top_11_drc | pass: flat timing at SS, TT and FF (latest `clk` sink 684.3 ps at SS of 64,533 from 567.2 ps; hold between the levels +21.3 ps at FF); SLVT 0 of 57,918 and 55 of 16,595; band 0 of the 676 northmost tracks used; 54.5%, 1.00:1; hold buffers 2,424 in the partition and 808 in the top; views ordered and within their ratios |
+| measure_fault_11 | both | `make measure-fault` on so_top_11 and so_ant_11 but `measure-drc-pins-fault` | pass: every planted fault failed its measurement (flat, clock, SLVT 33.2%, band, views twice, outline, an unloaded hold buffer) |
