@@ -43,12 +43,12 @@ The top's detailed route (53 min on seven threads) ended at 7,141 s, before the 
 Top of the rebuild
 ------------------
 
-The rebuilt top is not signed off. final-10b (top_10 from its clock stage with the stream's far registers on two buffers from their tree's root, finished by the last-fix stage eco_fix) passes every check but drc in so_top_10b (SIGNOFF OPEN, 28 passed; Closure rebuild record, sections The misses of so_top_9 taken up, The last fixes and Sign-off of final-10b). The DRC reports the 48 M4.S.2 markers at a memory's signal and power pins inside the partitions, which the partition's own run takes as the memory's LEF pins and does not report; naming the memories' LEF and Liberty in the top's configuration did not change that, so the item stands as a ``tool:`` row. The project's own check ``make measure-drc-pins`` (``flow/measure/drc_memory_pins.py``) stands in for that rule: it maps each M4.S.2 marker of the top's report through the partitions' and memories' placements into the memory's own frame and passes only if it lies within the y span of one of the memory's M4 signal pins and of one of its M4 rails, at their ends, where the kit's LEF leaves 24 nm between them; on so_top_9 and so_top_10b it placed all 48, and with one marker planted away from the memories (``make measure-drc-pins-fault``) it failed. It judges only the windows that the deck ran on. The release bars (so_top_10b_release) passed 29 checks on final-10b and failed on this drc item alone, and the hand-off pack (release_2) lists it in its ``open.txt``. The last signed-off top is so_top_6 on eco-4 and the old outline.
+The rebuilt top is not signed off, because no whole run of the top's sign-off was made on final-11. so_top_11 ran every check but drc and passed all 28 (setup +25.9 ps, hold +9.2 ps, clocks, electrical, routing, LVS, power, IR, levels and goals), and so_top_11_drc ran drc alone beside it. Every rule passed there but M4.S.2, with the same 48 markers as on so_top_9 and so_top_10b, at a memory's signal and power pins inside the partitions, which the partition's own run takes as the memory's LEF pins and does not report. Naming the memories' LEF and Liberty in the top's configuration did not change that, so the item stands as a ``tool:`` row. The project's own check ``make measure-drc-pins`` (``flow/measure/drc_memory_pins.py``) stands in for that rule. It maps each M4.S.2 marker of the top's report through the partitions' and memories' placements into the memory's own frame, and it passes only if the marker lies within the y span of one of the memory's M4 signal pins and of one of its M4 rails, at their ends, where the kit's LEF leaves 24 nm between them. It placed all 48 markers of so_top_11_drc (drc_pins_5), and with one marker planted away from the memories (``make measure-drc-pins-fault``) it failed. It judges only the windows that the deck ran on. A whole run would join these two results under one verdict, OPEN on this row if nothing else moves. The release bars and the hand-off pack wait for it. On final-10b the release bars (so_top_10b_release) failed on this drc item alone. The last signed-off top is so_top_6, on eco-4 and the old outline.
 
 Top DRC by sample
 -----------------
 
-The sign-off DRC of the top judges the windows that the check draws with its seed: 483 of 2,414 on eco-4, 456 of 2,277 on the rebuilt outline (so_top_7, so_top_9). so_top_6 (default seed) and so_top_6_drc2 (seed 2) passed on two such draws of eco-4, so roughly two thirds of the die have not been judged by the deck. On final-10b a second draw (so_top_10b_drc2, seed 2) judged another 456 windows: every rule but M4.S.2 passed, and all 82 M4.S.2 markers lay at a memory's signal pin beside its rail (drc_pins_3). A third draw (so_top_10b_drc3, seed 3) gave the same with 78 markers (drc_pins_4). How far the three draws overlap was not counted, so at most 1,368 of the 2,277 windows of final-10b have been judged.
+The sign-off DRC of the top judges the windows that the check draws with its seed, 456 of 2,277 on final-11 (so_top_11_drc): 483 of 2,414 on eco-4, 456 of 2,277 on the rebuilt outline (so_top_7, so_top_9). so_top_6 (default seed) and so_top_6_drc2 (seed 2) passed on two such draws of eco-4, so roughly two thirds of the die have not been judged by the deck. On final-10b a second draw (so_top_10b_drc2, seed 2) judged another 456 windows: every rule but M4.S.2 passed, and all 82 M4.S.2 markers lay at a memory's signal pin beside its rail (drc_pins_3). A third draw (so_top_10b_drc3, seed 3) gave the same with 78 markers (drc_pins_4). How far the three draws overlap was not counted, so at most 1,368 of the 2,277 windows of final-10b have been judged.
 
 Crossing FIFO and short resets
 ------------------------------
