@@ -41,6 +41,50 @@ The ``power`` run now ends with three drain cases, each from its own ``rst_n`` p
 
 The bench's twelve runs took 25.8 s together on a loaded machine (21.5 s before), within the 40 s that the sign-off allows.
 
+Rebuild
+-------
+
+make_signoff_4 built both levels from an empty build folder. The partition's route ended 3,791 s after the start and its sign-off at 7,733 s. The run was stopped by hand once the top's detailed route had started, and the top's branch went on in the Makefile's order (top_11), with its ECO beside the partition's sign-off and its sign-off as two runs side by side, drc apart, so that both levels were judged within the working session. The channels came out 11.916 to 11.964 um wide on the track grid, and the die 682.398 x 326.700 um.
+
+.. list-table:: Before and after the change
+   :header-rows: 1
+
+   * - figure
+     - final-6 and final-10b
+     - final-7 and final-11
+   * - partition cells, synthesized
+     - 54,575 (so_ant_10)
+     - 55,671 (so_ant_11)
+   * - partition setup and hold
+     - +73.0 and +8.8 ps
+     - +71.9 and +9.4 ps
+   * - partition power
+     - 47.7 mW
+     - 48.1 mW
+   * - top cells, synthesized
+     - 14,820 (so_top_10b)
+     - 14,844 (so_top_11)
+   * - top setup and hold
+     - +13.5 and +9.6 ps
+     - +25.9 and +9.2 ps
+   * - top power
+     - 386.6 mW
+     - 389.1 mW
+   * - top drc
+     - 48 M4.S.2 markers at memory pins
+     - 48 M4.S.2 markers at memory pins (so_top_11_drc, drc_pins_5)
+   * - hold between the levels at FF, flat
+     - +44.3 ps (measure_10b)
+     - +21.3 ps (measure_11)
+   * - hold buffers, partition and top
+     - 1,983 and 1,322
+     - 2,424 and 808
+   * - drop at 1.25 x, VDD, VDD_SW, VSS
+     - 1.819%, 1.773%, 1.847%
+     - 1.821%, 1.782%, 1.851% (ir_rails_6)
+
+The partition passed its sign-off (so_ant_11) and its release bars (so_ant_11_release). The top passed every check in so_top_11, which left drc out, and its drc was open on the ``tool:`` row alone in so_top_11_drc. No whole run of the top gave a verdict, so neither the top's release bars nor ``make release`` ran on the rebuild. Scan, UPF, four-state and the mutant proofs passed (own_11).
+
 Known limits of the new cases
 -----------------------------
 
