@@ -30,7 +30,7 @@ ci-early: ci-place synth-sbf_top
 # the top's post-route ECO stages reach most of their scripts through eco_open.tcl, so their inputs
 # must hold the files sourced at the second level
 STAGE_INPUT_SCRIPTS = flow/sbf_top/eco_route.tcl flow/sbf_top/eco_fix.tcl
-NESTED_SOURCES = flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/extract.tcl flow/lib/report.tcl \
+NESTED_SOURCES = flow/lib/checks.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/extract.tcl flow/lib/report.tcl \
 	flow/sbf_top/isolation.tcl flow/sbf_top/abstract.tcl flow/sbf_top/setup.tcl flow/lib/kit.tcl
 
 check-stage-inputs:
