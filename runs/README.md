@@ -148,3 +148,4 @@ Sign-off runs of the RTL and bench:
 | measure_11 | both | `make measure` on so_top_11 and so_ant_11 but `measure-drc-pins`, at low priority beside so_top_11_drc | pass: flat timing at SS, TT and FF (latest `clk` sink 684.3 ps at SS of 64,533 from 567.2 ps; hold between the levels +21.3 ps at FF); SLVT 0 of 57,918 and 55 of 16,595; band 0 of the 676 northmost tracks used; 54.5%, 1.00:1; hold buffers 2,424 in the partition and 808 in the top; views ordered and within their ratios |
 | measure_fault_11 | both | `make measure-fault` on so_top_11 and so_ant_11 but `measure-drc-pins-fault` | pass: every planted fault failed its measurement (flat, clock, SLVT 33.2%, band, views twice, outline, an unloaded hold buffer) |
 | so_top_11_drc, drc_pins_5 | sbf_top | `signoff run --only drc` on final-11, six jobs, beside so_top_11 (4,669 s), then `make measure-drc-pins` and its fault case on its markers | 456 of 2,277 windows: every rule passes but M4.S.2, open on its `tool:` row with 48 markers; all 48 lie at a memory's signal pin beside its rail (partitions 3 to 7); one planted marker away from the memories fails the check |
+| ci_rehearsal_11 | both | `.ci/run` on a fresh clone of 98bd29e with an empty HOME, on an idle machine | pass: "ci: every check passed", 16 min 35 s |
