@@ -230,10 +230,12 @@ include release.mk
 # scripts; every part runs, and the target fails at the end if any part failed. The top is built
 # up to its global route on the partition's views at its clock-tree stage, beside the partition's
 # routing. Its detailed route reads the abstract of the routed partition before the partition's ECO,
-# beside that ECO, and its own ECO and last fixes the final partition's views, once the partition's
-# sign-off has ended. Should the top's ECO or its last fixes fail, the part counts as failed and the
-# top is finished from the database before, so that sign-off still judges a top.
-# Thread counts of the two branches add up to the machine's 15 cores.
+# beside that ECO, and its own ECO and last fixes the final partition's views, beside the partition's
+# sign-off. The top's sign-off reads each partition's power from that run's report, so it waits for
+# the partition's sign-off to end. Should the top's ECO or its last fixes fail, the part counts as
+# failed and the top is finished from the database before, so that sign-off still judges a top.
+# The partition's stages (8 threads) and the top's up to its route (7) fit the machine's 15 cores;
+# the top's ECO stages (12 threads) share them with the partition's sign-off (7 jobs).
 SIGNOFF_DIR = build/signoff
 SIGNOFF_PARTITION_JOBS ?= 7
 # the machine but for the simulations and proofs that run beside it
@@ -262,7 +264,7 @@ signoff:
 	$(MAKE) --no-print-directory grt-sbf_top || failed=$$((failed + 1)); mark "top global route"; \
 	while [ ! -f $(SIGNOFF_DIR)/partition_route.status ] && kill -0 $$partition 2>/dev/null; do sleep 20; done; \
 	$(MAKE) --no-print-directory route-sbf_top || failed=$$((failed + 1)); mark "top routed"; \
-	while [ ! -f $(SIGNOFF_DIR)/partition.status ] && kill -0 $$partition 2>/dev/null; do sleep 20; done; \
+	while [ ! -f $(SIGNOFF_DIR)/partition_views.status ] && kill -0 $$partition 2>/dev/null; do sleep 20; done; \
 	top_final=5_4_eco.odb; \
 	if $(MAKE) --no-print-directory eco-route-sbf_top; then \
 		$(MAKE) --no-print-directory eco-fix-sbf_top || { failed=$$((failed + 1)); top_final=5_3_eco.odb; }; \
