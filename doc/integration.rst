@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-``sbf_top`` is delivered as a hardened block that contains its eight ``sbf_antenna`` partitions, placed in two rows of four. The chip connects it through the ports of the Interface chapter, the supply rails ``VDD``, ``VDD_SW`` and ``VSS`` on bumps, and the scan ports. Figures are those of the current build unless a row names another run. That build is final-7 of the partition, signed off in so_ant_11 and through the release bars in so_ant_11_release, both SIGNOFF PASS, and final-11 of the top with final-7 inside. The top of final-11 is not signed off. Every check but DRC passed in so_top_11, a run that left DRC out, and DRC ran apart in so_top_11_drc, so no whole run has given the top a verdict. The last top to pass sign-off is eco-4 with final-4 inside (so_top_6).
+``sbf_top`` is delivered as a hardened block that contains its eight ``sbf_antenna`` partitions, placed in two rows of four. The chip connects it through the ports of the Interface chapter, the supply rails ``VDD``, ``VDD_SW`` and ``VSS`` on bumps, and the scan ports. Figures are those of the current build unless a row names another run. That build is final-7 of the partition, signed off in so_ant_12 and through the release bars in so_ant_11_release, both SIGNOFF PASS, and final-11 of the top with final-7 inside. The top of final-11 is not signed off: its whole sign-off run so_top_12 gives SIGNOFF OPEN, with every check passing but DRC, which is open on a ``tool:`` item alone. The last top to pass sign-off is eco-4 with final-4 inside (so_top_6).
 
 Views
 -----
 
-``make release`` writes the views of both levels to ``build/release/``, one folder for each level and the drop reports in ``ir/``. ``SHA256SUMS`` holds the checksum of every file and ``sources.txt`` the file that each was copied from. The drop per rail is summed first, and the target fails there unless both sign-off runs exist. The partition's GDS and views are then built before the top's, which merge and read them. A file that a sign-off report lists as an input must be byte-identical to the file that sign-off read, or the pack fails. A level whose sign-off says PASS is packed as it is. A level whose sign-off says OPEN is packed only when every open item stands on a pending row whose reason starts with ``tool:``, and the pack then carries an ``open.txt`` that lists those items and is kept outside the manifest. Any other verdict stops the pack. ``make release-check`` holds the folder against its manifest. The last pack, of final-6 and final-10b (run release_2), was made at commit d3ad69f on the RTL before the changes after the freeze and no longer matches the design. No pack of final-7 and final-11 has been made, because the top has no whole sign-off run.
+``make release`` writes the views of both levels to ``build/release/``, one folder for each level and the drop reports in ``ir/``. ``SHA256SUMS`` holds the checksum of every file and ``sources.txt`` the file that each was copied from. The drop per rail is summed first, and the target fails there unless both sign-off runs exist. The partition's GDS and views are then built before the top's, which merge and read them. A file that a sign-off report lists as an input must be byte-identical to the file that sign-off read, or the pack fails. A level whose sign-off says PASS is packed as it is. A level whose sign-off says OPEN is packed only when every open item stands on a pending row whose reason starts with ``tool:``, and the pack then carries an ``open.txt`` that lists those items and is kept outside the manifest. Any other verdict stops the pack. ``make release-check`` holds the folder against its manifest. The current pack is of final-7 and final-11 (run release_3, in make_signoff_5), with the top packed on its OPEN verdict and its ``open.txt``. The pack before it, of final-6 and final-10b (run release_2, commit d3ad69f), was made on the RTL before the changes after the freeze and no longer matches the design.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ Views
      - Sign-off's ``layout/final.v``, written without the physical-only cells (cells without signal pins, such as taps and fill).
      - none
    * - ``<level>_slow.spef``, ``<level>_typical.spef``, ``<level>_fast.spef``
-     - Sign-off's extraction (``parasitics/SS.spef``, ``TT.spef``, ``FF.spef``). ASAP7 has one RC rule set, so the three files are byte-identical in so_ant_11 and in so_top_11.
+     - Sign-off's extraction (``parasitics/SS.spef``, ``TT.spef``, ``FF.spef``). ASAP7 has one RC rule set, so the three files are byte-identical in so_ant_12 and in so_top_12.
      - one RC model
    * - ``func.sdc``, ``shift.sdc``, and ``func_off.sdc`` in the top
      - The repository's mode files (``constraints/<level>/``).

@@ -451,7 +451,7 @@ The views check then gained the order of each view's clock-tree entries (Liberty
 Final-11 of the top with final-7
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The rebuild on the mended RTL (Drain and admission rebuild record) was measured in run measure_11, ``make measure`` on so_top_11 and so_ant_11 without ``measure-drc-pins``, which ran on so_top_11_drc. Every part that ran passed, and every path class passes at every corner:
+The rebuild on the mended RTL (Drain and admission rebuild record) was measured in run measure_11, ``make measure`` on so_top_11 and so_ant_11 without ``measure-drc-pins``, which ran on so_top_11_drc. Every part that ran passed, and every path class passes at every corner. Run measure_12, the whole ``make measure`` in make_signoff_5 on so_top_12 and so_ant_12, gave the same figures, and its ``measure-drc-pins`` placed all 48 markers of so_top_12. The tables give the figures of measure_11:
 
 .. list-table:: ``measure-flat`` on ``so_top_11`` and ``so_ant_11``, worst slack in ps
    :header-rows: 1

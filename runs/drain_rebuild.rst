@@ -85,6 +85,8 @@ make_signoff_4 built both levels from an empty build folder. The partition's rou
 
 The partition passed its sign-off (so_ant_11) and its release bars (so_ant_11_release). The top passed every check in so_top_11, which left drc out, and its drc was open on the ``tool:`` row alone in so_top_11_drc. No whole run of the top gave a verdict, so neither the top's release bars nor ``make release`` ran on the rebuild. Scan, UPF, four-state and the mutant proofs passed (own_11).
 
+make_signoff_5 then ran ``make signoff`` to its end on this build, every stage up to date. The partition passed again (so_ant_12, SIGNOFF PASS, the same figures), and the top's whole run gave SIGNOFF OPEN on the ``tool:`` row alone (so_top_12: 28 passed, setup +25.9 ps, hold +9.2 ps, the same 48 M4.S.2 markers). ``make release`` packed both levels (release_3), and the own scripts (own_12) and the measurements (measure_12) passed.
+
 Known limits of the new cases
 -----------------------------
 

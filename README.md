@@ -6,14 +6,14 @@ Tacana-SBF is the f-OFDM subband receive separator of an 8T8R 5G radio unit. Eac
 
 ![routed top, final-11](runs/images/sbf_top_final11.png)
 
-**Status: the partition is signed off; the top is not signed off.** Both levels were rebuilt from an empty build folder on the RTL with the two changes after the freeze (Design review, section Changes after the RTL freeze), in make_signoff_4. The partition `sbf_antenna` (final-7) passes its sign-off (`so_ant_11`, SIGNOFF PASS) and the release bars (`so_ant_11_release`, SIGNOFF PASS). The top `sbf_top` (final-11) passes every check but DRC in `so_top_11`, a run that left DRC out, and DRC ran apart in `so_top_11_drc`, where every rule passes but M4.S.2, open on its `tool:` item with 48 markers, all at a memory's pin inside the partitions (`make measure-drc-pins`, run drc_pins_5) No whole run of the top's sign-off was made on final-11, so the top has no verdict (see Open items). The RTL is frozen, and every change after the freeze stands in the Design review.
+**Status: the partition is signed off; the top is not signed off.** Both levels were rebuilt from an empty build folder on the RTL with the two changes after the freeze (Design review, section Changes after the RTL freeze), in make_signoff_4. `make signoff SIGNOFF_FLAGS=--record` then ran to its end on that build in make_signoff_5, with every stage up to date and 0 parts failed. The partition `sbf_antenna` (final-7) passes its sign-off (`so_ant_12`, SIGNOFF PASS) and the release bars (`so_ant_11_release`, SIGNOFF PASS). The top `sbf_top` (final-11) gives SIGNOFF OPEN in the whole run `so_top_12`: 28 checks pass, and DRC is open on its `tool:` item M4.S.2 alone, with 48 markers, all at a memory's pin inside the partitions (`make measure-drc-pins`, run measure_12). The RTL is frozen, and every change after the freeze stands in the Design review.
 
 ## Release
 
-Release 1.0 was the hand-off of final-6 and final-10b, made by `make release` (run release_2) on the RTL before the two changes, and commit d3ad69f is the last one of that RTL and flow. It no longer matches the RTL and is withdrawn. The rebuild needed no ECO script or patch outside the flow, so none is kept for the earlier layout. No pack of final-7 and final-11 has been made, because `make release` takes a level only from a whole sign-off run with a PASS or OPEN verdict.
+Release 1.1 is the hand-off of final-7 and final-11, made by `make release` and checked by `make release-check` in make_signoff_5 (run release_3) with the flow of commit 79a0228: 28 files with their SHA256SUMS. The partition is packed on its PASS. The top is packed on its OPEN verdict, with `open.txt` naming the DRC `tool:` item, and is not signed off. Release 1.0, the hand-off of final-6 and final-10b (release_2, at commit d3ad69f), was made on the RTL before the two changes and is withdrawn. The rebuild needed no ECO script or patch outside the flow, so none is kept for the earlier layout.
 
-- Closed: partition sign-off and release bars (so_ant_11, so_ant_11_release); top setup (+25.9 ps), hold (+9.2 ps), clocks, electrical, routing, LVS, power, IR and levels in `so_top_11`; flat timing and the project's measurements (measure_11); scan shift, UPF and four-state benches on the routed netlists and the mutant proofs (own_11); IR per rail at 1.25 times full load (ir_rails_6).
-- Open: a whole sign-off run of the top, and with it the release bars and the pack; the top's DRC `tool:` item; `make signoff` as one command, whose measured parts add up to about 5 h 41 min against 5 hours.
+- Closed: partition sign-off and release bars (so_ant_12, so_ant_11_release); a whole top sign-off run, OPEN on the DRC `tool:` item alone, with setup +25.9 ps, hold +9.2 ps, clocks, electrical, routing, LVS, power, IR and levels passing (so_top_12); flat timing and the project's measurements (measure_12); scan shift, UPF and four-state benches on the routed netlists and the mutant proofs (own_12); IR per rail at 1.25 times full load (ir_rails_7).
+- Open: the top's DRC `tool:` item, and with it the top's release bars; `make signoff` from a clean checkout as one command.
 
 ## Targets
 
@@ -21,21 +21,21 @@ Figures come from the runs named in the last column, recorded in `runs/`. The me
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition setup +71.9 ps at SS, hold +9.4 ps at FF (extracted, every mode); top (final-11) setup +25.9 ps, hold +9.2 ps | so_ant_11; so_top_11 |
-| workload | 30 taps over decimation per lane, no dropped sample | 30, 0 dropped | so_ant_11 (bench), mut_top_2 (bench on `sbf_top`) |
-| partition outline | square to 1.3:1, 54% routed, die at most 23,200 um2 | 151.092 x 151.200 um (22,845.1 um2), 54.5% routed (final-7), 1.00:1 | so_ant_11; measure_11 |
+| clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition setup +71.9 ps at SS, hold +9.4 ps at FF (extracted, every mode); top (final-11) setup +25.9 ps, hold +9.2 ps | so_ant_12; so_top_12 |
+| workload | 30 taps over decimation per lane, no dropped sample | 30, 0 dropped | so_ant_12 (bench), mut_top_2 (bench on `sbf_top`) |
+| partition outline | square to 1.3:1, 54% routed, die at most 23,200 um2 | 151.092 x 151.200 um (22,845.1 um2), 54.5% routed (final-7), 1.00:1 | so_ant_12; measure_12 |
 | top outline | die at most 228,000 um2, plain channels at most 12 um | 682.398 x 326.700 um (222,939 um2), channels 11.916 to 11.964 um | make_signoff_4 |
-| size | about 222,000 cells in all | partition 55,671 synthesized; top 14,844 synthesized; table per unit in the specification | so_ant_11, so_top_11, size_1 |
-| SLVT share | at most 25% | partition 0 of 57,918 cells, top 55 of 16,595 | measure_11 |
-| M6 band | a third of the M6 tracks over each partition left to the top | 1,695 of 2,027 free, none of the 676 northmost used (final-7) | measure_11 |
-| clock tree | latest sink about 700 ps after `clk` at SS | flat: 64,533 sinks 567.2 to 684.3 ps at SS; partition insertion 256.0 to 323.1 ps at SS; hold between the levels +21.3 ps at FF; port skew 28.4 ps | measure_11; so_top_11 |
-| hold buffers | cut by three quarters | partition 2,424 against 5,655 in final-4 (57% fewer); top 808 on final-11 against 7,221 at the old top's tree stage alone (89% fewer) | measure_11 |
-| mutants | 85% of 30, 70% of 20 in control logic | partition 28/30 and 17/20; top 26/30 and 18/20 | so_ant_11, mut_top_2 |
-| coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.5% | so_ant_11, mut_top_2 |
-| IR drop | 3% per rail at 1.25 x full load | VDD 1.821%, VDD_SW 1.782%, VSS 1.851% (top final-11 with partition final-7, scaled) | ir_rails_6 |
-| routing, DRC, LVS | clean | partition: 0 markers after its ECO, DRC and LVS pass; top final-11: routing (0 router markers) and LVS pass, DRC 48 M4.S.2 markers at a memory's pins inside the partitions (all placed there by `make measure-drc-pins`) | so_ant_11; so_top_11, so_top_11_drc, drc_pins_5 |
-| scan | every chain shifts at both levels | partition's 4 chains pass on final-7; top's 71 checks pass on final-11 | own_11 (`make scan-sim SCAN_STAGE=6_final`) |
-| four-state | no unknown top output with switched outputs unknown, none after reset | pass on final-11's netlist (clamp and reset benches) | own_11 (`tests/fourstate/run.sh`) |
+| size | about 222,000 cells in all | partition 55,671 synthesized; top 14,844 synthesized; table per unit in the specification | so_ant_12, so_top_12, size_1 |
+| SLVT share | at most 25% | partition 0 of 57,918 cells, top 55 of 16,595 | measure_12 |
+| M6 band | a third of the M6 tracks over each partition left to the top | 1,695 of 2,027 free, none of the 676 northmost used (final-7) | measure_12 |
+| clock tree | latest sink about 700 ps after `clk` at SS | flat: 64,533 sinks 567.2 to 684.3 ps at SS; partition insertion 256.0 to 323.1 ps at SS; hold between the levels +21.3 ps at FF; port skew 28.4 ps | measure_12; so_top_12 |
+| hold buffers | cut by three quarters | partition 2,424 against 5,655 in final-4 (57% fewer); top 808 on final-11 against 7,221 at the old top's tree stage alone (89% fewer) | measure_12 |
+| mutants | 85% of 30, 70% of 20 in control logic | partition 28/30 and 17/20; top 26/30 and 18/20 | so_ant_12, so_top_12 |
+| coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.5% | so_ant_12, mut_top_2 |
+| IR drop | 3% per rail at 1.25 x full load | VDD 1.821%, VDD_SW 1.782%, VSS 1.851% (top final-11 with partition final-7, scaled) | ir_rails_7 |
+| routing, DRC, LVS | clean | partition: 0 markers after its ECO, DRC and LVS pass; top final-11: routing (0 router markers) and LVS pass, DRC 48 M4.S.2 markers at a memory's pins inside the partitions (all placed there by `make measure-drc-pins`) | so_ant_12; so_top_12, measure_12 |
+| scan | every chain shifts at both levels | partition's 4 chains pass on final-7; top's 71 checks pass on final-11 | own_12 (`make scan-sim SCAN_STAGE=6_final`) |
+| four-state | no unknown top output with switched outputs unknown, none after reset | pass on final-11's netlist (clamp and reset benches) | own_12 (`tests/fourstate/run.sh`) |
 
 ## RTL freeze
 
@@ -69,10 +69,9 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 
 Each item has a record in `runs/open_items.rst`.
 
-- `make signoff` has not run to its end as one command from a clean checkout; make_signoff_4 was finished by hand with the top's sign-off in two runs, and its measured parts add up to about 5 h 41 min.
-- The rebuilt top has no whole sign-off run: so_top_11 passes every check but DRC, which ran apart in so_top_11_drc.
-- `signoff run --release` has not run at the top on final-11 (on final-10b it failed on the DRC `tool:` item alone), and no hand-off pack of the rebuild has been made.
-- At the top the command reports DRC markers inside the memories' pins that the partition's own run excuses; it stands as a `tool:` item, and the project's own check `make measure-drc-pins` stands in for that rule: it places each M4.S.2 marker of the top's run between a memory's signal pin and its rail, which the kit's LEF sets 24 nm apart, and fails on any other (48 of 48 on so_top_11_drc, run drc_pins_5).
+- `make signoff` has not run as one command from a clean checkout to its end. It ran to its end on an up-to-date build (make_signoff_5, 5,949 s), and with the top's ECO now beside the partition's sign-off its measured parts from an empty build folder add up to about 4 h 55 min with so_top_12's time for the top's sign-off, or 5 h 58 min with so_top_10b's.
+- `signoff run --release` at the top on final-11 (so_top_12_release) fails on the DRC `tool:` item, so the top is packed on its OPEN verdict.
+- At the top the command reports DRC markers inside the memories' pins that the partition's own run excuses; it stands as a `tool:` item, and the project's own check `make measure-drc-pins` stands in for that rule: it places each M4.S.2 marker of the top's run between a memory's signal pin and its rail, which the kit's LEF sets 24 nm apart, and fails on any other (48 of 48 on so_top_12, run measure_12).
 - The top's DRC judges a sample of its windows.
 - The partition's hold buffers fell short of the three quarters aimed at (Hold buffers).
 - Resets need a minimum assertion width of 8 cycles of `clk` (crossing FIFO).

@@ -149,3 +149,10 @@ Sign-off runs of the RTL and bench:
 | measure_fault_11 | both | `make measure-fault` on so_top_11 and so_ant_11 but `measure-drc-pins-fault` | pass: every planted fault failed its measurement (flat, clock, SLVT 33.2%, band, views twice, outline, an unloaded hold buffer) |
 | so_top_11_drc, drc_pins_5 | sbf_top | `signoff run --only drc` on final-11, six jobs, beside so_top_11 (4,669 s), then `make measure-drc-pins` and its fault case on its markers | 456 of 2,277 windows: every rule passes but M4.S.2, open on its `tool:` row with 48 markers; all 48 lie at a memory's signal pin beside its rail (partitions 3 to 7); one planted marker away from the memories fails the check |
 | ci_rehearsal_11 | both | `.ci/run` on a fresh clone of 98bd29e with an empty HOME, on an idle machine | pass: "ci: every check passed", 16 min 35 s |
+| make_signoff_5 | both | `make signoff SIGNOFF_FLAGS=--record` with the Makefile of 79a0228 on the build of make_signoff_4 and top_11, every stage up to date | 0 parts failed, 5,949 s: every stage up to date at 19 s, partition sign-off (so_ant_12) at 1,195 s, own scripts (own_12) at 3,174 s, top sign-off (so_top_12) at 4,359 s, release folder (release_3) at 4,369 s, measurements (measure_12) at 5,949 s |
+| so_ant_12 | sbf_antenna | every check on final-7 in make_signoff_5, seven jobs, --record | SIGNOFF PASS: 28 passed; setup +71.9 ps, hold +9.4 ps; 48.1 mW; 55,671 cells synthesized; the same figures as so_ant_11; 1,195 s |
+| so_top_12 | sbf_top | every check on final-11 with so_ant_12 in make_signoff_5, thirteen jobs, --record, beside own_12 | SIGNOFF OPEN: 28 passed, open on the `tool:` row sbf_top:drc:rule/M4.S.2 alone (48 markers, 456 of 2,277 windows); setup +25.9 ps, hold +9.2 ps; 389.1 mW; 14,844 cells synthesized; 0 router markers; mutants 26/30 and 18/20; `runs/signoff.csv` unchanged; 3,164 s, drc 3,156 s of it |
+| own_12 | both | scan shift, UPF check, four-state benches and `make formal` in make_signoff_5, beside so_top_12 | pass: 4 and 71 of 71 scan checks; UPF both levels, 312 isolated outputs; four-state 2 of 2; proofs 9 of 9 |
+| release_3, ir_rails_7 | both | `make release release-check` in make_signoff_5, on so_ant_12 and so_top_12 | 28 files packed and checked against SHA256SUMS; the top packed on its OPEN verdict with `open.txt` naming the `tool:` row; drop at 1.25 x full load VDD 1.821%, VDD_SW 1.782%, VSS 1.851% |
+| measure_12 | both | `make measure` in make_signoff_5, on so_top_12 and so_ant_12 | pass: the figures of measure_11 (latest `clk` sink 684.3 ps at SS of 64,533 from 567.2 ps; hold between the levels +21.3 ps at FF; SLVT 0 and 55; band; 54.5%, 1.00:1; hold buffers 2,424 and 808), and `measure-drc-pins` places all 48 M4.S.2 markers of so_top_12 at a memory's signal pin beside its rail (u_ant3 to u_ant7) |
+| measure_fault_12 | both | `make measure-fault` on so_top_12 and so_ant_12, then `make ir-rails-fault release-fault` | pass: every planted fault failed its measurement (flat, clock, SLVT, band, views twice, outline, an unloaded hold buffer, a planted M4.S.2 marker away from the memories), the drop sum (four cases) and the release (four cases) |
