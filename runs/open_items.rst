@@ -47,12 +47,12 @@ That is about 4 h 55 min against the 5 hours asked for, with little margin. The 
 Top of the rebuild
 ------------------
 
-The rebuilt top is not signed off. Its whole sign-off run on final-11 (so_top_12, in make_signoff_5) gives SIGNOFF OPEN: 28 checks pass (setup +25.9 ps, hold +9.2 ps, clocks, electrical, routing, LVS, power, IR, levels and goals), and drc is open on the ``tool:`` row of M4.S.2 alone, with the same 48 markers as on so_top_9, so_top_10b and so_top_11_drc, at a memory's signal and power pins inside the partitions, which the partition's own run takes as the memory's LEF pins and does not report. Naming the memories' LEF and Liberty in the top's configuration did not change that, so the item stands as a ``tool:`` row. The project's own check ``make measure-drc-pins`` (``flow/measure/drc_memory_pins.py``) stands in for that rule. It maps each M4.S.2 marker of the top's report through the partitions' and memories' placements into the memory's own frame, and it passes only if the marker lies within the y span of one of the memory's M4 signal pins and of one of its M4 rails, at their ends, where the kit's LEF leaves 24 nm between them. It placed all 48 markers of so_top_12 (measure_12) and of so_top_11_drc (drc_pins_5), and with one marker planted away from the memories (``make measure-drc-pins-fault``) it failed. It judges only the windows that the deck ran on. ``make release`` packed the top on this OPEN verdict, with ``open.txt`` naming the row (release_3). The last signed-off top is so_top_6, on eco-4 and the old outline.
+The rebuilt top is not signed off. Its whole sign-off run on final-11 (so_top_12, in make_signoff_5) gives SIGNOFF OPEN: 28 checks pass (setup +25.9 ps, hold +9.2 ps, clocks, electrical, routing, LVS, power, IR, levels and goals), and drc is open on the ``tool:`` row of M4.S.2 alone, with the same 48 markers as on so_top_9, so_top_10b and so_top_11_drc, at a memory's signal and power pins inside the partitions, which the partition's own run takes as the memory's LEF pins and does not report. Naming the memories' LEF and Liberty in the top's configuration did not change that, so the item stands as a ``tool:`` row. The project's own check ``make measure-drc-pins`` (``flow/measure/drc_memory_pins.py``) stands in for that rule. It maps each M4.S.2 marker of the top's report through the partitions' and memories' placements into the memory's own frame, and it passes only if the marker lies within the y span of one of the memory's M4 signal pins and of one of its M4 rails, at their ends, where the kit's LEF leaves 24 nm between them. It placed all 48 markers of so_top_12 (measure_12) and of so_top_11_drc (drc_pins_5), and with one marker planted away from the memories (``make measure-drc-pins-fault``) it failed. It judges only the windows that the deck ran on. A second draw of windows on final-11 (so_top_12_drc2, seed 2) gave 82 M4.S.2 markers and no other failing rule, and the own check placed all 82 (drc_pins_6). The release bars on final-11 (so_top_12_release) fail on this drc item alone, with 29 checks passed and the record within 2%. ``make release`` packed the top on the OPEN verdict of so_top_12, with ``open.txt`` naming the row (release_3). The last signed-off top is so_top_6, on eco-4 and the old outline.
 
 Top DRC by sample
 -----------------
 
-The sign-off DRC of the top judges the windows that the check draws with its seed, 456 of 2,277 on final-11 (so_top_11_drc, so_top_12): 483 of 2,414 on eco-4, 456 of 2,277 on the rebuilt outline (so_top_7, so_top_9). so_top_6 (default seed) and so_top_6_drc2 (seed 2) passed on two such draws of eco-4, so roughly two thirds of the die have not been judged by the deck. On final-10b a second draw (so_top_10b_drc2, seed 2) judged another 456 windows: every rule but M4.S.2 passed, and all 82 M4.S.2 markers lay at a memory's signal pin beside its rail (drc_pins_3). A third draw (so_top_10b_drc3, seed 3) gave the same with 78 markers (drc_pins_4). How far the three draws overlap was not counted, so at most 1,368 of the 2,277 windows of final-10b have been judged.
+The sign-off DRC of the top judges the windows that the check draws with its seed, 456 of 2,277 on final-11 (so_top_11_drc, so_top_12, and another draw in so_top_12_drc2): 483 of 2,414 on eco-4, 456 of 2,277 on the rebuilt outline (so_top_7, so_top_9). so_top_6 (default seed) and so_top_6_drc2 (seed 2) passed on two such draws of eco-4, so roughly two thirds of the die have not been judged by the deck. On final-10b a second draw (so_top_10b_drc2, seed 2) judged another 456 windows: every rule but M4.S.2 passed, and all 82 M4.S.2 markers lay at a memory's signal pin beside its rail (drc_pins_3). A third draw (so_top_10b_drc3, seed 3) gave the same with 78 markers (drc_pins_4). How far the three draws overlap was not counted, so at most 1,368 of the 2,277 windows of final-10b have been judged.
 
 Crossing FIFO and short resets
 ------------------------------

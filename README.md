@@ -70,8 +70,8 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 Each item has a record in `runs/open_items.rst`.
 
 - `make signoff` has not run as one command from a clean checkout to its end. It ran to its end on an up-to-date build (make_signoff_5, 5,949 s), and with the top's ECO now beside the partition's sign-off its measured parts from an empty build folder add up to about 4 h 55 min with so_top_12's time for the top's sign-off, or 5 h 58 min with so_top_10b's.
-- `signoff run --release` at the top on final-11 (so_top_12_release) fails on the DRC `tool:` item, so the top is packed on its OPEN verdict.
-- At the top the command reports DRC markers inside the memories' pins that the partition's own run excuses; it stands as a `tool:` item, and the project's own check `make measure-drc-pins` stands in for that rule: it places each M4.S.2 marker of the top's run between a memory's signal pin and its rail, which the kit's LEF sets 24 nm apart, and fails on any other (48 of 48 on so_top_12, run measure_12).
+- `signoff run --release` at the top on final-11 (so_top_12_release) fails on the DRC `tool:` item alone (29 passed, record within 2%), so the top is packed on its OPEN verdict.
+- At the top the command reports DRC markers inside the memories' pins that the partition's own run excuses; it stands as a `tool:` item, and the project's own check `make measure-drc-pins` stands in for that rule: it places each M4.S.2 marker of the top's run between a memory's signal pin and its rail, which the kit's LEF sets 24 nm apart, and fails on any other (48 of 48 on so_top_12, run measure_12; 82 of 82 on a second draw, so_top_12_drc2, run drc_pins_6).
 - The top's DRC judges a sample of its windows.
 - The partition's hold buffers fell short of the three quarters aimed at (Hold buffers).
 - Resets need a minimum assertion width of 8 cycles of `clk` (crossing FIFO).

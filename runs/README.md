@@ -156,3 +156,5 @@ Sign-off runs of the RTL and bench:
 | release_3, ir_rails_7 | both | `make release release-check` in make_signoff_5, on so_ant_12 and so_top_12 | 28 files packed and checked against SHA256SUMS; the top packed on its OPEN verdict with `open.txt` naming the `tool:` row; drop at 1.25 x full load VDD 1.821%, VDD_SW 1.782%, VSS 1.851% |
 | measure_12 | both | `make measure` in make_signoff_5, on so_top_12 and so_ant_12 | pass: the figures of measure_11 (latest `clk` sink 684.3 ps at SS of 64,533 from 567.2 ps; hold between the levels +21.3 ps at FF; SLVT 0 and 55; band; 54.5%, 1.00:1; hold buffers 2,424 and 808), and `measure-drc-pins` places all 48 M4.S.2 markers of so_top_12 at a memory's signal pin beside its rail (u_ant3 to u_ant7) |
 | measure_fault_12 | both | `make measure-fault` on so_top_12 and so_ant_12, then `make ir-rails-fault release-fault` | pass: every planted fault failed its measurement (flat, clock, SLVT, band, views twice, outline, an unloaded hold buffer, a planted M4.S.2 marker away from the memories), the drop sum (four cases) and the release (four cases) |
+| so_top_12_release | sbf_top | `signoff run --release` on final-11 with so_ant_12, thirteen jobs | SIGNOFF FAIL on the drc item of the `tool:` row M4.S.2 alone: 29 passed, record 17 of 17 within 2% of `runs/signoff.csv`; about 3,440 s |
+| so_top_12_drc2, drc_pins_6 | sbf_top | `signoff run --only drc --seed 2` on final-11, four jobs at low priority beside so_top_12_release (6,907 s), then `make measure-drc-pins` on its markers | another draw of 456 of 2,277 windows: every rule passes but M4.S.2, open on its `tool:` row with 82 markers; all 82 lie at a memory's signal pin beside its rail (u_ant0 to u_ant4, u_ant6, u_ant7) |
