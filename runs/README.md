@@ -158,3 +158,4 @@ Sign-off runs of the RTL and bench:
 | measure_fault_12 | both | `make measure-fault` on so_top_12 and so_ant_12, then `make ir-rails-fault release-fault` | pass: every planted fault failed its measurement (flat, clock, SLVT, band, views twice, outline, an unloaded hold buffer, a planted M4.S.2 marker away from the memories), the drop sum (four cases) and the release (four cases) |
 | so_top_12_release | sbf_top | `signoff run --release` on final-11 with so_ant_12, thirteen jobs | SIGNOFF FAIL on the drc item of the `tool:` row M4.S.2 alone: 29 passed, record 17 of 17 within 2% of `runs/signoff.csv`; about 3,440 s |
 | so_top_12_drc2, drc_pins_6 | sbf_top | `signoff run --only drc --seed 2` on final-11, four jobs at low priority beside so_top_12_release (6,907 s), then `make measure-drc-pins` on its markers | another draw of 456 of 2,277 windows: every rule passes but M4.S.2, open on its `tool:` row with 82 markers; all 82 lie at a memory's signal pin beside its rail (u_ant0 to u_ant4, u_ant6, u_ant7) |
+| ci_rehearsal_12 | both | `.ci/run` on a fresh clone of 23b1ecc with an empty HOME | pass: "ci: every check passed", 15 min 48 s |
