@@ -333,7 +333,7 @@ The drop limit of 3% per rail at 1.25 times full load is 2.4% at the workload, w
 Test
 ----
 
-The top has 35 scan chains built from ``SDFH`` scan flip-flops, whose ``QN`` drives the next stage. A chain of N flip-flops therefore returns its input N shift cycles later, inverted when N is odd. The lengths are those of final-7 and final-11, whose routed netlists shift every chain in the 71 checks of ``make scan-sim-sbf_top SCAN_STAGE=6_final`` (run own_10b; Closure rebuild record, section Sign-off of final-10b). The shift sequence is given in Scan shift simulation.
+The top has 35 scan chains built from ``SDFH`` scan flip-flops, whose ``QN`` drives the next stage. A chain of N flip-flops therefore returns its input N shift cycles later, inverted when N is odd. The lengths are those of final-7 and final-11, whose routed netlists shift every chain in the 71 checks of ``make scan-sim-sbf_top SCAN_STAGE=6_final`` (run own_12). The shift sequence is given in Scan shift simulation.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +365,7 @@ The top has 35 scan chains built from ``SDFH`` scan flip-flops, whose ``QN`` dri
 
 Shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at 10 ns. ``test_mode`` must be 1 throughout scan because it opens the clamps of partitions 4 to 7, whose chains pass through them, and ``VDD_SW`` must be on during scan. ``scan_en`` also drives the test enable of every clock gate. The last flip-flop of each chain reaches its ``scan_out`` port through an ``AND2x2_ASAP7_75t_L`` gate with ``test_mode``, so every ``scan_out`` of both levels holds 0 in the functional mode (builds from make_signoff_3 on). The eight flip-flops of the reset synchronizers have an asynchronous reset and are on no chain. Capture was not simulated.
 
-The chains are stitched in the order of the built clock tree, right after the tree stage (Closure rebuild plan, section Scan chains in tree order). No chain crosses a partition, a clock domain or a power domain. Test patterns must be generated from the netlists of final-6 and final-10b, because the order within each chain differs from that of final-4 and eco-4.
+The chains are stitched in the order of the built clock tree, right after the tree stage (Closure rebuild plan, section Scan chains in tree order). No chain crosses a partition, a clock domain or a power domain. Test patterns must be generated from the netlists of final-7 and final-11, because the order within each chain follows the clock tree of each build.
 
 What rests on estimates
 -----------------------

@@ -1,6 +1,6 @@
 # Scan shift simulation
 
-At floorplan the flow replaces every `DFFHQNx` flip-flop with the `SDFHx` scan flip-flop of the same drive. After global placement it stitches the chains by location, one set for each clock. The `SDFH` has a `QN` output only, and each `QN` drives the next `SI` directly, so every stage inverts. A chain of N flip-flops therefore returns its input N shift cycles later, inverted when N is odd. The last flip-flop of a chain drives its `scan_out` port through an `AND2x2` gate whose other input is `test_mode`, so that the port holds 0 in the functional mode, whatever the state of a chain end without reset. The testbenches check this on the gate netlist of the placed or routed database, with `scan_en` and `test_mode` at 1.
+At floorplan the flow replaces every `DFFHQNx` flip-flop with the `SDFHx` scan flip-flop of the same drive. After global placement it stitches the chains by location, one set for each clock, and at the clock stage it stitches them again in the order of the built tree. The `SDFH` has a `QN` output only, and each `QN` drives the next `SI` directly, so every stage inverts. A chain of N flip-flops therefore returns its input N shift cycles later, inverted when N is odd. The last flip-flop of a chain drives its `scan_out` port through an `AND2x2` gate whose other input is `test_mode`, so that the port holds 0 in the functional mode, whatever the state of a chain end without reset. The testbenches check this on the gate netlist of the placed or routed database, with `scan_en` and `test_mode` at 1.
 
 | level | chains | clock | ports |
 |---|---|---|---|
@@ -17,10 +17,10 @@ The swap maps `DFFHQNx1` to `DFFHQNx3` only. The placed runs of both levels repo
 
 | level | flip-flops | reason |
 |---|---|---|
-| `sbf_antenna` | none, all 7,277 are scan flip-flops | |
+| `sbf_antenna` | none, all 7,545 of final-7 are scan flip-flops | |
 | `sbf_top` | the eight `DFFASRHQNx1` of the reset synchronizers `u_main_reset_sync`, `u_main_reset_sync_dfe`, `u_dfe_reset_sync` and `u_dfe_reset_sync_clk` (`stage1_n_reg` and `stage2_n_reg` of each) | They have an asynchronous reset, which the ASAP7 scan flip-flop lacks (Specification, Power and reset). |
 
-The first stages of the other synchronizers (`*_sync*stage1_reg*`) are on the chains, but the flow never puts one at the end of a chain.
+The first stages of the other synchronizers, which the top's setup matches with `*_sync.stage1*`, are on the chains, but the flow never puts one at the end of a chain.
 
 ## Running
 
@@ -32,7 +32,7 @@ The first stages of the other synchronizers (`*_sync*stage1_reg*`) are on the ch
 | `make scan-sim-fault` | both testbenches on their bad inputs, and succeeds only when each fails as expected |
 | `make scan-sim SCAN_STAGE=6_final` | the same on the routed databases |
 
-`tests/scan/netlist.tcl` writes `build/scan/<block>_<stage>.v` from `build/<block>/<stage>.odb`, with the typical Liberty views read so that the macros and the partitions keep their bus ports. A netlist written elsewhere can be given as `SCAN_ANTENNA_NETLIST` or `SCAN_TOP_NETLIST`. The expected chain lengths are the `scan: chain` lines of the place logs (`SCAN_ANTENNA_LOG`, `SCAN_TOP_LOG`), because the chains are stitched only there. At the top, chain 4k + i of `u_antk` has the length of partition chain i. `tests/scan/run.sh` checks its inputs, builds the testbench with Verilator and runs it, and any missing file, build error, time-out (`TIMEOUT`, 900 s) or missing verdict is a failure. `SCAN_THREADS` (3) sets the OpenROAD and Verilator threads, and plusargs given to `run.sh` after the level reach the testbench (`+seed=N`).
+`tests/scan/netlist.tcl` writes `build/scan/<block>_<stage>.v` from `build/<block>/<stage>.odb`, with the typical Liberty views read so that the macros and the partitions keep their bus ports. A netlist written elsewhere can be given as `SCAN_ANTENNA_NETLIST` or `SCAN_TOP_NETLIST`. The expected chain lengths are the `scan: chain` lines of the logs of the stage that last stitched the chains (`SCAN_ANTENNA_LOG`, `SCAN_TOP_LOG`): the place logs for `4_place`, the clock-stage logs for a later stage. At the top, chain 4k + i of `u_antk` has the length of partition chain i. `tests/scan/run.sh` checks its inputs, builds the testbench with Verilator and runs it, and any missing file, build error, time-out (`TIMEOUT`, 900 s) or missing verdict is a failure. `SCAN_THREADS` (3) sets the OpenROAD and Verilator threads, and plusargs given to `run.sh` after the level reach the testbench (`+seed=N`).
 
 The netlist runs with the PDK's RVT models of the combinational cells, with the LVT and SLVT cells renamed to RVT in the copy of the netlist because they share the function. The PDK models its flip-flops, latches and clock gates with UDP tables and the delayed signals of their timing checks, which Verilator leaves undriven, so `tests/scan/sequential.v` models them from the Liberty functions instead. The memories are the models in `rtl/macros`. Simulation is two-state and without delays, and the C++ is compiled at `-O0`, since at `-Os` the compile took most of the top's build time.
 
@@ -53,7 +53,7 @@ The top then checks case R4 (Design review, First review). Chains 32 and 33 are 
 
 ## Results
 
-Runs on `4_place.odb` of both levels unless noted, Verilator 5.046, three threads. The routed databases (`6_final.odb`) did not exist yet, so `SCAN_STAGE=6_final` has not been run.
+Verilator 5.046, three threads. The last row is the run own_12 on the routed final-7 and final-11. The rows above it are the runs on `4_place.odb` of both levels, unless noted, on the netlists of the time the testbenches were written, whose partition chains were shorter.
 
 | run | result | build | run |
 |---|---|---|---|
@@ -62,6 +62,7 @@ Runs on `4_place.odb` of both levels unless noted, Verilator 5.046, three thread
 | `scan-sim-sbf_top` | pass, 71 of 71 checks, partition chains as above, chains 32 to 34 of 2,065 (inverted), 2,064 and 274, clamp register at 1 on 2,577 of 2,577 cycles | 559 s | 83 s |
 | `scan-sim-fault-stage` | fails as expected, chain 1 measured 1,819 inverted against 1,820 true | 114 s | 1 s |
 | `scan-sim-fault-clamp` | fails as expected, chains 16 to 31 in both shifts (no lag repeats the input) with the clamp register at 1 on 2,577 of 2,577 cycles, every other check passes | 527 s | 73 s |
+| `scan-sim SCAN_STAGE=6_final` (own_12) | pass, partition chains of 1,887, 1,887, 1,887 (each inverted) and 1,884 flip-flops; at the top 71 of 71 checks, chains 32 to 34 of 2,065 (inverted), 2,064 and 274, clamp register at 1 on 2,577 of 2,577 cycles | 100 s and 916 s | 0 s and 34 s |
 
 ## Not covered
 
