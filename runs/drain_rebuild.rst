@@ -87,6 +87,8 @@ The partition passed its sign-off (so_ant_11) and its release bars (so_ant_11_re
 
 make_signoff_5 then ran ``make signoff`` to its end on this build, every stage up to date. The partition passed again (so_ant_12, SIGNOFF PASS, the same figures), and the top's whole run gave SIGNOFF OPEN on the ``tool:`` row alone (so_top_12: 28 passed, setup +25.9 ps, hold +9.2 ps, the same 48 M4.S.2 markers). ``make release`` packed both levels (release_3), and the own scripts (own_12) and the measurements (measure_12) passed.
 
+make_signoff_6 ran ``make signoff SIGNOFF_FLAGS=--record`` as one command on a clean clone of commit 1b5bdbb with an empty build folder, and it ended in 15,281 s (4 h 15 min) with 0 parts failed. Its ``6_final.odb`` and ``6_final.v`` of both levels are byte-identical to those of final-7 and final-11, and only the GDS files' time stamps differ. The partition passed (so_ant_13), the top gave SIGNOFF OPEN on the same ``tool:`` row with the same 48 markers (so_top_13), every figure equalled that of so_ant_12 and so_top_12, and the own scripts, release folder and measurements passed again (own_13, release_4, ir_rails_8, measure_13). Each level ran one check fewer than in make_signoff_5, since the lock comparison is not applicable in the clone's folder. The longest path was the partition through its route (3,745 s), the top's route on the routed partition's abstract (ending at 6,786 s), the top's ECO and last fixes (ending at 10,952 s), its GDS and views (11,135 s), its sign-off (13,769 s) and the measurements (15,281 s).
+
 Known limits of the new cases
 -----------------------------
 

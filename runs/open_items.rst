@@ -3,51 +3,10 @@ Open items
 
 Each item is listed with one line in the README. Runs are named as in the table of runs.
 
-Sign-off in one command
------------------------
-
-``make signoff`` has not yet run from a clean checkout to its end as one command. make_signoff_4 started it from an empty build folder on the mended RTL (Drain and admission rebuild record) and ran it through the partition's sign-off (so_ant_11, SIGNOFF PASS). It was stopped by hand once the top's detailed route had started, and the top's branch was then run in the Makefile's order (run top_11), with the top's ECO started as soon as the partition's views were written, beside the partition's sign-off, and the top's sign-off in two runs side by side. The Makefile now starts the top's ECO in the same way, and the top's sign-off, which reads each partition's power from the partition's sign-off report, still waits for that run. make_signoff_5 ran this recipe to its end on the build of make_signoff_4 and top_11, where every stage was up to date: 0 parts failed in 5,949 s, with a whole sign-off run of each level (so_ant_12, so_top_12), the project's own scripts (own_12), the release folder (release_3) and the measurements (measure_12).
-
-The table adds the stages on the longest path of the current recipe from an empty build folder, from the measured times of the runs named. It was not run as one command.
-
-.. list-table:: Longest path of make signoff from its measured stages
-   :header-rows: 1
-
-   * - stage
-     - run
-     - seconds
-     - ends at
-   * - partition through its detailed route, and the top's detailed route on the routed partition's abstract
-     - make_signoff_4
-     - 7,141
-     - 7,141
-   * - top extraction and ECO (eco-11), beside the partition's GDS, views and sign-off (ended at 7,733 s)
-     - top_11
-     - 3,253
-     - 10,394
-   * - top last fixes
-     - top_11
-     - 2,382
-     - 12,776
-   * - top final stage, GDS and views
-     - top_11
-     - 198
-     - 12,974
-   * - top sign-off as one run, of which drc 3,156 s, with the own scripts beside it
-     - so_top_12
-     - 3,164
-     - 16,138
-   * - release folder and measurements
-     - make_signoff_5
-     - 1,590
-     - 17,728
-
-That is about 4 h 55 min against the 5 hours asked for, with little margin. The top's sign-off is the stage that varies most: so_top_10b, the last whole run before, took 6,894 s, of which drc 4,196 s, and with that time the path comes to 21,458 s (5 h 58 min). The top's ECO times of top_11 were measured beside the partition's sign-off, as the recipe now runs them. One cut rests on the records and was not tried: the last-fix stage repeats the ECO's extraction, legalization and route, and a single ECO that repairs on its own route's extraction would save most of its 2,382 s.
-
 Top of the rebuild
 ------------------
 
-The rebuilt top is not signed off. Its whole sign-off run on final-11 (so_top_12, in make_signoff_5) gives SIGNOFF OPEN: 28 checks pass (setup +25.9 ps, hold +9.2 ps, clocks, electrical, routing, LVS, power, IR, levels and goals), and drc is open on the ``tool:`` row of M4.S.2 alone, with the same 48 markers as on so_top_9, so_top_10b and so_top_11_drc, at a memory's signal and power pins inside the partitions, which the partition's own run takes as the memory's LEF pins and does not report. Naming the memories' LEF and Liberty in the top's configuration did not change that, so the item stands as a ``tool:`` row. The project's own check ``make measure-drc-pins`` (``flow/measure/drc_memory_pins.py``) stands in for that rule. It maps each M4.S.2 marker of the top's report through the partitions' and memories' placements into the memory's own frame, and it passes only if the marker lies within the y span of one of the memory's M4 signal pins and of one of its M4 rails, at their ends, where the kit's LEF leaves 24 nm between them. It placed all 48 markers of so_top_12 (measure_12) and of so_top_11_drc (drc_pins_5), and with one marker planted away from the memories (``make measure-drc-pins-fault``) it failed. It judges only the windows that the deck ran on. A second draw of windows on final-11 (so_top_12_drc2, seed 2) gave 82 M4.S.2 markers and no other failing rule, and the own check placed all 82 (drc_pins_6). The release bars on final-11 (so_top_12_release) fail on this drc item alone, with 29 checks passed and the record within 2%. ``make release`` packed the top on the OPEN verdict of so_top_12, with ``open.txt`` naming the row (release_3). The last signed-off top is so_top_6, on eco-4 and the old outline.
+The rebuilt top is not signed off. Its whole sign-off run on final-11 (so_top_12, in make_signoff_5) gives SIGNOFF OPEN: 28 checks pass (setup +25.9 ps, hold +9.2 ps, clocks, electrical, routing, LVS, power, IR, levels and goals), and drc is open on the ``tool:`` row of M4.S.2 alone, with the same 48 markers as on so_top_9, so_top_10b and so_top_11_drc, at a memory's signal and power pins inside the partitions, which the partition's own run takes as the memory's LEF pins and does not report. Naming the memories' LEF and Liberty in the top's configuration did not change that, so the item stands as a ``tool:`` row. The project's own check ``make measure-drc-pins`` (``flow/measure/drc_memory_pins.py``) stands in for that rule. It maps each M4.S.2 marker of the top's report through the partitions' and memories' placements into the memory's own frame, and it passes only if the marker lies within the y span of one of the memory's M4 signal pins and of one of its M4 rails, at their ends, where the kit's LEF leaves 24 nm between them. It placed all 48 markers of so_top_12 (measure_12) and of so_top_11_drc (drc_pins_5), and with one marker planted away from the memories (``make measure-drc-pins-fault``) it failed. It judges only the windows that the deck ran on. A second draw of windows on final-11 (so_top_12_drc2, seed 2) gave 82 M4.S.2 markers and no other failing rule, and the own check placed all 82 (drc_pins_6). The release bars on final-11 (so_top_12_release) fail on this drc item alone, with 29 checks passed and the record within 2%. ``make release`` packed the top on the OPEN verdict of so_top_12, with ``open.txt`` naming the row (release_3). The whole run so_top_13 of make_signoff_6, from a clean checkout with signoff 1.6d, gives the same verdict on the same 48 markers, all placed by the own check (measure_13). The last signed-off top is so_top_6, on eco-4 and the old outline.
 
 Top DRC by sample
 -----------------

@@ -6,14 +6,15 @@ Tacana-SBF is the f-OFDM subband receive separator of an 8T8R 5G radio unit. Eac
 
 ![routed top, final-11](runs/images/sbf_top_final11.png)
 
-**Status: the partition is signed off; the top is not signed off.** Both levels were rebuilt from an empty build folder on the RTL with the two changes after the freeze (Design review, section Changes after the RTL freeze), in make_signoff_4. `make signoff SIGNOFF_FLAGS=--record` then ran to its end on that build in make_signoff_5, with every stage up to date and 0 parts failed. The partition `sbf_antenna` (final-7) passes its sign-off (`so_ant_12`, SIGNOFF PASS) and the release bars (`so_ant_11_release`, SIGNOFF PASS). The top `sbf_top` (final-11) gives SIGNOFF OPEN in the whole run `so_top_12`: 28 checks pass, and DRC is open on its `tool:` item M4.S.2 alone, with 48 markers, all at a memory's pin inside the partitions (`make measure-drc-pins`, run measure_12). The RTL is frozen, and every change after the freeze stands in the Design review.
+**Status: the partition is signed off; the top is not signed off.** `make signoff SIGNOFF_FLAGS=--record` ran as one command from a clean checkout of commit 1b5bdbb with an empty build folder to its end in 15,281 s (4 h 15 min), with 0 parts failed (make_signoff_6). It rebuilt both levels on the RTL with the two changes after the freeze (Design review, section Changes after the RTL freeze), and its databases and netlists are byte-identical to those of final-7 and final-11 from make_signoff_4; its sign-off runs (so_ant_13 PASS, so_top_13 OPEN on the same `tool:` item), own scripts and measurements gave the figures of make_signoff_5, with one check fewer at each level, since the lock comparison is not applicable in the clone's folder, and the record `runs/signoff.csv` was unchanged. The partition `sbf_antenna` (final-7) passes its sign-off (`so_ant_12`, SIGNOFF PASS) and the release bars (`so_ant_11_release`, SIGNOFF PASS). The top `sbf_top` (final-11) gives SIGNOFF OPEN in the whole run `so_top_12`: 28 checks pass, and DRC is open on its `tool:` item M4.S.2 alone, with 48 markers, all at a memory's pin inside the partitions (`make measure-drc-pins`, run measure_12). The RTL is frozen, and every change after the freeze stands in the Design review.
 
 ## Release
 
 Release 1.1 is the hand-off of final-7 and final-11, made by `make release` and checked by `make release-check` in make_signoff_5 (run release_3) with the flow of commit 79a0228: 28 files with their SHA256SUMS. The partition is packed on its PASS. The top is packed on its OPEN verdict, with `open.txt` naming the DRC `tool:` item, and is not signed off. Release 1.0, the hand-off of final-6 and final-10b (release_2, at commit d3ad69f), was made on the RTL before the two changes and is withdrawn. The rebuild needed no ECO script or patch outside the flow, so none is kept for the earlier layout.
 
 - Closed: partition sign-off and release bars (so_ant_12, so_ant_11_release); a whole top sign-off run, OPEN on the DRC `tool:` item alone, with setup +25.9 ps, hold +9.2 ps, clocks, electrical, routing, LVS, power, IR and levels passing (so_top_12); flat timing and the project's measurements (measure_12); scan shift, UPF and four-state benches on the routed netlists and the mutant proofs (own_12); IR per rail at 1.25 times full load (ir_rails_7).
-- Open: the top's DRC `tool:` item, and with it the top's release bars; `make signoff` from a clean checkout as one command.
+- Closed: `make signoff` as one command from a clean checkout, in 4 h 15 min (make_signoff_6).
+- Open: the top's DRC `tool:` item, and with it the top's release bars.
 
 ## Targets
 
@@ -69,7 +70,6 @@ Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 
 Each item has a record in `runs/open_items.rst`.
 
-- `make signoff` has not run as one command from a clean checkout to its end. It ran to its end on an up-to-date build (make_signoff_5, 5,949 s), and with the top's ECO now beside the partition's sign-off its measured parts from an empty build folder add up to about 4 h 55 min with so_top_12's time for the top's sign-off, or 5 h 58 min with so_top_10b's.
 - `signoff run --release` at the top on final-11 (so_top_12_release) fails on the DRC `tool:` item alone (29 passed, record within 2%), so the top is packed on its OPEN verdict.
 - At the top the command reports DRC markers inside the memories' pins that the partition's own run excuses; it stands as a `tool:` item, and the project's own check `make measure-drc-pins` stands in for that rule: it places each M4.S.2 marker of the top's run between a memory's signal pin and its rail, which the kit's LEF sets 24 nm apart, and fails on any other (48 of 48 on so_top_12, run measure_12; 82 of 82 on a second draw, so_top_12_drc2, run drc_pins_6).
 - The top's DRC judges a sample of its windows.

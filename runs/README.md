@@ -159,3 +159,7 @@ Sign-off runs of the RTL and bench:
 | so_top_12_release | sbf_top | `signoff run --release` on final-11 with so_ant_12, thirteen jobs | SIGNOFF FAIL on the drc item of the `tool:` row M4.S.2 alone: 29 passed, record 17 of 17 within 2% of `runs/signoff.csv`; about 3,440 s |
 | so_top_12_drc2, drc_pins_6 | sbf_top | `signoff run --only drc --seed 2` on final-11, four jobs at low priority beside so_top_12_release (6,907 s), then `make measure-drc-pins` on its markers | another draw of 456 of 2,277 windows: every rule passes but M4.S.2, open on its `tool:` row with 82 markers; all 82 lie at a memory's signal pin beside its rail (u_ant0 to u_ant4, u_ant6, u_ant7) |
 | ci_rehearsal_12 | both | `.ci/run` on a fresh clone of 23b1ecc with an empty HOME | pass: "ci: every check passed", 15 min 48 s |
+| make_signoff_6 | both | `make signoff SIGNOFF_FLAGS=--record` as one command on a clean clone of 1b5bdbb with an empty build folder | 0 parts failed, 15,281 s (4 h 15 min): partition tree and views 770 s, top global route 1,206 s, partition routed 3,745 s (route 2,752 s), partition GDS and views 6,273 s (ECO 2,274 s), top routed 6,786 s (route 3,037 s), partition sign-off 7,453 s, top ECO (2,145 s) and last fixes (1,991 s) 10,952 s, top GDS and views 11,135 s, own scripts 12,502 s, top sign-off 13,769 s, release folder 13,781 s, measurements 15,281 s; both levels' `6_final.odb` and `6_final.v` byte-identical to final-7 and final-11 |
+| so_ant_13 | sbf_antenna | every check on the final-7 of make_signoff_6, --record | SIGNOFF PASS: 27 passed, lock not applicable in the clone's folder; figures equal to so_ant_12 (setup +71.9 ps, hold +9.4 ps, 48.1 mW); 1,180 s |
+| so_top_13 | sbf_top | every check on the final-11 of make_signoff_6 with so_ant_13, --record, beside own_13 | SIGNOFF OPEN: 27 passed, lock not applicable in the clone's folder, open on the `tool:` row sbf_top:drc:rule/M4.S.2 alone with the same 48 markers; every figure equal to so_top_12 but the bench's run time; `runs/signoff.csv` unchanged; 2,634 s, drc 2,624 s of it |
+| own_13, release_4, ir_rails_8, measure_13 | both | own scripts, `make release release-check` and `make measure` in make_signoff_6 | pass: 4 and 71 of 71 scan checks, UPF both levels with 312 isolated outputs, four-state 2 of 2, proofs 9 of 9; 28 files packed and checked, the top on its OPEN verdict with `open.txt`; VDD 1.821%, VDD_SW 1.782%, VSS 1.851% at 1.25 x full load; every measurement as in measure_12, `measure-drc-pins` 48 of 48 |
