@@ -163,3 +163,4 @@ Sign-off runs of the RTL and bench:
 | so_ant_13 | sbf_antenna | every check on the final-7 of make_signoff_6, --record | SIGNOFF PASS: 27 passed, lock not applicable in the clone's folder; figures equal to so_ant_12 (setup +71.9 ps, hold +9.4 ps, 48.1 mW); 1,180 s |
 | so_top_13 | sbf_top | every check on the final-11 of make_signoff_6 with so_ant_13, --record, beside own_13 | SIGNOFF OPEN: 27 passed, lock not applicable in the clone's folder, open on the `tool:` row sbf_top:drc:rule/M4.S.2 alone with the same 48 markers; every figure equal to so_top_12 but the bench's run time; `runs/signoff.csv` unchanged; 2,634 s, drc 2,624 s of it |
 | own_13, release_4, ir_rails_8, measure_13 | both | own scripts, `make release release-check` and `make measure` in make_signoff_6 | pass: 4 and 71 of 71 scan checks, UPF both levels with 312 isolated outputs, four-state 2 of 2, proofs 9 of 9; 28 files packed and checked, the top on its OPEN verdict with `open.txt`; VDD 1.821%, VDD_SW 1.782%, VSS 1.851% at 1.25 x full load; every measurement as in measure_12, `measure-drc-pins` 48 of 48 |
+| ci_rehearsal_13 | both | `.ci/run` on a fresh clone of 65135c7 with an empty HOME | pass: "ci: every check passed", 17 min 18 s |
