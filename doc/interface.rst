@@ -227,7 +227,7 @@ Power control has four states.
      - 0
      - every symbol that they had started has passed its last beat, to ``OFF``
 
-``pwr_off_ack`` falls 2 cycles of ``clk`` after the edge that first samples ``pwr_off_req`` low and ``pwr_good`` high. Right after a reset with both already so, it falls at the fifth rising edge after ``rst_n`` rises, or the sixth if the reset synchronizer sees the release one edge late. It rises 4 cycles after the edge that first samples the request if no symbol of partitions 4 to 7 has started, or 3 cycles after the edge at which the merge ends the last started symbol, whichever is later. The beats of that symbol may then still be on their way to ``fft_tdata``.
+``pwr_off_ack`` falls 2 cycles of ``clk`` after the edge in ``OFF`` that first samples ``pwr_off_req`` low and ``pwr_good`` high, so after a request that falls in ``DRAIN`` it is high for one cycle. Right after a reset with both already so, it falls at the fifth rising edge after ``rst_n`` rises, or the sixth if the reset synchronizer sees the release one edge late. It rises at the latest of 4 cycles after the edge that first samples the request, 35 cycles after it fell, and, if a symbol of partitions 4 to 7 has started, 3 cycles after the edge at which the merge ends the last started symbol. The beats of that symbol may then still be on their way to ``fft_tdata``.
 
 Power control resets into ``OFF``. The controller must hold ``pwr_off_req`` high from the request until power is back and ``pwr_good`` is high again. In ``DRAIN`` the merge discards the beats of every symbol of partitions 4 to 7 that starts after the request, and passes the beats of symbols already started. A symbol of partitions 4 to 7 counts as started once one of its beats has reached the merge, so a symbol that is still in its cyclic prefix at the request, or whose beats were all discarded until then, is discarded whole. A started symbol counts as ended when its last beat has passed. One that ends without ``fft_tlast`` (cut by a later strobe, its last beat discarded, or its subband disabled by a swap) counts as ended once its partition has no symbol open and no beat left on that subband, or once a beat of a later symbol of that subband reaches the merge. The clamps force every output of partitions 4 to 7 to 0. Their enable is the power-control register ANDed with NOT ``test_mode``. After ``WAKE`` the partitions hold their data path until they are configured and swapped.
 
